@@ -1,0 +1,11 @@
+// Two-flop synchronizer
+
+module ovp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+endmodule
