@@ -7,4 +7,11 @@ module ovp_clock_gate (
   output logic gated_clk
 );
 
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_mode),
+    .GCLK (gated_clk)
+  );
+
 endmodule

@@ -8,4 +8,11 @@ module ovp_sync #(
   output logic [WIDTH-1:0] out
 );
 
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= in;
+    out <= first_stage;
+  end
+
 endmodule
