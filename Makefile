@@ -1,0 +1,105 @@
+# Taiko-OVP build
+
+include tools/tools.mk
+
+PARTITIONS := ovp_lane ovp_map_cache
+LEVELS := $(PARTITIONS) taiko_ovp
+STAGES := floorplan scan macros pins power place
+CORNERS := SS FF
+
+# Layout runs
+# Each run of the router takes four threads on the CPUs in LAYOUT_CPUS.
+THREADS ?= 4
+LAYOUT_CPUS ?= 0-3
+
+export FLOW_DIR := flow
+export BUILD := build
+export THREADS
+
+.DEFAULT_GOAL := all
+
+all: $(foreach level,$(LEVELS),place-$(level))
+
+# Stage inputs
+# A stage is redone when the content of its inputs changes. inputs.sha is rewritten only then, so that make
+# sees a new date on it alone.
+common_inputs = flow/platform.tcl flow/settings/partitions.tcl flow/settings/$(1).tcl constraints/$(1).sdc
+stage_inputs_floorplan = build/$(1)/synth/synth.v \
+  $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(call abstract_files,$(partition))))
+stage_inputs_scan = build/$(1)/floorplan/floorplan.odb
+stage_inputs_macros = build/$(1)/scan/scan.odb
+stage_inputs_pins = build/$(1)/macros/macros.odb
+stage_inputs_power = build/$(1)/pins/pins.odb
+stage_inputs_place = build/$(1)/power/power.odb flow/scan_stitch.tcl
+stage_script_scan = flow/scan_swap.tcl
+stage_script = $(or $(stage_script_$(1)),flow/$(1).tcl)
+abstract_files = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
+
+check_router = @test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
+
+define layout_stage
+build/$(1)/$(2)/inputs.sha: $(call common_inputs,$(1)) $(call stage_script,$(2)) $(call stage_inputs_$(2),$(1)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha
+	$$(check_router)
+	@echo "layout: $(1) $(2)"
+	@LEVEL=$(1) STAGE_DIR=build/$(1)/$(2) SDC=constraints/$(1).sdc NETLIST=build/$(1)/synth/synth.v \
+	  taskset -c $(LAYOUT_CPUS) $(PNR) $(call stage_script,$(2)) > build/$(1)/$(2)/$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/$(2)/$(2).log; echo "layout: $(1) $(2) failed"; exit 1; }
+	@cat build/$(1)/$(2)/$(2).rpt
+
+$(2)-$(1): build/$(1)/$(2)/$(2).odb
+
+.PHONY: $(2)-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_stage,$(level),$(stage)))))
+
+# Picture of a placed level
+define layout_image
+build/$(1)/place/place.png: build/$(1)/place/place.odb flow/image.tcl
+	@echo "picture: $(1)"
+	@DEF=$$(abspath build/$(1)/place/place.def) IMAGE=$$(abspath $$@) \
+	  PARTITION_LEFS="$(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath build/$(partition)/abstract/$(partition).lef)))" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl > build/$(1)/place/image.log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/image.log; exit 1; }
+
+place-$(1): build/$(1)/place/place.odb build/$(1)/place/place.png
+
+.PHONY: place-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_image,$(level))))
+
+# Abstract of a placed partition
+# Each corner's timing view is written in a session of its own, from the constraints without driving cells.
+define partition_abstract
+build/$(1)/abstract/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/$(1).sdc build/$(1)/place/place.odb FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call abstract_files,$(1)) &: build/$(1)/abstract/inputs.sha
+	$$(check_router)
+	@echo "abstract: $(1)"
+	@$$(foreach corner,$(CORNERS),LEVEL=$(1) STAGE_DIR=build/$(1)/abstract SDC=constraints/$(1).sdc SDC_VIEW=1 CORNER=$$(corner) \
+	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl > build/$(1)/abstract/$$(corner).log 2>&1 \
+	  || { tail -n 30 build/$(1)/abstract/$$(corner).log; exit 1; };)
+
+abstract-$(1): $(call abstract_files,$(1))
+
+.PHONY: abstract-$(1)
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+
+# Stages of one level: make place LEVEL=ovp_lane
+LEVEL ?= ovp_lane
+$(STAGES): %: %-$(LEVEL)
+
+FORCE:
+
+.PHONY: all $(STAGES) FORCE

@@ -1,0 +1,23 @@
+# Map-cache settings
+
+source $::env(FLOW_DIR)/settings/partitions.tcl
+
+# Floorplan
+lassign $map_cache_die die_width die_height
+set core_margin 0.54
+set top_layer M6
+set partitions {}
+
+# Macros and taps
+# The channels between facing macros are under 14 um, so they get no rows and carry wires alone. Each way's
+# compare and the hold buffers of its pins stand at the channel's mouths.
+set macro_halo 1.08
+set tap_distance 25
+set row_min_width 14
+
+# Placement
+# Cells are packed to 65% where they gather, which leaves room near the macros' pins for hold buffers.
+set place_density 0.65
+
+# Scan
+set scan_port_base 0

@@ -1,0 +1,49 @@
+# Partition outlines
+
+# Outline rule
+# The core holds standard cells and macros at 56% utilization, with every flop counted at the size of its scan
+# twin (SDFHx1 is 0.3645 um2), and is kept near square. A core edge is a whole number of sites (0.054 um) and
+# rows (0.27 um), and the die adds a margin of 0.54 um on each side. Taps, clock tree and repair buffers come
+# on top of the 56%.
+
+# Lane
+# First synthesis: 27,063 cells, 9,968 of them flops, 5,548.2 um2 of cells at scan size.
+# Macros: two fakeram_256x64 (16.72 x 42 um) and one fakeram_256x128 (16.72 x 84 um), 2,809.0 um2.
+# (5,548.2 + 2,809.0) / 0.56 = 14,923.6 um2, a square core of 122.16 um.
+# Core 2,263 sites by 453 rows = 122.202 x 122.310 um (55.9%), die 123.282 x 123.390 um.
+set lane_die {123.282 123.390}
+
+# Map-cache
+# First synthesis: 11,525 cells, 4,169 of them flops, 2,276.4 um2 of cells at scan size.
+# Macros: eight fakeram_256x128, 11,235.8 um2.
+# (2,276.4 + 11,235.8) / 0.56 = 24,128.9 um2.
+# The width is set by the row of eight macros, 133.76 um, and four channels of about 10 um between the facing
+# macros of each way. A channel of 10 um gives about 200 tracks each on M3 and M5 for the pair's 534 pins.
+# Core 3,221 sites = 173.934 um wide, 24,128.9 / 173.934 = 138.72 um, so 514 rows = 138.780 um high (56.0%),
+# die 175.014 x 139.860 um.
+set map_cache_die {175.014 139.860}
+
+# Top arrangement
+# Lanes 0 and 1 abut the north edge, lanes 2 and 3 (mirrored about the x axis) the south edge, and the
+# map-cache sits in the middle band, one channel from each lane. Its west edge is placed so that the lookup
+# pins of both north lanes lie over it. The channel is 9.99 um, 37 rows and 185 sites, so that the top's rows
+# and sites fit its die exactly, under the 10 um limit.
+set channel 9.99
+set map_cache_x 40.0
+
+# Lane pin groups
+# Every lane signal pin is on the south edge, in x ranges of the lane (um). The clock and scan pins are
+# centred on clk at the middle of the edge. The lookup range of lane 1 (shifted by a lane width and a
+# channel) must end inside the map-cache.
+set lane_pin_ranges {
+  ingress {1.0 30.0}
+  ring {31.0 59.0}
+  lookup {64.0 81.0}
+  egress {82.0 122.3}
+}
+
+# Grid straps
+# The pin placement keeps signal pins on M6 off the straps' tracks.
+set strap_pitch 5.4
+set m5_strap {0.12 0.072 0.3}
+set m6_strap {0.288 0.096 0.513}
