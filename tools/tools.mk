@@ -1,5 +1,8 @@
 # Synthesis and equivalence rules
 
+# Router for the layout stages
+PNR ?= laypnr -exit
+
 SYNTH_THREADS ?= 4
 SYNTH_VTS ?= RVT LVT
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
