@@ -5,7 +5,7 @@ include tools/tools.mk
 PARTITIONS := ovp_lane ovp_map_cache
 LEVELS := $(PARTITIONS) taiko_ovp
 STAGES := floorplan scan macros pins power place
-CORNERS := SS FF
+CORNERS := SS TT FF
 
 # Layout runs
 # Each run of the router takes four threads on the CPUs in LAYOUT_CPUS.
@@ -30,7 +30,7 @@ stage_inputs_scan = build/$(1)/floorplan/floorplan.odb
 stage_inputs_macros = build/$(1)/scan/scan.odb
 stage_inputs_pins = build/$(1)/macros/macros.odb
 stage_inputs_power = build/$(1)/pins/pins.odb
-stage_inputs_place = build/$(1)/power/power.odb flow/scan_stitch.tcl
+stage_inputs_place = build/$(1)/power/power.odb flow/scan_stitch.tcl flow/check_constraints.tcl
 stage_script_scan = flow/scan_swap.tcl
 stage_script = $(or $(stage_script_$(1)),flow/$(1).tcl)
 abstract_files = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)

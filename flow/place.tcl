@@ -7,6 +7,9 @@ load_stage power
 global_placement -timing_driven -density $place_density
 write_db $stage_dir/global.odb
 
+# Check constraints, endpoints and macros
+source $::env(FLOW_DIR)/check_constraints.tcl
+
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
@@ -38,5 +41,8 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/design_rules.rpt
 report_worst_slack -max
 report_tns -max
+
+# Write the placed netlist for the equivalence check
+write_verilog $stage_dir/place.v
 
 save_stage place 1
