@@ -43,7 +43,12 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT, \
 # Synthesize one level
 # The netlist, its log and the stages that guide the equivalence check land in build/LEVEL/synth.
 define synth_level
-build/$(1)/synth/synth.v: tools/synth.tcl constraints/$(1).sdc $(design_file_$(1)) $(call design_rtl,$(1))
+build/$(1)/synth/inputs.sha: tools/synth.tcl constraints/$(1).sdc $(design_file_$(1)) $(call design_rtl,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
 	@mkdir -p build/$(1)/synth
 	@echo "synthesis: $(1)"
 	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
