@@ -20,7 +20,7 @@
   "model": "tb/model/ovp_lane_model.sv",
   "macros": ["fakeram_256x64", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/ovp_lane.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ovp_lane.sdc"]},
   "goal": {"figure": "bench_mpps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

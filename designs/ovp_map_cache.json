@@ -20,7 +20,7 @@
   "model": "tb/model/ovp_map_cache_model.sv",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/Makefile", "sdc": ["constraints/ovp_map_cache.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ovp_map_cache.sdc"]},
   "goal": {"figure": "bench_mpps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

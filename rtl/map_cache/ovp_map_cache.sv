@@ -3,7 +3,7 @@
 module ovp_map_cache
   import ovp_pkg::*;
 #(
-  parameter int REQUEST_QUEUE_DEPTH = 4
+  parameter int REQUEST_QUEUE_DEPTH = 2
 ) (
   input  logic          clk,
   input  logic          ring_clk,
@@ -64,6 +64,7 @@ module ovp_map_cache
 
   logic [3:0] queue_valid;
   logic [3:0][KEY_BITS-1:0] queue_key;
+  logic [3:0][7:0] queue_hash;
   logic [3:0] queue_grant;
   logic command_request;
   logic command_grant;
@@ -125,7 +126,8 @@ module ovp_map_cache
       .request_key   (lookup_req_key[lane*KEY_BITS +: KEY_BITS]),
       .pop           (queue_grant[lane]),
       .head_valid    (queue_valid[lane]),
-      .head_key      (queue_key[lane])
+      .head_key      (queue_key[lane]),
+      .head_hash     (queue_hash[lane])
     );
   end
 
@@ -136,6 +138,7 @@ module ovp_map_cache
     .test_mode       (test_mode),
     .queue_valid     (queue_valid),
     .queue_key       (queue_key),
+    .queue_hash      (queue_hash),
     .queue_grant     (queue_grant),
     .command_request (command_request),
     .command_grant   (command_grant),

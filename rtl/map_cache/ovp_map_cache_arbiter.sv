@@ -9,6 +9,7 @@ module ovp_map_cache_arbiter
 
   input  logic [3:0]                 queue_valid,
   input  logic [3:0][KEY_BITS-1:0]   queue_key,
+  input  logic [3:0][7:0]            queue_hash,
   output logic [3:0]                 queue_grant,
   input  logic                       command_request,
   output logic                       command_grant,
@@ -45,15 +46,15 @@ module ovp_map_cache_arbiter
     end
   end
 
-  // select the granted key and hash it to a set
+  // select the granted key and its set
   always_comb begin
     granted_key = '0;
+    set_index = '0;
     for (int lane = 0; lane < 4; lane++) begin
       granted_key = granted_key | (queue_key[lane] & {KEY_BITS{grant[lane]}});
+      set_index = set_index | (queue_hash[lane] & {8{grant[lane]}});
     end
   end
-
-  assign set_index = key_hash(granted_key);
 
   // hold the key for the compare while the macros latch the set index
   ovp_clock_gate u_key_gate (

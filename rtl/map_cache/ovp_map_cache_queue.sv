@@ -16,7 +16,8 @@ module ovp_map_cache_queue
 
   input  logic                 pop,
   output logic                 head_valid,
-  output logic [KEY_BITS-1:0]  head_key
+  output logic [KEY_BITS-1:0]  head_key,
+  output logic [7:0]           head_hash
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -56,6 +57,10 @@ module ovp_map_cache_queue
       head_key = head_key | selected_key[entry];
     end
   end
+
+  // Hash the head here, beside its own queue, so that the set index is ready by the time the arbiter
+  // grants and only an 8-bit select lies between the grant and the macro address pins.
+  assign head_hash = key_hash(head_key);
 
   // track occupancy
   always_comb begin

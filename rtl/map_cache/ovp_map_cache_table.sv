@@ -39,7 +39,9 @@ module ovp_map_cache_table
   logic register_read;
   logic immediate;
   logic entry_in_flight;
+  logic request_held;
   logic [3:0] command_way;
+  logic [3:0] command_way_write;
   logic capture_read;
   logic [255:0] read_data_next;
   logic read_clk;
@@ -61,8 +63,28 @@ module ovp_map_cache_table
   assign entry_command = (command_opcode == OPCODE_WRITE_ENTRY || command_opcode == OPCODE_READ_ENTRY) && command_table < 4'd4;
   assign register_read = command_opcode == OPCODE_READ_REGISTER && (command_index == MAP_CACHE_REGISTER_LOOKUPS || command_index == MAP_CACHE_REGISTER_HITS);
   assign command_pending = command_valid & ~command_taken & ~clearing;
-  assign command_request = command_pending & entry_command;
   assign immediate = command_pending & ~entry_command;
+
+  // Request the slot a cycle after the command arrives, from registered decodes, to keep the opcode
+  // decode off the path through the arbiter to the macro address pins. command_valid still gates the
+  // request so that a command dropped by ring_rst_n is never granted.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= command_pending & entry_command & ~command_grant;
+    end
+  end
+
+  assign command_request = request_held & command_valid;
+
+  // decode the target way and write
+  always_ff @(posedge clk) begin
+    for (int way = 0; way < 4; way++) begin
+      command_way[way] <= command_table[1:0] == 2'(way);
+      command_way_write[way] <= command_table[1:0] == 2'(way) && command_opcode == OPCODE_WRITE_ENTRY;
+    end
+  end
 
   // Keep a served command marked until the node drops command_valid, so
   // that a valid held after done never starts it twice.
@@ -85,21 +107,12 @@ module ovp_map_cache_table
   end
 
   // drive the macros
-  for (genvar way = 0; way < 4; way++) begin : g_way
-    assign command_way[way] = command_table[1:0] == 2'(way);
-    assign way_enable[way] = clearing | lookup_grant | (command_grant & command_way[way]);
-    assign way_write[way] = clearing | (command_grant & command_way[way] & command_opcode == OPCODE_WRITE_ENTRY);
-  end
+  assign way_enable = {4{clearing | lookup_grant}} | ({4{command_grant}} & command_way);
+  assign way_write = {4{clearing}} | ({4{command_grant}} & command_way_write);
 
-  always_comb begin
-    way_address = set_index;
-    if (command_grant) begin
-      way_address = command_index;
-    end
-    if (clearing) begin
-      way_address = clear_address;
-    end
-  end
+  // The clear, a command grant and a lookup grant never coincide, and set_index is zero without a
+  // lookup grant, so the three addresses are ORed rather than muxed in priority.
+  assign way_address = set_index | (command_index & {8{command_grant}}) | (clear_address & {8{clearing}});
 
   assign way_write_data = command_data & {256{~clearing}};
 
