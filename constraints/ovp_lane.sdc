@@ -102,9 +102,10 @@ set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[1]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # Test controls in the flow
-# They are static in use and held by case analysis at sign-off, so the flow gives them the whole period.
+# They are static in use and held by case analysis at sign-off. The flow still times them at the functional
+# period, and gives half of it to the top, which must carry them across the die to every partition.
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 }
 
