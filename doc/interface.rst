@@ -416,7 +416,7 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
      - none
      - 16 to 19 windows accepted by lane 0 to 3, 20 to 23 windows sent by lane 0 to 3 (read)
 
-A lane counts a window by its status when its last beat leaves. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
+A lane counts a window by its status when its last beat leaves. The top counts a window at its west pins when a beat with ``in_last`` is accepted, and at its east pins when a beat with ``out_last`` leaves. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
 
 A command that names an unknown opcode, table or register, or writes a read-only register, ends with done and error set and changes nothing.
 
@@ -461,10 +461,11 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock 
 ~~~~~~~~~
 
 * From the 4th ``clk`` edge after ``rst_n`` falls, ``in_ready`` and ``lookup_req_ready`` are 0, ``out_valid`` and ``lookup_rsp_valid`` are 0, and every window in flight is lost. A window that was leaving ends without ``out_last``.
-* After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, then rise. The overlay port registers return to 4790 and 4341, and every counter to 0.
+* After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0.
 * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
 * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
-* On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the 4th ``ring_clk`` edge after it rises. Ring words are still served, and register reads return the ring side's copies.
+* On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the 3rd ``ring_clk`` edge after it rises. A command written at the 3rd or 4th edge after the rise may end aborted or wait for the clear and end done, depending on the synchronizer. Ring words are still served, and register reads return the ring side's copies.
+* A command that ``rst_n`` cuts while it crosses ends aborted, and its entry then reads either cleared or new.
 
 ``ring_rst_n``
 ~~~~~~~~~~~~~~
@@ -473,7 +474,7 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock 
 * The ring side's STAGE, COMMAND, STATUS and READ registers return to 0. A command in flight is dropped, and the ``clk`` side returns its half of the handshake to idle, so the next command starts cleanly.
 * Tables, settings, counters and traffic on ``clk`` are unaffected.
 
-Both resets together behave as each does alone.
+Both resets together behave as each does alone. At power-up both must be asserted, because the handshake state of each node is defined only by its own clock domain's reset.
 
 Scan
 ----
