@@ -1,10 +1,11 @@
 # Taiko-OVP build
 
 include tools/tools.mk
+include ci.mk
 
 PARTITIONS := ovp_lane ovp_map_cache
 LEVELS := $(PARTITIONS) taiko_ovp
-STAGES := floorplan scan macros pins power place
+STAGES := floorplan scan macros pins power place cts route final
 CORNERS := SS TT FF
 
 # Layout runs
@@ -18,7 +19,7 @@ export THREADS
 
 .DEFAULT_GOAL := all
 
-all: $(foreach level,$(LEVELS),place-$(level))
+all: $(foreach level,$(LEVELS),final-$(level))
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes. inputs.sha is rewritten only then, so that make
@@ -31,9 +32,14 @@ stage_inputs_macros = build/$(1)/scan/scan.odb
 stage_inputs_pins = build/$(1)/macros/macros.odb
 stage_inputs_power = build/$(1)/pins/pins.odb
 stage_inputs_place = build/$(1)/power/power.odb flow/scan_stitch.tcl flow/check_constraints.tcl
+stage_inputs_cts = build/$(1)/place/place.odb flow/corners.tcl
+stage_inputs_route = build/$(1)/cts/cts.odb flow/corners.tcl
+stage_inputs_final = build/$(1)/route/route.odb flow/corners.tcl
 stage_script_scan = flow/scan_swap.tcl
+stage_script_final = flow/finish.tcl
 stage_script = $(or $(stage_script_$(1)),flow/$(1).tcl)
 abstract_files = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
+partition_lefs = $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath build/$(partition)/abstract/$(partition).lef)))
 
 check_router = @test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 
@@ -63,7 +69,7 @@ define layout_image
 build/$(1)/place/place.png: build/$(1)/place/place.odb flow/image.tcl
 	@echo "picture: $(1)"
 	@DEF=$$(abspath build/$(1)/place/place.def) IMAGE=$$(abspath $$@) \
-	  PARTITION_LEFS="$(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath build/$(partition)/abstract/$(partition).lef)))" \
+	  PARTITION_LEFS="$(call partition_lefs,$(1))" \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl > build/$(1)/place/image.log 2>&1 \
 	  || { tail -n 20 build/$(1)/place/image.log; exit 1; }
 
@@ -74,19 +80,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call layout_image,$(level))))
 
-# Abstract of a placed partition
+# Abstract of a partition
+# The views come from the finished layout. ABSTRACT_STAGE=place lets the top start from a placed partition.
 # Each corner's timing view is written in a session of its own, from the constraints without driving cells.
+ABSTRACT_STAGE ?= final
+
 define partition_abstract
-build/$(1)/abstract/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/$(1).sdc build/$(1)/place/place.odb FORCE
+build/$(1)/abstract/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/$(1).sdc \
+  build/$(1)/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call abstract_files,$(1)) &: build/$(1)/abstract/inputs.sha
 	$$(check_router)
-	@echo "abstract: $(1)"
+	@echo "abstract: $(1) from $(ABSTRACT_STAGE)"
 	@$$(foreach corner,$(CORNERS),LEVEL=$(1) STAGE_DIR=build/$(1)/abstract SDC=constraints/$(1).sdc SDC_VIEW=1 CORNER=$$(corner) \
-	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl > build/$(1)/abstract/$$(corner).log 2>&1 \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl > build/$(1)/abstract/$$(corner).log 2>&1 \
 	  || { tail -n 30 build/$(1)/abstract/$$(corner).log; exit 1; };)
 
 abstract-$(1): $(call abstract_files,$(1))
@@ -95,6 +105,32 @@ abstract-$(1): $(call abstract_files,$(1))
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_abstract,$(partition))))
+
+# GDS and picture of a finished level
+# The top takes in each partition's own GDS in place of its abstract.
+define final_views
+build/$(1)/final/final.gds: build/$(1)/final/final.odb flow/stream.py \
+  $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),build/$(partition)/final/final.gds))
+	@echo "gds: $(1)"
+	@DEF=$$(abspath build/$(1)/final/final.def) GDS=$$(abspath $$@) PARTITION_LEFS="$(call partition_lefs,$(1))" \
+	  PARTITION_GDS="$(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath build/$(partition)/final/final.gds)))" \
+	  klayout -zz -r flow/stream.py > build/$(1)/final/stream.log 2>&1 \
+	  || { tail -n 20 build/$(1)/final/stream.log; echo "gds: $(1) failed"; exit 1; }
+	@tail -n 3 build/$(1)/final/stream.log
+
+build/$(1)/final/final.png: build/$(1)/final/final.odb flow/image.tcl
+	@echo "picture: $(1) final"
+	@DEF=$$(abspath build/$(1)/final/final.def) IMAGE=$$(abspath $$@) PARTITION_LEFS="$(call partition_lefs,$(1))" \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl > build/$(1)/final/image.log 2>&1 \
+	  || { tail -n 20 build/$(1)/final/image.log; exit 1; }
+
+final-$(1): build/$(1)/final/final.odb build/$(1)/final/final.gds build/$(1)/final/final.png
+gds-$(1): build/$(1)/final/final.gds
+
+.PHONY: final-$(1) gds-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call final_views,$(level))))
 
 # Stages of one level: make place LEVEL=ovp_lane
 LEVEL ?= ovp_lane

@@ -21,3 +21,29 @@ set place_density 0.65
 
 # Scan
 set scan_port_base 0
+
+# Clock tree
+# LVT buffers keep the insertion delay short.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair (ps)
+# Hold repair may add buffers up to a quarter of the cell count, because the SRAM inputs need about 50 ps
+# of hold.
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 25
+
+# Routing
+# Capacity kept back from global routing on each layer. The feedthroughs run east across both bands, and
+# the usual quarter held back on every layer left the bands over capacity where the detailed router still
+# found tracks. M2 keeps its quarter for pin access, and M6, which carries only straps and long wires, keeps
+# none.
+set routing_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0}
+
+# Fill
+# Each gap is filled with cells of its neighbours' threshold voltage.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

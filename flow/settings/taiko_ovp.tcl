@@ -24,3 +24,24 @@ set place_density 0.65
 # Scan
 # Ports 0 to 9 serve the partitions' chains, so the top's own chains take ports 10 and 11.
 set scan_port_base 10
+
+# Clock tree
+# The partitions' clock pins are balanced against the insertion delay that their timing views give.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Timing repair (ps)
+set setup_margin 5
+set hold_margin 10
+set hold_buffer_percent 25
+
+# Routing
+# Capacity kept back from global routing on each layer. M8 and M9 carry the supply alone.
+set routing_adjustments {M2-M7 0.25}
+
+# Fill
+# Each gap is filled with cells of its neighbours' threshold voltage.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
