@@ -3,6 +3,9 @@
 # Router for the layout stages
 PNR ?= laypnr -exit
 
+# Bounds of the router's clock tree builder, read by flow/cts.tcl
+export CTS_ARGS ?= -max_skew 30 -max_slew 50
+
 SYNTH_THREADS ?= 4
 SYNTH_VTS ?= RVT LVT
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM

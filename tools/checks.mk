@@ -1,0 +1,9 @@
+# Simulator of the project's own checks
+
+# Four-state simulation, compiled and run in one command
+SIM ?= poppy sim
+SIM_FLAGS ?= --seed 1
+SIM_TOP ?= --top
+
+# Gate-level runs use the cells' function without their timing.
+SIM_GATE_FLAGS ?= -nospecify
