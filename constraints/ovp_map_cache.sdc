@@ -100,9 +100,11 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 # Test controls in the flow
 # They are static in use and held by case analysis at sign-off. The flow still times them at the functional
 # period, and gives half of it to the top, which must carry them across the die to every partition.
+# They are timed from the ideal clock edge, without the mean arrival, because their paths into ring_clk
+# registers fall under the crossings' maximum delay, which ignores clock latency.
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$core -max 500 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -max 500 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
 }
 
 # Raw resets

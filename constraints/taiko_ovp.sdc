@@ -91,9 +91,11 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 
 # Test controls in the flow
 # They are static in use and held by case analysis at sign-off, so the flow gives them the whole period.
+# They are timed from the ideal clock edge, without the mean arrival, because their paths into ring_clk
+# registers fall under the crossings' maximum delay, which ignores clock latency.
 if {$sdc_mode eq "flow"} {
-  set_input_delay {*}$core -max 0 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
 }
 
 # Raw resets

@@ -154,8 +154,10 @@ switch $level {
     place_group [lookup_slice 3] south {*}[lane_range lookup $lane1_x] {M5 M3}
 
     # Egress of lanes 0 and 2 enters under their egress pins and leaves on the east edge
-    place_group [feedthrough_slice in 0] north {*}[lane_range egress $lane0_x] {M6}
-    place_group [feedthrough_slice in 1] south {*}[lane_range egress $lane0_x] {M6}
+    # The entering pins sit on the vertical layers, since M6 runs east-west and a pin on a north or south
+    # edge there breaks the router's width and grid rules. The wires then turn onto M6 inside.
+    place_group [feedthrough_slice in 0] north {*}[lane_range egress $lane0_x] {M5 M3}
+    place_group [feedthrough_slice in 1] south {*}[lane_range egress $lane0_x] {M5 M3}
     set middle [expr {$die_height / 2}]
     place_group [feedthrough_slice out 1] east 1.0 [expr {$middle - 0.5}] {M6}
     place_group [feedthrough_slice out 0] east [expr {$middle + 0.5}] [expr {$die_height - 1.0}] {M6}
