@@ -262,6 +262,8 @@ module ovp_lane
     .test_mode       (test_mode),
     .slot_beats      (slot_beats),
     .slot_present    (slot_present),
+    .beat7_valid     (land_valid & land_beat_select[7]),
+    .beat7_data      (land_data),
     .extract_fire    (extract_fire),
     .extract_slot    (extract_slot),
     .extract_shift   (extract_shift),
@@ -272,26 +274,32 @@ module ovp_lane
   );
 
   // map-cache requests and responses
-  logic       response_fire;
-  logic       response_hit;
-  logic [1:0] response_slot;
+  logic                           response_fire;
+  logic                           response_hit;
+  logic [1:0]                     response_slot;
+  logic [TEMPLATE_INDEX_BITS-1:0] response_template;
+  logic [INSTANCE_BITS-1:0]       response_instance;
 
   ovp_lane_lookup u_lookup (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .clearing         (clearing),
-    .push             (decide_fire & decide_lookup),
-    .push_slot        (decide_slot),
-    .push_key         ({instance_vrf, eid}),
-    .lookup_req_valid (lookup_req_valid),
-    .lookup_req_ready (lookup_req_ready),
-    .lookup_req_key   (lookup_req_key),
-    .key_accepted     (key_accepted),
-    .lookup_rsp_valid (lookup_rsp_valid),
-    .lookup_rsp_hit   (lookup_rsp_hit),
-    .response_fire    (response_fire),
-    .response_hit     (response_hit),
-    .response_slot    (response_slot)
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .clearing            (clearing),
+    .push                (decide_fire & decide_lookup),
+    .push_slot           (decide_slot),
+    .push_key            ({instance_vrf, eid}),
+    .lookup_req_valid    (lookup_req_valid),
+    .lookup_req_ready    (lookup_req_ready),
+    .lookup_req_key      (lookup_req_key),
+    .key_accepted        (key_accepted),
+    .lookup_rsp_valid    (lookup_rsp_valid),
+    .lookup_rsp_hit      (lookup_rsp_hit),
+    .lookup_rsp_template (lookup_rsp_template),
+    .lookup_rsp_instance (lookup_rsp_instance),
+    .response_fire       (response_fire),
+    .response_hit        (response_hit),
+    .response_slot       (response_slot),
+    .response_template   (response_template),
+    .response_instance   (response_instance)
   );
 
   // template table
@@ -306,7 +314,7 @@ module ovp_lane
     .response_fire     (response_fire),
     .response_hit      (response_hit),
     .response_slot     (response_slot),
-    .response_template (lookup_rsp_template),
+    .response_template (response_template),
     .command_request   (template_request),
     .command_write     (table_write),
     .command_index     (command_index),
@@ -337,7 +345,7 @@ module ovp_lane
     .response_fire     (response_fire),
     .response_hit      (response_hit),
     .response_slot     (response_slot),
-    .response_instance (lookup_rsp_instance),
+    .response_instance (response_instance),
     .entry_fire        (entry_fire),
     .entry_slot        (entry_slot),
     .entry             (template_entry),

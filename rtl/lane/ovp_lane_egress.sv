@@ -20,7 +20,7 @@ module ovp_lane_egress
   input  logic [7:0]                     decide_length,
   input  logic [639:0]                   stream,
 
-  // map-cache response
+  // registered map-cache response
   input  logic                           response_fire,
   input  logic                           response_hit,
   input  logic [1:0]                     response_slot,
@@ -62,26 +62,6 @@ module ovp_lane_egress
   logic       load;
   logic [3:0] slot_release_q;
 
-  // take the response a cycle after the pins
-  logic                     answer_fire;
-  logic                     answer_hit;
-  logic [1:0]               answer_slot;
-  logic [INSTANCE_BITS-1:0] answer_instance;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      answer_fire <= 1'b0;
-    end else begin
-      answer_fire <= response_fire;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    answer_hit <= response_hit;
-    answer_slot <= response_slot;
-    answer_instance <= response_instance;
-  end
-
   // record each window's status as its stages finish
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -90,7 +70,7 @@ module ovp_lane_egress
       for (int s = 0; s < 4; s++) begin
         if (decide_fire & (decide_slot == 2'(s))) begin
           final_status[s] <= ~decide_lookup;
-        end else if (answer_fire & ~answer_hit & (answer_slot == 2'(s))) begin
+        end else if (response_fire & ~response_hit & (response_slot == 2'(s))) begin
           final_status[s] <= 1'b1;
         end else if (entry_fire & (entry_slot == 2'(s))) begin
           final_status[s] <= 1'b1;
@@ -110,7 +90,7 @@ module ovp_lane_egress
       for (int s = 0; s < 4; s++) begin
         if (decide_fire & (decide_slot == 2'(s))) begin
           status[s] <= decide_status;
-        end else if (answer_fire & ~answer_hit & (answer_slot == 2'(s))) begin
+        end else if (response_fire & ~response_hit & (response_slot == 2'(s))) begin
           status[s] <= STATUS_MAP_CACHE_MISS;
         end else if (entry_fire & (entry_slot == 2'(s))) begin
           status[s] <= entry[TEMPLATE_ENTRY_VALID] ? STATUS_REWRITTEN : STATUS_TEMPLATE_NOT_VALID;
@@ -124,8 +104,8 @@ module ovp_lane_egress
       if (decide_fire & (decide_slot == 2'(s))) begin
         length[s] <= decide_length;
       end
-      if (answer_fire & answer_hit & (answer_slot == 2'(s))) begin
-        instance_out[s] <= answer_instance;
+      if (response_fire & response_hit & (response_slot == 2'(s))) begin
+        instance_out[s] <= response_instance;
       end
     end
   end
@@ -215,14 +195,25 @@ module ovp_lane_egress
     end
   end
 
+  // Work out the fields of the next beat and of a held beat from registers alone,
+  // and let out_ready pick one in the last gate before the port registers.
+  localparam int FIELD_BITS = BEAT_BITS + 32 + 8 + 3;
+
+  logic [FIELD_BITS-1:0] fields_next;
+  logic [FIELD_BITS-1:0] fields_held;
+  logic [FIELD_BITS-1:0] fields;
+
+  assign fields_next = {rewritten ? rewritten_beat : unchanged_beat,
+                        rewritten ? {instance_out[head], port_class[head]} : 32'd0,
+                        rewritten ? length[head] + (vlan[head] ? 8'd4 : 8'd0) : 8'd128,
+                        status[head]};
+  assign fields_held = out_valid ? fields : fields_next;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      out_data <= rewritten ? rewritten_beat : unchanged_beat;
-      out_meta <= rewritten ? {instance_out[head], port_class[head]} : 32'd0;
-      out_length <= rewritten ? length[head] + (vlan[head] ? 8'd4 : 8'd0) : 8'd128;
-      out_status <= status[head];
-    end
+    fields <= out_ready ? fields_next : fields_held;
   end
+
+  assign {out_data, out_meta, out_length, out_status} = fields;
 
   // Free the slot once its last beat is in the output register. The landing sees the
   // release at once, and the status flag a cycle later, off the out_ready path.

@@ -51,6 +51,9 @@ module ovp_lane_landing
   logic       ready_middle;
   logic       ready_full;
   logic       ready_after_drop;
+  logic       ready_if_last;
+  logic       ready_if_more;
+  logic       ready_if_idle;
   logic       in_ready_next;
 
   // classify the beat on the pins
@@ -87,19 +90,12 @@ module ovp_lane_landing
   assign ready_full = credit_free & ~occupied[slot + 2'd1];
   assign ready_after_drop = credit_open & ~occupied[slot];
 
-  // Pick the case on the pins. After a short window the next one waits a cycle,
-  // because the parser finishes a short window one cycle later than a full one.
-  always_comb begin
-    if (dropping) begin
-      in_ready_next = (accept & in_last) ? ready_after_drop : 1'b1;
-    end else if (!accept) begin
-      in_ready_next = ready_idle;
-    end else if (beat == 3'd7) begin
-      in_ready_next = in_last ? ready_full : 1'b1;
-    end else begin
-      in_ready_next = in_last ? 1'b0 : ready_middle;
-    end
-  end
+  // After a short window the next one waits a cycle, because the parser finishes a
+  // short window one cycle later than a full one.
+  assign ready_if_last = dropping ? ready_after_drop : ((beat == 3'd7) & ready_full);
+  assign ready_if_more = dropping | (beat == 3'd7) | ready_middle;
+  assign ready_if_idle = dropping | ready_idle;
+  assign in_ready_next = accept ? (in_last ? ready_if_last : ready_if_more) : ready_if_idle;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -143,17 +139,24 @@ module ovp_lane_landing
     end
   end
 
+  // The slots are written from the landing register a cycle after each beat lands,
+  // so that in_data drives one register and every clock gate below is enabled from
+  // registers alone. Beat 7 reaches the strip shifter from the landing register.
+  logic [3:0] land_slot_select;
+
+  assign land_slot_select = 4'b0001 << land_slot;
+
   // mark landed beats, so missing bytes read as zero
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_present <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        if (store & (slot == 2'(s))) begin
-          if (beat == 3'd0) begin
+        if (land_valid & land_slot_select[s]) begin
+          if (land_beat_select[0]) begin
             slot_present[s] <= 8'b0000_0001;
           end else begin
-            slot_present[s][beat] <= 1'b1;
+            slot_present[s] <= slot_present[s] | land_beat_select;
           end
         end
       end
@@ -166,7 +169,7 @@ module ovp_lane_landing
       logic beat_enable;
       logic beat_clk;
 
-      assign beat_enable = store & (slot == 2'(s)) & (beat == 3'(b));
+      assign beat_enable = land_valid & land_slot_select[s] & land_beat_select[b];
 
       ovp_clock_gate u_gate (
         .clk       (clk),
@@ -178,19 +181,21 @@ module ovp_lane_landing
       logic [BEAT_BITS-1:0] beat_data;
 
       always_ff @(posedge beat_clk) begin
-        beat_data <= in_data;
+        beat_data <= land_data;
       end
 
       assign slot_beats[s][b] = beat_data;
     end
   end
 
-  // keep the landed beat for the parser, with its index also one-hot
+  // Keep the landed beat for the parser, with its index also one-hot. The landing
+  // register takes in_data in every cycle that a beat may be stored, and land_valid
+  // tells whether it was.
   logic land_clk;
 
   ovp_clock_gate u_land_gate (
     .clk       (clk),
-    .enable    (store),
+    .enable    (in_ready & ~dropping),
     .test_mode (test_mode),
     .gated_clk (land_clk)
   );
@@ -208,12 +213,10 @@ module ovp_lane_landing
   end
 
   always_ff @(posedge clk) begin
-    if (store) begin
-      land_last <= in_last | (beat == 3'd7);
-      land_beat <= beat;
-      land_beat_select <= 8'b0000_0001 << beat;
-      land_slot <= slot;
-    end
+    land_last <= in_last | (beat == 3'd7);
+    land_beat <= beat;
+    land_beat_select <= 8'b0000_0001 << beat;
+    land_slot <= slot;
   end
 
 endmodule

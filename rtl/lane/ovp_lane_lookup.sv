@@ -19,39 +19,45 @@ module ovp_lane_lookup
   output logic                  key_accepted,
 
   // response pins
-  input  logic                  lookup_rsp_valid,
-  input  logic                  lookup_rsp_hit,
+  input  logic                            lookup_rsp_valid,
+  input  logic                            lookup_rsp_hit,
+  input  logic [TEMPLATE_INDEX_BITS-1:0]  lookup_rsp_template,
+  input  logic [INSTANCE_BITS-1:0]        lookup_rsp_instance,
 
-  // response owner
-  output logic                  response_fire,
-  output logic                  response_hit,
-  output logic [1:0]            response_slot
+  // registered response and its owner
+  output logic                            response_fire,
+  output logic                            response_hit,
+  output logic [1:0]                      response_slot,
+  output logic [TEMPLATE_INDEX_BITS-1:0]  response_template,
+  output logic [INSTANCE_BITS-1:0]        response_instance
 );
 
   logic                spare_valid;
   logic [KEY_BITS-1:0] spare_key;
-  logic                head_free;
+  logic                head_empty;
 
   // hold the request until the map-cache takes it
   assign key_accepted = lookup_req_valid & lookup_req_ready;
-  assign head_free = ~lookup_req_valid | lookup_req_ready;
+  assign head_empty = ~lookup_req_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lookup_req_valid <= 1'b0;
       spare_valid <= 1'b0;
+    end else if (head_empty) begin
+      lookup_req_valid <= spare_valid | push;
+      spare_valid <= spare_valid & push;
     end else begin
-      if (head_free) begin
-        lookup_req_valid <= spare_valid | push;
-        spare_valid <= spare_valid & push;
-      end else begin
-        spare_valid <= spare_valid | push;
-      end
+      lookup_req_valid <= ~lookup_req_ready;
+      spare_valid <= spare_valid | push;
     end
   end
 
+  // The key register loads only while the request is idle, so that lookup_req_ready
+  // reaches no enable. An accepted request leaves one idle cycle behind it, which
+  // costs nothing at one request a window.
   always_ff @(posedge clk) begin
-    if (head_free) begin
+    if (head_empty) begin
       if (spare_valid) begin
         lookup_req_key <= spare_key;
       end else if (push) begin
@@ -61,12 +67,28 @@ module ovp_lane_lookup
   end
 
   // The spare register catches a key while the previous one still waits, and the
-  // ingress credits make sure that a third never arrives. It takes every new key,
-  // which keeps lookup_req_ready off its enable.
+  // ingress credits make sure that a third never arrives.
   always_ff @(posedge clk) begin
     if (push) begin
       spare_key <= push_key;
     end
+  end
+
+  // register the response pins
+  logic response_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= lookup_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_hit <= lookup_rsp_hit;
+    response_template <= lookup_rsp_template;
+    response_instance <= lookup_rsp_instance;
   end
 
   // queue the slots of requests in flight, answered in request order
@@ -75,8 +97,7 @@ module ovp_lane_lookup
   logic [1:0]      owner_read;
   logic [2:0]      owner_count;
 
-  assign response_fire = lookup_rsp_valid & (owner_count != 3'd0) & ~clearing;
-  assign response_hit = lookup_rsp_hit;
+  assign response_fire = response_valid & (owner_count != 3'd0) & ~clearing;
   assign response_slot = owner[owner_read];
 
   always_ff @(posedge clk) begin

@@ -10,6 +10,10 @@ module ovp_lane_strip
   input  logic [3:0][7:0][BEAT_BITS-1:0] slot_beats,
   input  logic [3:0][7:0]                slot_present,
 
+  // beat 7, still in the landing register
+  input  logic                           beat7_valid,
+  input  logic [BEAT_BITS-1:0]           beat7_data,
+
   // coarse stage
   input  logic                           extract_fire,
   input  logic [1:0]                     extract_slot,
@@ -33,11 +37,14 @@ module ovp_lane_strip
   logic [3:0][2:0]           fine_q;
   logic [TAIL_BITS-1:0]      inner;
 
-  // select the slot and zero the beats that never landed
+  // Select the slot and zero the beats that never landed. Beat 7 is written to its
+  // slot a cycle after the extraction starts, so it comes from the landing register,
+  // and a window that ends early has none.
   always_comb begin
-    for (int b = 3; b < 8; b++) begin
+    for (int b = 3; b < 7; b++) begin
       window[b] = slot_beats[extract_slot][b] & {BEAT_BITS{slot_present[extract_slot][b]}};
     end
+    window[7] = beat7_data & {BEAT_BITS{beat7_valid}};
   end
 
   assign tail = {window[3][111:0], window[4], window[5], window[6], window[7]};

@@ -10,7 +10,7 @@ module ovp_lane_template
   input  logic                           clearing,
   input  logic [7:0]                     clear_address,
 
-  // read on a map-cache hit, straight from the response pins
+  // read on a map-cache hit, from the registered response
   input  logic                           response_fire,
   input  logic                           response_hit,
   input  logic [1:0]                     response_slot,
@@ -55,8 +55,7 @@ module ovp_lane_template
     end
   end
 
-  // Let the lane read from the response pins take the port in the last gates,
-  // because the pins arrive late in the cycle.
+  // let a lane read take the port
   assign enable = read | other_enable;
   assign write = ~read & other_write;
   assign address = read ? response_template : other_address;
