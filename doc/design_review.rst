@@ -1,0 +1,128 @@
+Taiko-OVP design review
+=======================
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second reading of the plan and the requirements added cases R1 to R5. Each row gives the failing case, its severity, what was done, and the bench run, check or recorded run that covers it. Bench runs are named as ``level: run``, after the run's plusargs.
+
+Serious faults
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The kit's SRAM model ORs each write into the old word. Rewriting a map-cache entry from template 0x05 to 0x0A reads back 0x0F, a cleared valid bit stays set, and an array that starts unknown makes the first lookup's hit unknown.
+     - serious
+     - The project's own SRAM models overwrite the whole word and are named to sign-off as the macros' models. Every table is cleared by a 256-address walk after ``rst_n``, and ``in_ready``, ``lookup_req_ready`` and table commands wait for it.
+     - ``ovp_lane: test=tables``, ``ovp_map_cache: test=workload`` and ``test=hash``, and sign-off's gate-level runs from random starts
+   * - S2
+     - ``rst_n`` in the middle of a window leaves both data ports out of step, because the reset reaches the flops 3 or 4 edges after the pin.
+     - serious
+     - Windows are framed on ``in_last``. Port behaviour is stated from the synchronizer edges. A cut output window ends without ``out_last``, and the first beat accepted after the table clear starts a new window (R1).
+     - ``ovp_lane: test=reset_ingress`` and ``test=reset_egress``, ``ovp_map_cache: test=reset_core``
+   * - S3
+     - The ring has no ready, so words sent just after ``ring_rst_n`` are lost unseen, and a 4-cycle assertion leaves the ring idle for as little as one edge.
+     - serious
+     - The ring's reset behaviour is stated from the synchronized edges, the master waits four ``ring_clk`` cycles after release, and the minimum assertion is 6 cycles.
+     - ``ovp_lane: test=reset_ring`` and ``test=reset_both``, ``ovp_map_cache: test=reset_ring``, ``test=reset_both`` and ``test=reset_crossing``
+   * - S4
+     - The overlay UDP port registers cross from ``ring_clk`` to ``clk`` with no scheme, so a change from 4790 to 4789 can be seen as 4791 for a cycle.
+     - serious
+     - Every setting used on ``clk`` is a ``clk``-domain register written through the qualified command crossing.
+     - sign-off's crossings check with the schemes listed, ``ovp_lane: test=ports``
+   * - S5
+     - A lane outline of 107 x 107 um cannot hold the lane at 56% utilization.
+     - serious
+     - Outlines are derived from the first synthesis at 56% and near square.
+     - the lane's placed utilization in runs/
+   * - S6
+     - The north and south channels cannot carry lane 1's ingress, lane 0's egress and the ring together.
+     - serious
+     - The egress of lanes 0 and 2 passes through the map-cache as unregistered feedthroughs with a 250 ps budget.
+     - the map-cache's feedthrough budget, every ``ovp_map_cache`` run (each feedthrough bit checked in every cycle), and the top's global route in runs/
+
+Minor faults
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Two VLAN tags and IPv4 with 40 bytes of options put the instance ID in bytes 94 to 96, in beat 6.
+     - minor
+     - The latency table folds on beat 6.
+     - ``ovp_lane: test=status``
+   * - M2
+     - Four window slots leave room for only 2 register-slice cycles.
+     - minor
+     - At most 2 slice cycles in the lane or on the lookup link, and further slices in the top's staging.
+     - ``ovp_lane: test=workload`` with lookups at their 9-cycle bound
+   * - M3
+     - A hit on a template not yet written, and a permitted next protocol that the extraction cannot take, had no status.
+     - minor
+     - Status 6 (template not valid), and the permitted mask covers next protocols 1 to 3 only.
+     - ``ovp_lane: test=status``
+   * - M4
+     - A drop counter read directly from ``clk`` can tear.
+     - minor
+     - Every ring node has the held-read path, and counters run on ``clk``.
+     - ``ovp_lane: test=counter``, ``ovp_map_cache: test=counters``
+   * - M5
+     - The static drop share put the tight figure on the top.
+     - minor
+     - 2.5% for the top and 0.5% for each partition, with bumps at 50 um or less and sources spread under each pad.
+     - sign-off's drop figure at every level (after routing)
+   * - M6
+     - The locked cell ceilings are twice each estimate.
+     - minor
+     - None. The size against the estimates is held by the first synthesis count and the setting of ``REQUEST_QUEUE_DEPTH``.
+     - runs/ record of the first synthesis
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Discarding ingress beats up to the first ``in_last`` after ``rst_n`` loses the first complete window on every lane, because the upstream pipeline also restarts at a window boundary.
+     - serious
+     - The discard rule is removed. The first beat accepted after the table clear is beat 0 of a new window.
+     - ``ovp_lane: test=reset_ingress`` (the first window after the clear is checked)
+   * - R2
+     - For next protocol 3 (Ethernet) the EID and the rewrite were undefined, so a loader and a lane could disagree and every lookup miss.
+     - serious
+     - The EID is the inner destination MAC under the reserved prefix 0003::/16. The template's MACs replace the inner ones, and the inner ethertype and VLAN tags are kept.
+     - ``ovp_lane: test=status`` (Ethernet key and rewrite), ``ovp_lane: test=random``
+   * - R3
+     - With the overlay recognized by port alone, a LISP-GPE packet with I at 0 has its locator status bits looked up as an instance ID, and plain LISP's nonce is read as a next protocol.
+     - serious
+     - The I and P flags must both be 1, or the window leaves unchanged with status 1.
+     - ``ovp_lane: test=status`` (I and P flag cases)
+   * - R4
+     - Ring writes to the staging registers while a command is pending can corrupt a table entry, whether they are taken or dropped silently.
+     - serious
+     - A busy node ignores writes to STAGE and COMMAND and returns them with ``ack`` at 0, and the master resends.
+     - ``ovp_map_cache: test=registers`` and ``ovp_lane: test=status`` (busy refusal)
+   * - R5
+     - Register slices on the lookup link would break the 9-cycle bound at the lane while the map-cache's own bench still reads 8.
+     - minor
+     - No slice is placed on the link, so the map-cache's pins are the lanes' pins. The lookup latency is measured at those pins.
+     - ``ovp_map_cache: test=workload`` (``FIGURE lookup_latency_cycles``) and ``test=latency``

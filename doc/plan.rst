@@ -1,0 +1,181 @@
+Taiko-OVP plan
+==============
+
+Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes of a spine switch. Each lane takes one 128-byte header window every eight cycles at 1.0 GHz, so the block carries 500 Mpps. The design is built on ASAP7 as a top level with two hardened partitions: the lane (``ovp_lane``), placed four times from one abstract, and the map-cache (``ovp_map_cache``), placed once. A register ring on its own 100 MHz clock loads every table. What you see at the ports and registers is specified in the Taiko-OVP interface. This document gives the floorplan, clocking, resets, budgets and the power, scan and threshold-voltage plans.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - SRAMs
+   * - top
+     - ``taiko_ovp``
+     - 1
+     - none of its own
+   * - lane
+     - ``ovp_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - two ``fakeram_256x64`` (instance-table ways), one ``fakeram_256x128`` (template)
+   * - map-cache
+     - ``ovp_map_cache``
+     - ``u_map_cache``
+     - eight ``fakeram_256x128`` (four ways of 256 bits)
+
+The cell counts of the first synthesis, and the outlines derived from them, are under `Area and outlines`_.
+
+Data flow and latency
+---------------------
+
+A window's first beat reaches a top west pin in cycle 0. The top's ingress staging adds two registers, the lane lands and parses the outer header as the beats arrive, looks up the instance, extracts the inner destination and sends the key to the map-cache. The map-cache answers within 9 cycles, the lane reads the template and sends the rewritten first beat, and the top's egress staging adds two more registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - first beat or result at
+   * - top ingress staging
+     - 2
+     - lane pin, cycle 2
+   * - landing and outer parse (overlay header in beat 6 at worst)
+     - 7
+     - cycle 9
+   * - instance table: fold, read, two-way compare
+     - 2
+     - cycle 11
+   * - inner extraction and key register
+     - 1
+     - request pin, cycle 12
+   * - map-cache, request pin to response pin
+     - 9 at most
+     - cycle 21
+   * - response register
+     - 1
+     - cycle 22
+   * - template read
+     - 2
+     - cycle 24
+   * - first output beat
+     - 1
+     - lane pin, cycle 25
+   * - top egress staging
+     - 2
+     - east pin, cycle 27
+
+The bound is 32 cycles, so 5 cycles are spare. The response is registered in the lane before it addresses the template macro, because the lookup link's port budget leaves only 300 ps inside the lane, too little for the macro's address setup and its hold buffers.
+
+Each lane holds four windows in flight. A window holds its slot from its first beat (cycle 2) until its last output beat leaves (cycle 32), 30 cycles, and the fourth window behind it arrives 32 cycles after it. The response register takes one of the two spare slot cycles, so one more register-slice cycle at most may be added inside the lane or on the lookup link. The lookup link has none, so the map-cache's pins are the lanes' pins for the 9-cycle bound. A bench run with 11-cycle lookups drops a lane to 122 Mpps, which confirms that only one cycle is spare.
+
+The map-cache's uncontended lookup takes 4 cycles: the queue register, the set index taken by the macros with the granted key registered beside it, the registered 140-bit compare of each way, and the response register. Three lanes and one table command ahead add 4 more, which gives 8. ``REQUEST_QUEUE_DEPTH`` is 2, because the whole design is over its planned size at every depth and 2 comes nearest. A lane makes one request for each window, so two entries hold the bound.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - relation
+   * - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - core
+   * - ``ring_clk``
+     - 10.0 ns
+     - 10.0 ns
+     - asynchronous to ``clk``
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1. ``test_mode`` bypasses the reset synchronizers and enables every clock gate. Every clock and reset is an input of every level, and each partition builds its own ``clk`` tree from a pin at the centre of its pin edge. The ring clock has a small tree of its own at every level. Registers are clock-gated by group (window slots and beats, queue entries, table result registers), and each gate's test enable is ``test_mode``.
+
+Crossings between the clocks are of three kinds: the two-flop synchronizers of the command request and acknowledge, the staged command and read data that they qualify, and the reset synchronizers. Each is bounded in the constraints by a maximum delay of one ``clk`` period, without clock latency, and its hold check is removed.
+
+Resets
+------
+
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock. A reset therefore takes effect, and lifts, at the 3rd edge after its pin changes, or the 4th if the first flop goes metastable. Functional flops use synchronous resets, because ASAP7's scan flops have no reset pin.
+
+The minimum lengths follow from the handshake that each reset clears:
+
+* ``rst_n``, 40 ``clk`` cycles. A command in flight holds a request toggle on the ring side and an acknowledge toggle on the ``clk`` side, and both must return to 0 together. The ring side sees ``rst_n`` through its own synchronizer, which needs three ``ring_clk`` edges, plus one for metastability: 4 x 10 ns = 40 ns. With a shorter pulse the ``clk`` side can leave reset before the ring side has seen it, and a request toggled in that gap would be taken as a new command.
+* ``ring_rst_n``, 6 ``ring_clk`` cycles. The ring side resets from the 4th edge after the fall at the latest and lifts from the 3rd edge after the rise at the earliest, so a 6-cycle pulse holds the ring idle for at least 5 edges, which flushes all six ring registers' outputs and lets the ``clk`` side (which sees the pulse for 60 cycles) return its half of the handshake to idle.
+
+After ``rst_n`` each lane and the map-cache clear their tables in 256 cycles, so the block takes windows again about 260 cycles after the release.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north: ring pins
+    +------------+--+------------+
+    |  lane 0    |  |  lane 1    |
+    |  R0        |  |  R0        |     channels: 10 um
+    +------------+--+------------+
+    |     |   map-cache    |     |
+    | in  |   R0           | out |     west: ingress pins and staging
+    |     |   macro row    |     |     east: egress pins and staging
+    +------------+--+------------+
+    |  lane 2    |  |  lane 3    |
+    |  MX        |  |  MX        |
+    +------------+--+------------+
+    south: clk, rst_n, scan pins
+
+The lanes abut the die's outer edges, and lanes 2 and 3 are mirrored about the x axis so that every lane's pin edge faces the map-cache. Each lane's lookup link drops straight across the 10 um channel into the map-cache. The egress of lanes 0 and 2 passes through the map-cache as unregistered feedthroughs on M6, entering under the lane's egress pins and leaving on the map-cache's east edge, because a 10 um channel (364 tracks on M4 and M6, about 273 usable) cannot carry lane 1's ingress (131 wires), lane 0's egress (174) and the ring (46) together. The north channel then carries lane 1's ingress and the ring, about 177 wires, and the south channel likewise for lane 3.
+
+Inside the lane, all signal pins are on the south edge, from west to east: ingress, ring, clock and scan, the lookup link, egress. The three macros stand along the north edge, the instance-table ways facing each other west of centre and the template macro in the north-east corner with its pins facing west to the rewrite logic. The window buffers and the strip shifter fill the middle. One shifter serves both the strip and the extraction, because every EID lies at a fixed place in the stripped data.
+
+Inside the map-cache, the eight macros form one row across the middle, a facing pair for each way. Lanes 0 and 1 and their queues lie in the north band, lanes 2 and 3 and theirs in the south band. Each queue hashes its own head key beside the arbiter, which then selects one of four 8-bit set indexes, so the 140-bit key select is off the macro address path. Each way's compare sits at the mouth of its pair's channel.
+
+Area and outlines
+-----------------
+
+The outlines are derived from the first synthesis at 56% utilization, counted as standard cells (flops at the scan flop's size) and macros over the core, and are kept near square. The counts and the derivation are recorded in runs/ with the run that made them, and are copied here at RTL freeze.
+
+Port budgets
+------------
+
+Budgets are delays outside each partition, counted from the mean clock arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - launch
+     - top
+     - capture
+   * - lane request to map-cache, map-cache response to lane
+     - 300 ps in the launching partition (output delay 700 ps)
+     - 300 ps
+     - 300 ps in the capturing partition (input delay 700 ps)
+   * - top ingress register to lane
+     - 650 ps in the top
+     -
+     - 300 ps in the lane (input delay 700 ps)
+   * - lane to top egress register
+     - 300 ps in the lane (output delay 700 ps)
+     - 650 ps in the top, of which 250 ps in the map-cache for lanes 0 and 2
+     -
+
+At the top, ingress inputs have 400 ps of input delay and egress outputs 450 ps of output delay on ``clk``. Ring ports have 4.5 ns on ``ring_clk``, and scan ports 4.5 ns in ``shift``.
+
+Scan
+----
+
+Every flop is a scan flop, and chains never mix clocks. Each level has one chain for each clock in its own logic, so the top has twelve scan ports: two for each lane, two for the map-cache and two for itself. Flops are swapped for scan flops after the floorplan, and the chains are stitched by location after global placement. No chain ends on the first stage of a synchronizer.
+
+Power
+-----
+
+Partitions carry M1 and M2 rails and M5 and M6 straps, with power pins on M6. The M5 straps cross the macros' M4 supply pins. The top adds M7 straps over the partitions and an M8 and M9 mesh, fed from a flip-chip bump array at 50 um pitch or less for each rail, modelled as sources spread over the M9 straps under each bump pad. The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, since the drops of the two levels add. Each ``fakeram_256x64`` is counted at 3 mW and each ``fakeram_256x128`` at 5 mW at full rate.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT cells. SLVT is used only where a path needs it, on at most 28% of the cells at every level, and the share is recorded with each placed run.
