@@ -35,15 +35,25 @@
   "bench": {
     "top": "taiko_ovp_tb",
     "files": [
-      "tb/model/ovp_lane_model.sv",
       "tb/model/ovp_map_cache_model.sv",
+      "tb/model/ovp_lane_model.sv",
+      "tb/model/ovp_ring_master.sv",
       "tb/taiko_ovp_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=rewrite",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset",
+      "+test=command_reset",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -416,6 +416,8 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
      - none
      - 16 to 19 windows accepted by lane 0 to 3, 20 to 23 windows sent by lane 0 to 3 (read)
 
+The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode.
+
 A lane counts a window by its status when its last beat leaves. The top counts a window at its west pins when a beat with ``in_last`` is accepted, and at its east pins when a beat with ``out_last`` leaves. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
 
 A command that names an unknown opcode, table or register, or writes a read-only register, ends with done and error set and changes nothing.
