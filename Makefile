@@ -23,10 +23,11 @@ all: $(foreach level,$(LEVELS),final-$(level))
 
 # Stage inputs
 # A stage is redone when the content of its inputs changes. inputs.sha is rewritten only then, so that make
-# sees a new date on it alone.
-common_inputs = flow/platform.tcl flow/settings/partitions.tcl flow/settings/$(1).tcl constraints/$(1).sdc
-stage_inputs_floorplan = build/$(1)/synth/synth.v \
+# sees a new date on it alone. Every stage of the top reads the partitions' views, whose timing can change
+# while their layout view stays the same.
+common_inputs = flow/platform.tcl flow/settings/partitions.tcl flow/settings/$(1).tcl constraints/$(1).sdc \
   $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(call abstract_files,$(partition))))
+stage_inputs_floorplan = build/$(1)/synth/synth.v
 stage_inputs_scan = build/$(1)/floorplan/floorplan.odb
 stage_inputs_macros = build/$(1)/scan/scan.odb
 stage_inputs_pins = build/$(1)/macros/macros.odb
@@ -38,8 +39,9 @@ stage_inputs_final = build/$(1)/route/route.odb flow/corners.tcl
 stage_script_scan = flow/scan_swap.tcl
 stage_script_final = flow/finish.tcl
 stage_script = $(or $(stage_script_$(1)),flow/$(1).tcl)
-abstract_files = build/$(1)/abstract/$(1).lef $(foreach corner,$(CORNERS),build/$(1)/abstract/$(1)_$(corner).lib)
-partition_lefs = $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath build/$(partition)/abstract/$(partition).lef)))
+abstract_dir = build/$(1)/abstract$(if $(filter-out final,$(ABSTRACT_STAGE)),_$(ABSTRACT_STAGE))
+abstract_files = $(call abstract_dir,$(1))/$(1).lef $(foreach corner,$(CORNERS),$(call abstract_dir,$(1))/$(1)_$(corner).lib)
+partition_lefs = $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(abspath $(call abstract_dir,$(partition))/$(partition).lef)))
 
 check_router = @test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk names the router"; exit 1; }
 
@@ -83,21 +85,23 @@ $(foreach level,$(LEVELS),$(eval $(call layout_image,$(level))))
 # Abstract of a partition
 # The views come from the finished layout. ABSTRACT_STAGE=place lets the top start from a placed partition.
 # Each corner's timing view is written in a session of its own, from the constraints without driving cells.
+# Views of an earlier stage go to a folder of their own (abstract_place), so that they never stand in for the
+# finished partition's.
 ABSTRACT_STAGE ?= final
 
 define partition_abstract
-build/$(1)/abstract/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/$(1).sdc \
+$(call abstract_dir,$(1))/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/$(1).sdc \
   build/$(1)/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call abstract_files,$(1)) &: build/$(1)/abstract/inputs.sha
+$(call abstract_files,$(1)) &: $(call abstract_dir,$(1))/inputs.sha
 	$$(check_router)
 	@echo "abstract: $(1) from $(ABSTRACT_STAGE)"
-	@$$(foreach corner,$(CORNERS),LEVEL=$(1) STAGE_DIR=build/$(1)/abstract SDC=constraints/$(1).sdc SDC_VIEW=1 CORNER=$$(corner) \
-	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl > build/$(1)/abstract/$$(corner).log 2>&1 \
-	  || { tail -n 30 build/$(1)/abstract/$$(corner).log; exit 1; };)
+	@$$(foreach corner,$(CORNERS),LEVEL=$(1) STAGE_DIR=$(call abstract_dir,$(1)) SDC=constraints/$(1).sdc SDC_VIEW=1 CORNER=$$(corner) \
+	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl > $(call abstract_dir,$(1))/$$(corner).log 2>&1 \
+	  || { tail -n 30 $(call abstract_dir,$(1))/$$(corner).log; exit 1; };)
 
 abstract-$(1): $(call abstract_files,$(1))
 

@@ -18,10 +18,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Buffer every signal port
-# Sign-off wants a buffer between each switching port and the logic. Repairs keep these buffers.
-buffer_ports -inputs -outputs
-
 # Build the trees of clk and ring_clk
 # The router's own bounds on skew and slew come in CTS_ARGS from the tool setup.
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
@@ -59,7 +55,12 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the nearest leaf of its clock
+# Hang each SRAM clock pin on the register tree
+# An SRAM clock pin loads about as much as 25 register clock pins, and the nearest leaf can be 50 um away.
+# Each pin gets a buffer of its own beside it, fed from the net above the nearest leaf buffer, so that the
+# SRAM is clocked with that leaf's registers and the leaf keeps its slew.
+set sram_buffer [[ord::get_db] findMaster [lindex $clock_buffers 1]]
+set index 0
 foreach {pin root} $sram_clocks {
   lassign [$pin getAvgXY] - pin_x pin_y
   set best {}
@@ -76,8 +77,22 @@ foreach {pin root} $sram_clocks {
   if {$best eq {}} {
     error "no leaf of [$root getName] for [[$pin getInst] getName]"
   }
-  $pin connect $best
-  puts [format "%s clk on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  set driver [[$best getFirstOutput] getInst]
+  set feed $best
+  if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+    set feed [[$driver findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clk by sram_clock_%d on %s, leaf driver %.1f um away" [[$pin getInst] getName] $index \
+    [$feed getName] [expr {$best_distance / 1000.0}]]
+  incr index
 }
 
 # Give a clock of few registers a buffer

@@ -3,6 +3,19 @@
 source $::env(FLOW_DIR)/platform.tcl
 load_stage power
 
+# Keep logic out of the channels
+# Soft blockages over the north and south channels, along the map-cache's width, keep the global placer's
+# bulk of staging logic out of them, so that their tracks stay free for the wires that cross. Rows and taps
+# stay, so that the legalizer can still put the clock tree's and the repairs' buffers there.
+if {$level eq "taiko_ovp"} {
+  set channel_left $map_cache_x
+  set channel_right [expr {$map_cache_x + [lindex $map_cache_die 0]}]
+  foreach channel_bottom [list $lane_height [expr {$die_height - $lane_height - $channel}]] {
+    set channel_top [expr {$channel_bottom + $channel}]
+    create_blockage -soft -region [list $channel_left $channel_bottom $channel_right $channel_top]
+  }
+}
+
 # Spread the cells
 global_placement -timing_driven -density $place_density
 write_db $stage_dir/global.odb
@@ -12,6 +25,28 @@ source $::env(FLOW_DIR)/check_constraints.tcl
 
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# Buffer every signal port
+# Sign-off wants a buffer between each switching port and the logic. They go in ahead of the repairs, so
+# that placed timing already counts them.
+buffer_ports -inputs -outputs
+
+# Hold the port nets
+# Setup repair takes out buffers in its way, and once hung a port's loads straight on the port net. The
+# port nets are kept as they are, and their buffers may still be sized. The clock ports stay free for the
+# trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

@@ -56,6 +56,8 @@ proc report_stage {name timing} {
       set macro_area [expr {$macro_area + $inst_area}]
     } elseif {[string match TAPCELL* [$master getName]]} {
       set tap_area [expr {$tap_area + $inst_area}]
+    } elseif {[string match FILLER* [$master getName]]} {
+      continue
     } else {
       incr cells
       set area [expr {$area + $inst_area}]

@@ -7,6 +7,8 @@ load_stage cts
 set_propagated_clock [all_clocks]
 
 # Route globally
+# The router writes a congestion report only when overflow is left, so reports of an earlier run go first.
+file delete -force $stage_dir/congestion.rpt $stage_dir/congestion_repair.rpt
 dict for {layers adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
