@@ -2,26 +2,37 @@
 
 CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
-ci: ci-bench ci-layout ci-equiv ci-early
-	@echo "ci: 4 passed, 0 failed"
+ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
+	@echo "ci: 6 passed, 0 failed"
 
-# Run every level's benches under sign-off
-ci-bench:
-	@set -e; for level in $(CI_LEVELS); do \
-	  echo "ci: $(CI_CHECKS) of $$level"; \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(CI_OUT)/$$level; \
-	done
+# Run a level's benches and mutants under sign-off
+define ci_bench
+ci-bench-$(1):
+	@echo "ci: $(CI_CHECKS) of $(1)"
+	@signoff run signoff/$(1).toml --only $(CI_CHECKS) -j 2 --out $(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 \
+	  || { tail -n 40 $(CI_OUT)/$(1).log; echo "ci: $(1) failed"; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)|figures' $(CI_OUT)/$(1).log
+
+.PHONY: ci-bench-$(1)
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_bench,$(level))))
+
+$(foreach level,$(CI_LEVELS),ci-bench-$(level)): | $(CI_OUT)
+
+$(CI_OUT):
+	@mkdir -p $@
 
 # Place the lane and hold it to its floorplan and scan targets
 # The check must also reject the bad lane in tests/cases, or it proves nothing.
-ci-layout: place-ovp_lane
+ci-layout: place-ovp_lane | $(CI_OUT)
 	@echo "ci: floorplan and scan check of the placed lane"
 	@LEVEL=ovp_lane CHECK_DEF=build/ovp_lane/place/place.def openroad -exit -no_init flow/check_floorplan.tcl
 	@echo "ci: floorplan check of the bad lane, which must fail"
 	@if LEVEL=ovp_lane CHECK_DEF=tests/cases/floorplan_bad_lane.def openroad -exit -no_init flow/check_floorplan.tcl \
-	  > build/ci_bad_floorplan.log 2>&1; then \
+	  > $(CI_OUT)/bad_floorplan.log 2>&1; then \
 	  echo "ci: the floorplan check passed a bad lane"; exit 1; \
 	else \
 	  echo "ci: the bad lane was rejected"; \
@@ -33,10 +44,10 @@ ci-equiv: place-ovp_lane
 
 # Hold every level's constraints to its limits before routing
 # The top is judged on its netlist, with the partitions' views taken from their placed layouts.
-ci-early: place-ovp_lane place-ovp_map_cache synth-taiko_ovp
+ci-early: place-ovp_lane place-ovp_map_cache synth-taiko_ovp | $(CI_OUT)
 	@$(MAKE) --no-print-directory ABSTRACT_STAGE=place abstract-ovp_lane abstract-ovp_map_cache
 	@signoff run signoff/ovp_lane.toml --early build/ovp_lane/place/place.def --out $(CI_OUT)/early-ovp_lane
 	@signoff run signoff/ovp_map_cache.toml --early build/ovp_map_cache/place/place.def --out $(CI_OUT)/early-ovp_map_cache
-	@signoff run signoff/taiko_ovp.toml --early build/taiko_ovp/synth/synth.v --out $(CI_OUT)/early-taiko_ovp
+	@signoff run signoff/taiko_ovp.toml --early build/taiko_ovp/synth/synth.v -D views=abstract_place --out $(CI_OUT)/early-taiko_ovp
 
-.PHONY: ci ci-bench ci-layout ci-equiv ci-early
+.PHONY: ci ci-layout ci-equiv ci-early

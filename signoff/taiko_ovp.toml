@@ -1,6 +1,10 @@
 include = "signoff/taiko_ovp.limits.toml"
 design = "design.json"
 
+# Folder of the partitions' views: abstract for the finished layouts, abstract_place for CI's early run
+[vars]
+views = "abstract"
+
 [files]
 synth = "build/taiko_ovp/synth/synth.v"
 def = "build/taiko_ovp/final/final.def"
@@ -16,15 +20,15 @@ model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "ovp_lane"
-lef = "build/ovp_lane/abstract/ovp_lane.lef"
+lef = "build/ovp_lane/$views/ovp_lane.lef"
 gds = "build/ovp_lane/final/final.gds"
-lib = { slow = "build/ovp_lane/abstract/ovp_lane_SS.lib", typical = "build/ovp_lane/abstract/ovp_lane_TT.lib", fast = "build/ovp_lane/abstract/ovp_lane_FF.lib" }
+lib = { slow = "build/ovp_lane/$views/ovp_lane_SS.lib", typical = "build/ovp_lane/$views/ovp_lane_TT.lib", fast = "build/ovp_lane/$views/ovp_lane_FF.lib" }
 
 [[macro]]
 name = "ovp_map_cache"
-lef = "build/ovp_map_cache/abstract/ovp_map_cache.lef"
+lef = "build/ovp_map_cache/$views/ovp_map_cache.lef"
 gds = "build/ovp_map_cache/final/final.gds"
-lib = { slow = "build/ovp_map_cache/abstract/ovp_map_cache_SS.lib", typical = "build/ovp_map_cache/abstract/ovp_map_cache_TT.lib", fast = "build/ovp_map_cache/abstract/ovp_map_cache_FF.lib" }
+lib = { slow = "build/ovp_map_cache/$views/ovp_map_cache_SS.lib", typical = "build/ovp_map_cache/$views/ovp_map_cache_TT.lib", fast = "build/ovp_map_cache/$views/ovp_map_cache_FF.lib" }
 
 [[mode]]
 name = "func"
