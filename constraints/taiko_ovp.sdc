@@ -93,9 +93,13 @@ set_output_delay {*}$ring -min 0 $ring_scan_outputs
 # They are static in use and held by case analysis at sign-off, so the flow gives them the whole period.
 # They are timed from the ideal clock edge, without the mean arrival, because their paths into ring_clk
 # registers fall under the crossings' maximum delay, which ignores clock latency.
+# Their hold checks are dropped in the flow. Both are constants in each sign-off mode (case analysis), so a
+# hold check from them never exists there, and in the flow it only asks for padding equal to the clock
+# insertion on every scan enable, clock-gate test enable and reset bypass.
 if {$sdc_mode eq "flow"} {
   set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
   set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
 }
 
 # Raw resets
