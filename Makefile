@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include ci.mk
+include checks.mk
 
 PARTITIONS := ovp_lane ovp_map_cache
 LEVELS := $(PARTITIONS) taiko_ovp
