@@ -117,8 +117,10 @@ if {$sdc_mode eq "flow"} {
 
 # Raw resets
 # rst_n and ring_rst_n are asynchronous and reach only two-flop synchronizers (and, in test mode, their bypass).
-# Bound them to one core period without clock latency, and drop hold, which has no meaning for them.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound them without clock latency, and drop hold, which has no meaning for them. In test mode the raw pins
+# bypass the synchronizers and reach every flop, so the partition takes 700 ps of the one-period bound and
+# leaves 300 ps for the top's wires to it.
+set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Crossings between clk and ring_clk

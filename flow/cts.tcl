@@ -82,15 +82,16 @@ foreach {pin root} $sram_clocks {
   if {[regexp {^BUF} [[$driver getMaster] getName]]} {
     set feed [[$driver findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
+  # Name the buffer and its net apart, or a parasitics reader takes the net's nodes for the buffer's pins.
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s clk by sram_clock_%d on %s, leaf driver %.1f um away" [[$pin getInst] getName] $index \
+  puts [format "%s clk by sram_clock_buffer_%d on %s, leaf driver %.1f um away" [[$pin getInst] getName] $index \
     [$feed getName] [expr {$best_distance / 1000.0}]]
   incr index
 }
