@@ -45,13 +45,31 @@ module taiko_ovp
 );
 
   // synchronize rst_n for the staging and counters
-  logic reset_n;
+  // Each group has a synchronizer of its own, because the ingress and egress strips lie on opposite edges of
+  // the die and one reset net across it takes more than a cycle.
+  logic ingress_reset_n;
+  logic egress_reset_n;
+  logic registers_reset_n;
 
-  ovp_reset_sync u_reset_sync (
+  ovp_reset_sync u_ingress_reset_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
     .test_mode  (test_mode),
-    .reset_n    (reset_n)
+    .reset_n    (ingress_reset_n)
+  );
+
+  ovp_reset_sync u_egress_reset_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (egress_reset_n)
+  );
+
+  ovp_reset_sync u_registers_reset_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .test_mode  (test_mode),
+    .reset_n    (registers_reset_n)
   );
 
   // ingress staging to the lanes
@@ -62,7 +80,7 @@ module taiko_ovp
 
   ovp_top_ingress u_ingress (
     .clk        (clk),
-    .reset_n    (reset_n),
+    .reset_n    (ingress_reset_n),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_last    (in_last),
@@ -105,7 +123,7 @@ module taiko_ovp
     .rst_n            (rst_n),
     .ring_rst_n       (ring_rst_n),
     .test_mode        (test_mode),
-    .reset_n          (reset_n),
+    .reset_n          (registers_reset_n),
     .window_accepted  (in_valid & in_ready & in_last),
     .window_sent      (out_valid & out_ready & out_last),
     .ring_in_valid    (ring_in_valid),
@@ -373,7 +391,7 @@ module taiko_ovp
 
   ovp_top_egress u_egress (
     .clk         (clk),
-    .reset_n     (reset_n),
+    .reset_n     (egress_reset_n),
     .lane_valid  (egress_valid),
     .lane_ready  (egress_ready),
     .lane_last   (egress_last),
