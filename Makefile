@@ -144,3 +144,12 @@ $(STAGES): %: %-$(LEVEL)
 FORCE:
 
 .PHONY: all $(STAGES) FORCE
+
+# README picture
+# doc/taiko_ovp.png is committed, and made by this rule from the top's GDS.
+doc/taiko_ovp.png: build/taiko_ovp/final/final.gds flow/picture.py
+	@GDS=$(abspath $<) IMAGE=$(abspath $@) klayout -zz -r flow/picture.py
+
+picture: doc/taiko_ovp.png
+
+.PHONY: picture

@@ -74,7 +74,22 @@ switch $level {
     place_macro -macro_name $lane3 -location [list $east_x 0] -orientation MX
 
     # Place the map-cache in the middle band
-    place_macro -macro_name [macros_of ovp_map_cache] -location [list $map_cache_x $map_cache_y] -orientation R0
+    set map_cache [macros_of ovp_map_cache]
+    place_macro -macro_name $map_cache -location [list $map_cache_x $map_cache_y] -orientation R0
+
+    # Check that no partition was moved
+    # The placer moves a partition whose pins are off the top's tracks, which would change the channels and
+    # the fit of the die. The settings keep every position on that grid.
+    foreach {name x y} [list $lane0 0 $north_y $lane1 $east_x $north_y $lane2 0 0 $lane3 $east_x 0 \
+        $map_cache $map_cache_x $map_cache_y] {
+      set box [[$block findInst $name] getBBox]
+      set placed_x [expr {[$box xMin] / 1000.0}]
+      set placed_y [expr {[$box yMin] / 1000.0}]
+      if {abs($placed_x - $x) > 0.0005 || abs($placed_y - $y) > 0.0005} {
+        error [format "%s was moved from (%.3f, %.3f) to (%.3f, %.3f) to put its pins on the tracks" \
+          $name $x $y $placed_x $placed_y]
+      }
+    }
   }
 }
 

@@ -10,8 +10,8 @@ load_stage power
 if {$level eq "taiko_ovp"} {
   set channel_left $map_cache_x
   set channel_right [expr {$map_cache_x + [lindex $map_cache_die 0]}]
-  foreach channel_bottom [list $lane_height [expr {$die_height - $lane_height - $channel}]] {
-    set channel_top [expr {$channel_bottom + $channel}]
+  foreach {channel_bottom channel_height} [list $lane_height $south_channel [expr {$die_height - $lane_height - $north_channel}] $north_channel] {
+    set channel_top [expr {$channel_bottom + $channel_height}]
     create_blockage -soft -region [list $channel_left $channel_bottom $channel_right $channel_top]
   }
 }

@@ -35,6 +35,60 @@ proc clock_port {iterm} {
   return {}
 }
 
+# Remove the logic that drove a net that has lost its loads
+# The walk goes back through each driver whose outputs all drive nothing, and stops at ports, supplies and
+# cells that still have a load elsewhere.
+proc remove_driver_cone {net} {
+  set block [ord::get_db_block]
+  set queue [list [$net getName]]
+  while {$queue ne {}} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTerms] ne {}} {
+      continue
+    }
+    set drivers {}
+    set loaded 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach inst $drivers {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set inputs {}
+      set busy 0
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} {
+          continue
+        }
+        if {![$iterm isOutputSignal]} {
+          lappend inputs [$other getName]
+        } elseif {[$other getName] ne $name} {
+          set busy 1
+        }
+      }
+      if {$busy} {
+        continue
+      }
+      puts "scan: removing [$inst getName] ([[$inst getMaster] getName]), which drove only $name"
+      odb::dbInst_destroy $inst
+      lappend queue {*}$inputs
+    }
+    if {[$net getITerms] eq {}} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # Sort the scan flops by clock
 set chain_clocks {clk ring_clk}
 set flops [dict create clk {} ring_clk {}]
@@ -112,26 +166,13 @@ foreach clock $chain_clocks {
   }
 
   # Drive scan_out[k] from the last flop
-  # The port's old driver (a tie cell in the netlist) is removed with its net.
+  # Synthesis tied the port low and buffered the tie. That cone is removed with its nets, because a buffer
+  # left on a net named after the port is joined to the port again when a netlist is written.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set ties {}
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old_net
-    }
+  if {$old_net ne "NULL"} {
+    remove_driver_cone $old_net
   }
   $scan_out connect $previous
   puts "chain $chain on $clock: [llength $members] flops, ends at [[lindex $members end] getName]"

@@ -26,10 +26,26 @@ set map_cache_die {175.014 139.860}
 # Top arrangement
 # Lanes 0 and 1 abut the north edge, lanes 2 and 3 (mirrored about the x axis) the south edge, and the
 # map-cache sits in the middle band, one channel from each lane. Its west edge is placed so that the lookup
-# pins of both north lanes lie over it. The channel is 9.99 um, 37 rows and 185 sites, so that the top's rows
-# and sites fit its die exactly, under the 10 um limit.
-set channel 9.99
-set map_cache_x 40.0
+# pins of both north lanes lie over it.
+# The macro placer moves a partition until its pins lie on the top's tracks, so every position here is on
+# that grid and nothing moves. Pins on M3 (pitch 0.036 um) and M5 (0.048 um) put a partition's x on a grid of
+# 0.144 um. The map-cache's pins on M6 (0.064 um) put its y on a grid of 0.064 um. The lanes have no signal
+# pin on a horizontal layer, so their y is free.
+# The channel between the west and east lanes must make 123.282 + channel a multiple of 0.144 and the die
+# width 2 x 123.282 + channel a whole number of sites. The widest such channel under 10 um is 9.774 um (181
+# sites). Lanes 1 and 3 then stand at x = 133.056 um (924 x 0.144) and the die is 256.338 um wide (4,747
+# sites).
+# The channels south and north of the map-cache must make 123.390 + south channel a multiple of 0.064, and
+# together a whole number of rows. Equal channels would be 6.21 um wide, the only such width under 10 um, so
+# the two differ. The south channel of 9.986 um puts the map-cache at y = 133.376 um (2,084 x 0.064). The
+# north channel of 9.994 um brings the pair to 19.98 um (74 rows), and the die stays 406.620 um high (1,506
+# rows).
+# The map-cache's west edge at x = 40.032 um (278 x 0.144) puts its east edge at 215.046 um, 0.99 um beyond
+# the end of lane 1's lookup pins at 214.056 um.
+set channel 9.774
+set south_channel 9.986
+set north_channel 9.994
+set map_cache_x 40.032
 
 # Lane pin groups
 # Every lane signal pin is on the south edge, in x ranges of the lane (um). The clock and scan pins are

@@ -6,12 +6,12 @@ source $::env(FLOW_DIR)/settings/partitions.tcl
 lassign $lane_die lane_width lane_height
 set map_cache_height [lindex $map_cache_die 1]
 set die_width [expr {2 * $lane_width + $channel}]
-set die_height [expr {2 * $lane_height + 2 * $channel + $map_cache_height}]
+set die_height [expr {2 * $lane_height + $south_channel + $north_channel + $map_cache_height}]
 # The core is the whole die, because the partitions abut its edges.
 set core_margin 0.0
 set top_layer M7
 set partitions {ovp_lane ovp_map_cache}
-set map_cache_y [expr {$lane_height + $channel}]
+set map_cache_y [expr {$lane_height + $south_channel}]
 
 # Taps
 set macro_halo 1.08
