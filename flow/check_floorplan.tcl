@@ -56,7 +56,13 @@ foreach inst [$block getInsts] {
 
 # Check the outline against the settings
 set die [$block getDieArea]
-set core [$block getCoreArea]
+
+# Take the core from the settings
+# A DEF gives the core only as the span of its rows, which the macro rows cut, so it is rebuilt from the die
+# and the settings' margin.
+set margin [expr {round($core_margin * [$block getDbUnitsPerMicron])}]
+set core [odb::new_Rect [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
 set die_size [list [um [$die dx]] [um [$die dy]]]
 if {abs([lindex $die_size 0] - $die_width) > 0.001 || abs([lindex $die_size 1] - $die_height) > 0.001} {
   fail outline "die [format {%.3f x %.3f} {*}$die_size] um, settings give [format {%.3f x %.3f} $die_width $die_height]"
