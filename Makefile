@@ -76,7 +76,13 @@ build/$(1)/place/place.png: build/$(1)/place/place.odb flow/image.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/image.tcl > build/$(1)/place/image.log 2>&1 \
 	  || { tail -n 20 build/$(1)/place/image.log; exit 1; }
 
-place-$(1): build/$(1)/place/place.odb build/$(1)/place/place.png
+build/$(1)/place/place_func.rpt build/$(1)/place/place_shift.rpt &: build/$(1)/place/place.odb flow/mode_timing.tcl
+	@$$(foreach mode,func shift,LEVEL=$(1) STAGE_DIR=build/$(1)/place SDC=constraints/$(1).sdc MODE=$$(mode) \
+	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/mode_timing.tcl > build/$(1)/place/mode_$$(mode).log 2>&1 \
+	  || { tail -n 20 build/$(1)/place/mode_$$(mode).log; exit 1; }; \
+	  echo "placed timing: $(1) $$(mode) $$$$(grep -E '^(wns|tns)' build/$(1)/place/place_$$(mode).rpt | tr '\n' ' ')";)
+
+place-$(1): build/$(1)/place/place.odb build/$(1)/place/place.png build/$(1)/place/place_func.rpt
 
 .PHONY: place-$(1)
 endef
