@@ -1,0 +1,140 @@
+Runs
+====
+
+Each row is one run that decided something, newest last. Setup is at SS with 5% OCV and 30 ps of uncertainty, hold at FF. Placed figures are in the ``func`` sign-off mode where the row says so, and otherwise in the flow's own mode, which leaves the test controls free. Overflow counts global-route markers after repair, and DRC the router's markers. Area is standard-cell area without fill. A record of each decision is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - level
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - f8ed507
+     - map-cache
+     - place
+     - -141.0
+     - -5,959
+     -
+     -
+     -
+     - 2,276 at synthesis
+     - 2026-12-22_map_cache_address_path.rst
+   * - 593e5a4
+     - map-cache
+     - place
+     - +32.0
+     - 0
+     -
+     -
+     -
+     -
+     - 2026-12-22_map_cache_address_path.rst
+   * - 73ad7b4
+     - lane
+     - final
+     - -193.4
+     - -83,569
+     - +4.5
+     - 0
+     - 0
+     - 6,479
+     - 2026-12-22_lane_port_paths.rst
+   * - 5290421
+     - lane
+     - final
+     - +8.5
+     - 0
+     - +7.1
+     - 5
+     - 0
+     -
+     - 2026-12-22_lane_port_paths.rst
+   * - ff384ca, rows only
+     - top
+     - final
+     - -39.9
+     -
+     - +4.1
+     - 160
+     - 0
+     -
+     - 2026-12-22_top_channels.rst
+   * - ff384ca
+     - top
+     - final
+     - +24.7
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 4,096
+     - 2026-12-22_top_channels.rst
+   * - 11473df
+     - lane
+     - place, ``func``
+     - +4.3
+     - 0
+     -
+     -
+     -
+     - 5,914
+     - this table
+   * - 11473df
+     - lane
+     - final
+     - +21.9
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 6,315
+     - this table
+   * - 11473df
+     - map-cache
+     - place, ``func``
+     - -17.2
+     - -80
+     -
+     -
+     -
+     - 2,092
+     - this table
+   * - 11473df
+     - map-cache
+     - final
+     - +5.7
+     - 0
+     - +7.2
+     - 16
+     - 0
+     - 2,312
+     - this table
+   * - 11473df
+     - top
+     - place, ``func``
+     - +30.3
+     - 0
+     -
+     -
+     -
+     - 3,377
+     - this table
+   * - 11473df
+     - top
+     - final
+     - -20.3
+     - -269
+     - +10.5
+     - 2
+     - 0
+     - 4,004
+     - this table
+
+The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
