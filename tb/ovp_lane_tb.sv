@@ -118,6 +118,8 @@ module ovp_lane_tb;
   int          lookup_min_latency = 9;
   int          lookup_max_latency = 9;
   int          framing_fault_percent = 0;
+  int          hold_beat = -1;
+  bit          lookup_hold = 0;
   int          errors = 0;
 
   typedef struct {
@@ -539,7 +541,7 @@ module ovp_lane_tb;
       end
       if (in_valid === 1'b1 && !ingress_accepted) begin
         // hold the beat until it is taken
-      end else if (frame_active && !chance(ingress_gap_percent)) begin
+      end else if (frame_active && beats_sent != hold_beat && !chance(ingress_gap_percent)) begin
         beat = beats_sent < 8 ? frame.window[1023 - 128*beats_sent -: 128] : random_wide();
         in_valid <= 1'b1;
         in_data <= beat;
@@ -556,7 +558,7 @@ module ovp_lane_tb;
       lookup_req_ready <= 1'b0;
       responses.delete();
     end else begin
-      lookup_req_ready <= !chance(lookup_stall_percent);
+      lookup_req_ready <= !chance(lookup_stall_percent) && !lookup_hold;
     end
     if (responses.size() > 0 && responses[0].due_edge == edge_count + 1) begin
       response = responses.pop_front();
@@ -1469,6 +1471,91 @@ module ovp_lane_tb;
     $display("ring registers checked");
   endtask
 
+  // add an instance in a chosen way and set, with a map-cache key for each protocol
+  task automatic add_instance(int way, logic [7:0] set);
+    instance_t item;
+    key_t key;
+    way_entry_t way_entry;
+    item.id = 24'(random_word());
+    item.id[7:0] = set ^ item.id[23:16] ^ item.id[15:8];
+    item.vrf = 12'(random_word());
+    item.permitted = 3'b111;
+    item.way = way;
+    instances.push_back(item);
+    write_entry(way, set, {64'h0, pack_instance_entry(1, item.id, item.vrf, item.permitted, 8'(random_word()))});
+    for (int protocol = 1; protocol <= 3; protocol++) begin
+      key.vrf = item.vrf;
+      key.next_protocol = 8'(protocol);
+      key.destination = random_destination(8'(protocol));
+      key.eid = eid_of(key.next_protocol, key.destination);
+      keys.push_back(key);
+      way_entry.valid = 1'b1;
+      way_entry.vrf = key.vrf;
+      way_entry.eid = key.eid;
+      way_entry.template_index = 8'(template_indices[random_range(0, template_indices.size() - 2)]);
+      way_entry.instance_id = 24'(random_word());
+      cache.insert(random_range(0, 3), way_entry);
+    end
+  endtask
+
+  // Fill two sets of one way that differ in a single index bit, so that a stuck address bit folds them together.
+  task automatic neighbour_sets();
+    int first;
+    logic [7:0] set;
+    logic [7:0] neighbour;
+    for (int way = 0; way < 2; way++) begin
+      for (int bit_number = 0; bit_number < 8; bit_number++) begin
+        set = 8'(random_word());
+        neighbour = set ^ (8'd1 << bit_number);
+        first = instances.size();
+        add_instance(way, set);
+        add_instance(way, neighbour);
+        check_entry(way, set);
+        check_entry(way, neighbour);
+        send_window(build_window(rewrite_packet(first, 1 + bit_number % 3), random_word()));
+        send_window(build_window(rewrite_packet(first + 1, 1 + bit_number % 3), random_word()));
+      end
+      wait_idle();
+      $display("tables: way %0d neighbour sets checked, %0d windows checked", way, windows_checked);
+    end
+  endtask
+
+  // Hold a window before its last beat while a command reads another set of the way that holds its
+  // instance. The command moves the SRAM output, and the window must keep the result of its own read.
+  // The instances are the 32 fresh ones of neighbour_sets, half in each way.
+  task automatic instance_read_in_pause();
+    int number;
+    int window_number;
+    logic [127:0] data;
+    logic [3:0] status;
+    for (int i = 0; i < 8; i++) begin
+      number = instances.size() - 32 + 4 * i;
+      window_number = windows_accepted;
+      hold_beat = 7;
+      send_window(build_window(rewrite_packet(number, 1 + i % 3), random_word()));
+      wait_ingress_beat(window_number, 6);
+      read_entry(instances[number].way, fold_instance(instances[number].id) ^ random_range(1, 255), data, status);
+      if (status !== 4'b0010)
+        fail($sformatf("read entry during a held window ended with status %b", status));
+      hold_beat = -1;
+      wait_idle();
+    end
+    $display("tables: %0d windows held before their last beat during a table read", 8);
+  endtask
+
+  // Hold lookup_req_ready low while windows arrive back to back, so that the next key waits behind the first.
+  task automatic lookup_backpressure();
+    for (int i = 0; i < 4; i++) begin
+      lookup_hold = 1;
+      for (int k = 0; k < 3; k++)
+        send_window(build_window(rewrite_packet(instances.size() - 1 - 5 * k - i, 1 + k), random_word()));
+      wait_cycles(80);
+      lookup_hold = 0;
+      wait_idle();
+    end
+    $display("tables: %0d windows sent while lookup_req_ready was held low", 12);
+  endtask
+
   task automatic test_tables();
     bit traffic_done;
     int changes;
@@ -1519,6 +1606,11 @@ module ovp_lane_tb;
       end
     join
     $display("tables: %0d entries rewritten during traffic", changes);
+    ingress_gap_percent = 0;
+    egress_stall_percent = 0;
+    neighbour_sets();
+    instance_read_in_pause();
+    lookup_backpressure();
     for (int code = 0; code < 7; code++)
       check_counter(code);
   endtask
@@ -1633,6 +1725,7 @@ module ovp_lane_tb;
     logic [127:0] entry;
     bit saw_busy;
     bit ack;
+    bit returned;
     logic [31:0] value;
     int target;
     for (int beat = 0; beat < 8; beat++) begin
@@ -1660,8 +1753,27 @@ module ovp_lane_tb;
       end else begin
         wait_cycles(40);
       end
+      if (beat == 5) begin
+        @(posedge ring_clk);
+        @(negedge clk);
+      end
       rst_n = 1'b1;
       send_packet(rewrite_packet(0, 1));
+
+      // One taken at the first ring edge after release still meets the ring side in reset, so it ends aborted.
+      if (beat == 5) begin
+        ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)));
+        ring.collect(returned, ack, value);
+        if (!ack)
+          fail("COMMAND at the first ring edge after rst_n not acknowledged");
+        poll_status(status, saw_busy);
+        $display("reset_egress: command at the first ring edge after rst_n ends with status %b", status);
+        if (status !== 4'b0100) begin
+          fail($sformatf("command at the first ring edge after rst_n ends with status %b, expected aborted", status));
+          begin_change(changed_model(2, target, entry));
+          end_change();
+        end
+      end
 
       // A command in the first ring cycle after release ends inside the aborting
       // interval, or waits for the clear and runs. Either is taken.
@@ -1678,7 +1790,7 @@ module ovp_lane_tb;
         $display("reset_egress: command in the first ring cycle after rst_n ends with status %b", status);
         if (status !== 4'b0100 && status !== 4'b0010)
           fail($sformatf("command in the first ring cycle after rst_n ends with status %b", status));
-      end else begin
+      end else if (beat != 5) begin
 
         // one after the wait stays busy through the clear, then runs on the cleared table
         repeat (5) @(posedge ring_clk);
@@ -1730,6 +1842,35 @@ module ovp_lane_tb;
       if (delay % 6 == 0)
         $display("reset_crossing: delay %0d cycles, entry %s", delay, data == 128'h0 ? "cleared" : "written");
     end
+
+    // A port write taken in the first ring cycle after rst_n falls is issued, but reaches the clk side in
+    // reset. It ends aborted, and the port keeps its reset value.
+    for (int lead = 2; lead < 10; lead += 3) begin
+      bit ack;
+      bit returned;
+      logic [31:0] value;
+      stage_words({112'h0, 16'd4789}, 1);
+      @(posedge ring_clk);
+      ring.post(1'b1, node_number, 8'h01, command_word(4'd3, 4'd0, 8'd0));
+      fork
+        begin
+          #(ring_period_ns - real'(lead) * period_ns);
+          pulse_core_reset(60);
+        end
+        begin
+          ring.collect(returned, ack, value);
+          if (!ack)
+            fail("COMMAND just after rst_n fell not acknowledged");
+          poll_status(status, saw_busy);
+        end
+      join
+      $display("reset_crossing: rst_n %0d cycles before a port write, status %b", lead, status);
+      if (status !== 4'b0100)
+        fail($sformatf("port write just after rst_n fell ends with status %b, expected aborted", status));
+      wait_clear();
+      check_port(0, 16'd4790);
+    end
+
     load_population(2, 2, 1);
     random_traffic(40);
     wait_idle();

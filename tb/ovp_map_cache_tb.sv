@@ -217,6 +217,7 @@ module ovp_map_cache_tb;
   // traffic generation
   bit           window_mode = 0;
   bit           burst_mode = 0;
+  bit   [3:0]   burst_lanes = 4'hF;
   int           window_phase [LANES] = '{0, 2, 4, 6};
   logic [139:0] pool_keys [$];
   int           pool_ways [$];
@@ -247,6 +248,7 @@ module ovp_map_cache_tb;
   bit  ring_traffic = 0;
   bit  ring_traffic_running = 0;
   int  ring_commands = 0;
+  int  entry_commands = 0;
 
   // report progress and verdict
 
@@ -476,7 +478,7 @@ module ovp_map_cache_tb;
         request.key = pick_key();
         backlog[lane].push_back(request);
       end
-      if (burst_mode && backlog[lane].size() < 3) begin
+      if (burst_mode && burst_lanes[lane] && backlog[lane].size() < 3) begin
         request.key = pick_key();
         backlog[lane].push_back(request);
       end
@@ -826,6 +828,8 @@ module ovp_map_cache_tb;
     read_data = '0;
     status = STATUS_BUSY;
     ring_commands++;
+    if ((opcode == OPCODE_WRITE_ENTRY || opcode == OPCODE_READ_ENTRY) && table_number < 4)
+      entry_commands++;
     for (int word = 0; word < stage_words; word++)
       ring_post(1'b1, ADDRESS_STAGE + 8'(word), data[32*word +: 32]);
     ring_post(1'b1, ADDRESS_COMMAND, {16'h0, index, table_number, opcode});
@@ -1169,7 +1173,7 @@ module ovp_map_cache_tb;
       fail($sformatf("%s: hits counter %0d (STATUS %h), expected %0d", what, value, status, hits_served));
   endtask
 
-  // Count arbiter slots while four lanes saturate: every cycle serves a lookup or a table command.
+  // Count arbiter slots while the lanes saturate: every cycle serves a lookup or an entry command.
   longint slot_from;
   longint slot_served;
   int     slot_commands;
@@ -1177,7 +1181,7 @@ module ovp_map_cache_tb;
   task automatic begin_slot_window();
     slot_from = edge_count;
     slot_served = total_responses;
-    slot_commands = ring_commands;
+    slot_commands = entry_commands;
   endtask
 
   task automatic end_slot_window(string what);
@@ -1186,10 +1190,10 @@ module ovp_map_cache_tb;
     int     commands;
     cycles = edge_count - slot_from;
     served = total_responses - slot_served;
-    commands = ring_commands - slot_commands;
-    note($sformatf("%s: %0d lookups and %0d table commands in %0d cycles", what, served, commands, cycles));
-    if (served < cycles - commands - 8)
-      fail($sformatf("%s: %0d lookups in %0d saturated cycles with %0d table commands, so slots were lost", what,
+    commands = entry_commands - slot_commands;
+    note($sformatf("%s: %0d lookups and %0d entry commands in %0d cycles", what, served, commands, cycles));
+    if (served < cycles - commands - 4)
+      fail($sformatf("%s: %0d lookups in %0d saturated cycles with %0d entry commands, so slots were lost", what,
                      served, cycles, commands));
   endtask
 
@@ -1359,6 +1363,19 @@ module ovp_map_cache_tb;
     stop_ring_traffic();
     drain_lookups();
     note($sformatf("worst latency back to back: %0d cycles", worst_latency));
+
+    // A served command must not be granted again: with one lane requesting, each command costs it one slot.
+    note("one lane back to back with table commands");
+    burst_lanes = 4'b0001 << $urandom_range(3);
+    burst_mode = 1;
+    start_ring_traffic();
+    wait_cycles(100);
+    begin_slot_window();
+    wait_cycles(4000);
+    end_slot_window("one lane");
+    stop_ring_traffic();
+    drain_lookups();
+    burst_lanes = 4'hF;
     check_counters_exact("after the latency cases");
   endtask
 

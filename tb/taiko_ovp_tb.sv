@@ -2188,6 +2188,43 @@ module taiko_ovp_tb;
       wait_table_clear();
     end
 
+    // A port write that reaches its node in the first ring cycle after rst_n falls is issued before the ring
+    // side sees the reset, but meets the clk side already in reset. It ends aborted, and the port keeps its
+    // reset value. The word reaches the node one ring cycle per node ahead of it.
+    for (int l = 0; l < LANES; l++) begin
+      node = lane_node(l);
+      command = make_command(node, WRITE_REGISTER, 4'd0, 8'd0, 256'd4789);
+      ring_acquire();
+      stage_entry(command);
+      @(posedge ring_clk);
+      master.post(1'b1, node, COMMAND_ADDRESS, {16'h0, command.index, command.table_number, command.opcode});
+      cuts = core_cuts;
+      fork
+        begin
+          #(ring_period_ns * real'(1 + ring_position(node)) - real'(2 + 2 * l) * clk_period_ns);
+          rst_n = 1'b0;
+          repeat (RESET_CYCLES)
+            @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join_none
+      master.collect(returned, ack, data);
+      ring_release();
+      if (!ack)
+        fail("COMMAND just after rst_n fell was not acknowledged");
+      wait_not_busy(node, status);
+      ending = status;
+      if (status !== ABORTED)
+        fail($sformatf("a port write to node %0d just after rst_n fell ended with status %b", node, status));
+      wait (core_cuts > cuts && rst_n === 1'b1);
+      wait_table_clear();
+      run_command(make_command(node, READ_REGISTER, 4'd0, 8'd0, '0), status, result);
+      if (status !== DONE || result[31:0] !== 32'd4790)
+        fail($sformatf("VXLAN-GPE port of node %0d reads %0d after a port write cut by rst_n", node, result[31:0]));
+      note($sformatf("port write to node %0d, %0d ns after rst_n fell, ended with status %b", node, 2 + 2 * l,
+                     ending));
+    end
+
     // A command that reaches lane 0 at the first ring edge after rst_n rises
     // is aborted. One that reaches lane 1 at the sixth, during the table
     // clear, waits for the clear and then runs.
