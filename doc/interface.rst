@@ -466,7 +466,7 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock 
 * After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0.
 * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
 * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
-* On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the 3rd ``ring_clk`` edge after it rises. A command written at the 3rd or 4th edge after the rise may end aborted or wait for the clear and end done, depending on the synchronizer. Ring words are still served, and register reads return the ring side's copies.
+* On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the ``ring_clk`` edge at which it rises. A command written at the 1st to 4th edge after the rise may end aborted or wait for the clear and end done, depending on the synchronizer. Ring words are still served, and register reads return the ring side's copies.
 * A command that ``rst_n`` cuts while it crosses ends aborted, and its entry then reads either cleared or new.
 
 ``ring_rst_n``

@@ -60,12 +60,17 @@ if unexpected:
     sys.exit(1)
 
 # Join copies of the same cell
-# A partition brings its own copies of the standard cells, which are merged into the top's.
+# A partition brings its own copies of the standard cells and SRAM views, which are merged into the top's.
+# Vias are left alone, because each level's DEF names its own vias alike whatever their cut arrays.
+library_names = {cell.name for library in libraries for cell in library.each_cell()}
 for cell in list(layout.each_cell()):
     base = cell.name.split("$")[0]
-    if base != cell.name and layout.has_cell(base):
-        for instance in list(cell.each_parent_inst()):
-            instance.inst().cell_index = layout.cell(base).cell_index()
+    shared = base in library_names or base.startswith("fakeram_")
+    if base != cell.name and shared and layout.has_cell(base):
+        # Repoint each instance in its parent. A copy of the instance array would leave the parent unchanged,
+        # and deleting the copy would then delete its instances too.
+        for parent in list(cell.each_parent_inst()):
+            parent.child_inst().cell_index = layout.cell(base).cell_index()
         layout.delete_cell(cell.cell_index())
 
 layout.write(gds_file)

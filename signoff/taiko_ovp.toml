@@ -55,6 +55,14 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
 
 # raw resets into their two-flop synchronizers in every level
+# raw resets into the partitions, which synchronize them themselves
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_lane*.rst_n", "u_lane*.ring_rst_n", "u_map_cache.rst_n", "u_map_cache.ring_rst_n"]
+modes = ["func"]
+reason = "each partition takes the raw resets into its own two-flop synchronizers, which its own crossings check proves"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -67,10 +75,11 @@ scheme = "synchroniser"
 from = ["u_registers.u_ring_node.request_toggle*", "u_registers.u_ring_node.acknowledge_toggle*"]
 reason = "the request toggle (ring_clk to clk) and the acknowledge toggle (clk to ring_clk) each enter an ovp_sync two-flop synchronizer"
 
-# command and staged entry, held on the ring side until the acknowledge
+# command, held on the ring side until the acknowledge
+# The top's node has no tables, so its staged word never crosses.
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.u_ring_node.command_word*", "u_registers.u_ring_node.stage_data*"]
+from = ["u_registers.u_ring_node.command_word*"]
 reason = "held from the request toggle until the acknowledge returns, and captured on clk only when the synchronized request arrives"
 
 # read data and result, held on the clk side until the ring side copies them
