@@ -1,0 +1,31 @@
+name,figure,value
+ovp_lane,bench_mpps,125
+ovp_lane,cell_area_um2,6314.6
+ovp_lane,core_area_um2,14946.5
+ovp_lane,die_area_um2,15211.8
+ovp_lane,excepted_endpoints,4362
+ovp_lane,exceptions,10
+ovp_lane,hold_slack_ns,0.005128
+ovp_lane,max_delays_ns,1.7
+ovp_lane,period_ns,1
+ovp_lane,power_mw,27.5559
+ovp_lane,setup_slack_ns,0.022564
+ovp_lane,synth_cells,27449
+ovp_lane,timed_endpoints,41936
+ovp_lane,wire_length_um,311094
+ovp_map_cache,bench_cycles,25402
+ovp_map_cache,bench_lookup_latency_cycles,8
+ovp_map_cache,bench_mpps,500
+ovp_map_cache,cell_area_um2,2312.11
+ovp_map_cache,core_area_um2,24138.6
+ovp_map_cache,die_area_um2,24477.5
+ovp_map_cache,excepted_endpoints,4646
+ovp_map_cache,exceptions,10
+ovp_map_cache,hold_slack_ns,0.005348
+ovp_map_cache,max_delays_ns,1.7
+ovp_map_cache,period_ns,1
+ovp_map_cache,power_mw,68.2683
+ovp_map_cache,setup_slack_ns,0.005834
+ovp_map_cache,synth_cells,9786
+ovp_map_cache,timed_endpoints,15481
+ovp_map_cache,wire_length_um,369671
