@@ -1,4 +1,4 @@
-include = "signoff/taiko_ovp.limits.toml"
+include = ["signoff/taiko_ovp.limits.toml", "signoff/taiko_ovp_bumps.toml"]
 design = "design.json"
 
 # Folder of the partitions' views: abstract for the finished layouts, abstract_place for CI's early run
