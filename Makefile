@@ -159,3 +159,12 @@ doc/taiko_ovp.png: build/taiko_ovp/final/final.gds flow/picture.py
 picture: doc/taiko_ovp.png
 
 .PHONY: picture
+
+# Bump sources of the top's drop analysis
+# signoff/taiko_ovp_bumps.toml is committed, and made by this rule from the top's final DEF.
+signoff/taiko_ovp_bumps.toml: build/taiko_ovp/final/final.def flow/bumps.py
+	@python3 flow/bumps.py $< > $@
+
+bumps: signoff/taiko_ovp_bumps.toml
+
+.PHONY: bumps
