@@ -29,3 +29,18 @@ ovp_map_cache,setup_slack_ns,0.005834
 ovp_map_cache,synth_cells,9786
 ovp_map_cache,timed_endpoints,15481
 ovp_map_cache,wire_length_um,369671
+taiko_ovp,bench_latency_cycles,25
+taiko_ovp,bench_mpps,500
+taiko_ovp,cell_area_um2,4004.35
+taiko_ovp,core_area_um2,40419.4
+taiko_ovp,die_area_um2,104232
+taiko_ovp,excepted_endpoints,1286
+taiko_ovp,exceptions,10
+taiko_ovp,hold_slack_ns,0.000209
+taiko_ovp,max_delays_ns,1
+taiko_ovp,period_ns,1
+taiko_ovp,power_mw,189.011
+taiko_ovp,setup_slack_ns,0.003981
+taiko_ovp,synth_cells,17255
+taiko_ovp,timed_endpoints,25771
+taiko_ovp,wire_length_um,237649

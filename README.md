@@ -6,7 +6,7 @@ Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four in
 
 ## Targets and results
 
-Figures come from commit 11473df (layout, one rebuild of every level) and the sign-off runs named in the last column. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
+Figures come from commit 11473df (layout, one rebuild of every level; the lane and the map-cache are unchanged since) and the sign-off runs named in the last column. The whole sign-off runs of the partitions were made on commit eee757c, and the top's on commit a1cb2db, all recorded in `runs/signoff.csv`. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
 
 | target | limit | lane | map-cache | top | from |
 |---|---|---|---|---|---|
@@ -23,22 +23,31 @@ Figures come from commit 11473df (layout, one rebuild of every level) and the si
 | cells, placed | about 24,000, 19,000, 10,000 | 30,609 | 12,963 | 20,335 | `place.rpt`; 155,700 in all against 125,000 |
 | global route overflow, routed | none | 1 | 16 | 2 (0 in the channels) | `route.rpt` |
 | router DRC markers | none | 0 | 0 | 0 | `route.rpt` |
-| static IR drop | 0.5%, 0.5%, 2.5% | not run | not run | not run | |
-| DRC and LVS | no class beyond a stock block's | not run | not run | not run | |
+| sign-off (`signoff run signoff/LEVEL.toml`) | SIGNOFF PASS | PASS | PASS | FAIL on gatesim (ring_reset) and ir, both in signoff/pending | `build/signoff/LEVEL/report.json` |
+| setup and hold at sign-off, extracted, every mode and corner | met | +22.6 ps, +5.1 ps | +5.8 ps, +5.3 ps | +4.0 ps, +0.2 ps | sign-off `slack` |
+| static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.28% | 5.99%, over its limit (pending) | sign-off `ir` |
+| coverage, lines and branches | 90% | 100%, 99.6% | 98.6%, 97.6% | 99.3%, 99.3% | sign-off `coverage` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 28, 20 | 29, 17 | sign-off `mutants` |
+| DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 
 ## Status
 
-The trial netlist is built at full size and placed, routed and streamed to GDS at every level on its designed floorplan. Every level's bench passes under sign-off (12, 9 and 10 runs), and the placed lane is proved equal to its RTL. The closed and open items:
+The design is built at full size and taken through GDS at every level on its designed floorplan. It is not signed off: the lane and the map-cache give SIGNOFF PASS, and the top fails two checks that stand in `signoff/pending`. The closed and open items:
 
 | item | state |
 |---|---|
 | specification, plan and review table (`doc/`) | written; the review table covers the plan's review and a second reading |
-| RTL of every unit at full size, SRAM models and wrappers | done; `REQUEST_QUEUE_DEPTH` is 2 |
-| benches of every level, reference model | pass; mutants pass at the map-cache and the top, and the lane's draw after its last RTL change caught 25 of 30 (26 needed), so better tests for its survivors are open |
+| RTL of every unit at full size, SRAM models and wrappers | done; `REQUEST_QUEUE_DEPTH` is 2; not frozen yet |
+| benches of every level, reference model, mutants, coverage | pass at every level under sign-off; coverage is not in CI yet |
 | constraints by mode, flow through GDS, floorplan and scan check | done; the flow fails on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply |
 | placed timing within 50 ps at every level | met in the `func` mode |
-| whole sign-off runs, the pending list, flat timing with parasitics, coverage, RTL freeze | open |
+| lane and map-cache sign-off | SIGNOFF PASS (`runs/signoff.csv`) |
+| top sign-off | open: static drop 4.95% and 5.99% against 2.5% over the map-cache, and the top bench's `ring_reset` run fails at gate level from an all-ones start (`runs/2026-12-23_top_first_signoff.rst`) |
+| flat timing across the hierarchy with extracted parasitics | open: the project's check (`make check-flat`) was last run before the SRAM clock nets were renamed, when it found unread parasitics on 20 nets and a -40.6 ps shift-mode path from `rst_n` |
+| RTL freeze, outlines as limits, `make signoff` in one target | open |
 | the late change (ECO) | not started |
+
+Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure (scan shift, four-state reset, skew, SLVT share, outlines and channels, flat timing).
 
 The size is over the plan: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices, as `runs/2026-12-22_first_synthesis.rst` explains.
 
