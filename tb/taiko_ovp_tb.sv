@@ -1296,10 +1296,13 @@ module taiko_ovp_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // wait out the ring's idle time after ring_rst_n, then forget words in flight
+  // wait out the ring's idle time after ring_rst_n, then forget words in flight. Until the 4th ring_clk
+  // edge after ring_rst_n falls the ring's output is undefined (interface, Resets), so words that came
+  // out then, from whatever state the flops powered up in, are not stray: count from here.
   task automatic settle_ring();
     wait_ring_cycles(5);
     master.flush();
+    master.stray_words = 0;
   endtask
 
   task automatic wait_table_clear();
