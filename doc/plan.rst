@@ -26,7 +26,7 @@ Levels
      - ``u_map_cache``
      - eight ``fakeram_256x128`` (four ways of 256 bits)
 
-The cell counts of the first synthesis, and the outlines derived from them, are under `Area and outlines`_.
+The cell counts of the frozen design, and the outlines derived from them, are under `Area and outlines`_.
 
 Data flow and latency
 ---------------------
@@ -136,7 +136,39 @@ Inside the map-cache, the eight macros form one row across the middle, a facing 
 Area and outlines
 -----------------
 
-The outlines are derived from the first synthesis at 56% utilization, counted as standard cells (flops at the scan flop's size) and macros over the core, and are kept near square. The counts and the derivation are recorded in runs/ with the run that made them, and are copied here at RTL freeze.
+The RTL was frozen at commit a7632f3. Each partition's outline holds its frozen design at 56% utilization, counted as standard cells and macros over the core, with every flop at the size of its scan twin (SDFHx1, 0.3645 um2). Taps, the clock tree and repair buffers come on top. A core edge is a whole number of sites (0.054 um) and rows (0.27 um), and a partition's die adds 0.54 um on each side. These outlines are fixed, and they are held as limits from here on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells at synthesis
+     - flops
+     - cells at scan size um2
+     - macros um2
+     - core um
+     - utilization
+     - die um
+   * - lane
+     - 27,449
+     - 10,138
+     - 5,626.5
+     - 2,809.0
+     - 122.202 x 122.310 (2,263 sites, 453 rows)
+     - 56.4%
+     - 123.282 x 123.390
+   * - map-cache
+     - 9,786
+     - 3,040
+     - 1,824.7
+     - 11,235.8
+     - 173.934 x 134.190 (3,221 sites, 497 rows)
+     - 56.0%
+     - 175.014 x 135.270
+
+The lane's core was derived from its first synthesis (5,548.2 um2 of cells) and is kept square. The frozen lane fills it to 56.4%. An exact 56.0% would make each side about 0.24 um longer, so the lane keeps the outline at which it closed, which is 56% to the nearest point. The map-cache's width is set by its row of eight macros (133.76 um) and the four channels of about 10 um between each way's facing pair. Its height is then 23,322.3 um2 / 173.934 um = 134.09 um, rounded up to 497 rows. The first synthesis, at a request queue depth of 4, had given 514 rows.
+
+The top's die is set by the partitions and the channels between them. The west and east lanes stand 9.774 um apart, the widest channel under 10 um that keeps both lanes' pins on the top's M3 and M5 tracks, so the die is 2 x 123.282 + 9.774 = 256.338 um wide. The map-cache lies 9.986 um above the south lanes and 9.994 um below the north lanes, the pair of channels under 10 um that puts its M6 pins on the top's tracks and keeps the die a whole number of rows, so the die is 2 x 123.390 + 135.270 + 19.980 = 402.030 um high. The map-cache's west edge is at 40.032 um, so that the lookup pins of both north lanes lie over it.
 
 Port budgets
 ------------

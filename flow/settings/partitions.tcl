@@ -7,21 +7,21 @@
 # on top of the 56%.
 
 # Lane
-# First synthesis: 27,063 cells, 9,968 of them flops, 5,548.2 um2 of cells at scan size.
+# Frozen design (synthesis of a7632f3): 27,449 cells, 10,138 of them flops, 5,626.5 um2 of cells at scan size.
 # Macros: two fakeram_256x64 (16.72 x 42 um) and one fakeram_256x128 (16.72 x 84 um), 2,809.0 um2.
-# (5,548.2 + 2,809.0) / 0.56 = 14,923.6 um2, a square core of 122.16 um.
-# Core 2,263 sites by 453 rows = 122.202 x 122.310 um (55.9%), die 123.282 x 123.390 um.
+# The core of 2,263 sites by 453 rows = 122.202 x 122.310 um, derived from the first synthesis, holds the
+# frozen design at (5,626.5 + 2,809.0) / 14,946.5 = 56.4%, so it stands. Die 123.282 x 123.390 um.
 set lane_die {123.282 123.390}
 
 # Map-cache
-# First synthesis: 11,525 cells, 4,169 of them flops, 2,276.4 um2 of cells at scan size.
-# Macros: eight fakeram_256x128, 11,235.8 um2.
-# (2,276.4 + 11,235.8) / 0.56 = 24,128.9 um2.
+# Frozen design (synthesis of a7632f3, REQUEST_QUEUE_DEPTH 2): 9,786 cells, 3,040 of them flops, 1,824.7 um2
+# of cells at scan size. Macros: eight fakeram_256x128, 11,235.8 um2.
+# (1,824.7 + 11,235.8) / 0.56 = 23,322.3 um2.
 # The width is set by the row of eight macros, 133.76 um, and four channels of about 10 um between the facing
 # macros of each way. A channel of 10 um gives about 200 tracks each on M3 and M5 for the pair's 534 pins.
-# Core 3,221 sites = 173.934 um wide, 24,128.9 / 173.934 = 138.72 um, so 514 rows = 138.780 um high (56.0%),
-# die 175.014 x 139.860 um.
-set map_cache_die {175.014 139.860}
+# Core 3,221 sites = 173.934 um wide, 23,322.3 / 173.934 = 134.09 um, so 497 rows = 134.190 um high (55.96%),
+# die 175.014 x 135.270 um.
+set map_cache_die {175.014 135.270}
 
 # Top arrangement
 # Lanes 0 and 1 abut the north edge, lanes 2 and 3 (mirrored about the x axis) the south edge, and the
@@ -38,8 +38,7 @@ set map_cache_die {175.014 139.860}
 # The channels south and north of the map-cache must make 123.390 + south channel a multiple of 0.064, and
 # together a whole number of rows. Equal channels would be 6.21 um wide, the only such width under 10 um, so
 # the two differ. The south channel of 9.986 um puts the map-cache at y = 133.376 um (2,084 x 0.064). The
-# north channel of 9.994 um brings the pair to 19.98 um (74 rows), and the die stays 406.620 um high (1,506
-# rows).
+# north channel of 9.994 um brings the pair to 19.98 um (74 rows), and the die is 402.030 um high (1,489 rows).
 # The map-cache's west edge at x = 40.032 um (278 x 0.144) puts its east edge at 215.046 um, 0.99 um beyond
 # the end of lane 1's lookup pins at 214.056 um.
 set channel 9.774
