@@ -168,3 +168,14 @@ signoff/taiko_ovp_bumps.toml: build/taiko_ovp/final/final.def flow/bumps.py
 bumps: signoff/taiko_ovp_bumps.toml
 
 .PHONY: bumps
+
+# Sign-off of every level
+# Every level is rebuilt to GDS first. The partitions go before the top, whose levels check reads their
+# verdicts, and the project's own checks follow, each with its bad case.
+signoff: all bumps picture
+	signoff run signoff/ovp_lane.toml
+	signoff run signoff/ovp_map_cache.toml
+	signoff run signoff/taiko_ovp.toml
+	$(MAKE) --no-print-directory checks checks-bad
+
+.PHONY: signoff

@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
 	@echo "ci: 6 passed, 0 failed"
