@@ -92,8 +92,8 @@ set_propagated_clock [all_clocks]
 
 # Leave the ports to sign-off at each level
 # Port budgets count from the mean clock arrival at the level's own registers. Flat, every partition's
-# registers join that mean and move it about 50 ps earlier, so the top's port paths would be timed against
-# another reference than the one they were budgeted on.
+# register joins that mean and moves it earlier, so the top's port paths would be timed against another
+# reference than the one they were budgeted on.
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 
