@@ -38,8 +38,8 @@ Serious faults
    * - S5
      - A lane outline of 107 x 107 um cannot hold the lane at 56% utilization.
      - serious
-     - Outlines are derived from the first synthesis at 56% and near square.
-     - the lane's placed utilization in runs/
+     - Outlines are derived at 56% and near square, first from the first synthesis and then from the frozen design.
+     - the plan's Area and outlines, and each partition's placed utilization in runs/
    * - S6
      - The north and south channels cannot carry lane 1's ingress, lane 0's egress and the ring together.
      - serious

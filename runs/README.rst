@@ -136,5 +136,57 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      - 0
      - 4,004
      - this table
+   * - aa096c8
+     - lane
+     - final
+     - +21.9
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 6,315
+     - 2026-12-23_freeze_outlines_drop.rst
+   * - aa096c8
+     - map-cache
+     - place, ``func``
+     - -73.8
+     - -330
+     -
+     -
+     -
+     - 2,099
+     - 2026-12-23_freeze_outlines_drop.rst
+   * - aa096c8
+     - map-cache
+     - final
+     - +3.0
+     - 0
+     - +8.6
+     - 7
+     - 0
+     - 2,284
+     - 2026-12-23_freeze_outlines_drop.rst
+   * - aa096c8
+     - top
+     - place, ``func``
+     - +22.8
+     - 0
+     -
+     -
+     -
+     - 3,384
+     - 2026-12-23_freeze_outlines_drop.rst
+   * - aa096c8
+     - top
+     - final
+     - +46.6
+     - 0
+     - +12.8
+     - 2
+     - 0
+     - 3,893
+     - 2026-12-23_freeze_outlines_drop.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
+
+The rows of commit aa096c8 come from one rebuild of every level on the frozen RTL and the fixed outlines (4 threads a run). The lane came out the same as at commit 11473df. The top's two overflow markers lie in the north and south channels, each one track over the adjusted capacity with free tracks beneath, and the router cleared both.

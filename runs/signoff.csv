@@ -16,31 +16,31 @@ ovp_lane,wire_length_um,311094
 ovp_map_cache,bench_cycles,25402
 ovp_map_cache,bench_lookup_latency_cycles,8
 ovp_map_cache,bench_mpps,500
-ovp_map_cache,cell_area_um2,2312.11
-ovp_map_cache,core_area_um2,24138.6
-ovp_map_cache,die_area_um2,24477.5
+ovp_map_cache,cell_area_um2,2284.19
+ovp_map_cache,core_area_um2,23340.2
+ovp_map_cache,die_area_um2,23674.1
 ovp_map_cache,excepted_endpoints,4646
 ovp_map_cache,exceptions,10
-ovp_map_cache,hold_slack_ns,0.005348
+ovp_map_cache,hold_slack_ns,0.007572
 ovp_map_cache,max_delays_ns,1.7
 ovp_map_cache,period_ns,1
-ovp_map_cache,power_mw,68.2683
-ovp_map_cache,setup_slack_ns,0.005834
+ovp_map_cache,power_mw,68.1511
+ovp_map_cache,setup_slack_ns,0.010991
 ovp_map_cache,synth_cells,9786
 ovp_map_cache,timed_endpoints,15481
-ovp_map_cache,wire_length_um,369671
+ovp_map_cache,wire_length_um,362868
 taiko_ovp,bench_latency_cycles,25
 taiko_ovp,bench_mpps,500
-taiko_ovp,cell_area_um2,4004.35
-taiko_ovp,core_area_um2,40419.4
-taiko_ovp,die_area_um2,104232
+taiko_ovp,cell_area_um2,3892.98
+taiko_ovp,core_area_um2,39242.8
+taiko_ovp,die_area_um2,103056
 taiko_ovp,excepted_endpoints,1286
 taiko_ovp,exceptions,10
-taiko_ovp,hold_slack_ns,0.000209
+taiko_ovp,hold_slack_ns,0.012847
 taiko_ovp,max_delays_ns,1
 taiko_ovp,period_ns,1
-taiko_ovp,power_mw,189.011
-taiko_ovp,setup_slack_ns,0.003981
+taiko_ovp,power_mw,188.651
+taiko_ovp,setup_slack_ns,0.054574
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25771
-taiko_ovp,wire_length_um,237649
+taiko_ovp,wire_length_um,232815
