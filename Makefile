@@ -170,12 +170,21 @@ bumps: signoff/taiko_ovp_bumps.toml
 .PHONY: bumps
 
 # Sign-off of every level
-# Every level is rebuilt to GDS first. The partitions go before the top, whose levels check reads their
-# verdicts, and the project's own checks follow, each with its bad case.
-signoff: all bumps picture
-	signoff run signoff/ovp_lane.toml
-	signoff run signoff/ovp_map_cache.toml
-	signoff run signoff/taiko_ovp.toml
+# Every level is rebuilt to GDS first. The partitions are signed off before the top, whose levels check reads
+# their verdicts, and one after the other, because each run writes its figures into runs/signoff.csv. The
+# project's own checks, each with its bad case, can run beside them.
+signoff-ovp_lane: final-ovp_lane
+	signoff run signoff/ovp_lane.toml --record
+
+signoff-ovp_map_cache: final-ovp_map_cache | signoff-ovp_lane
+	signoff run signoff/ovp_map_cache.toml --record
+
+signoff-taiko_ovp: final-taiko_ovp bumps picture signoff-ovp_lane signoff-ovp_map_cache
+	signoff run signoff/taiko_ovp.toml --record
+
+signoff-checks: all
 	$(MAKE) --no-print-directory checks checks-bad
 
-.PHONY: signoff
+signoff: signoff-taiko_ovp signoff-checks
+
+.PHONY: signoff signoff-checks $(foreach level,$(LEVELS),signoff-$(level))
