@@ -107,7 +107,7 @@ Each lane keeps four windows in flight. With the map-cache answering within its 
 Egress
 ------
 
-Every window leaves as exactly eight beats, with ``out_last`` on the eighth, in the order in which the lane received it. ``out_meta``, ``out_length`` and ``out_status`` are constant over the eight beats of a window. While ``out_valid`` is 1 and ``out_ready`` is 0, the beat and these fields hold.
+Every window leaves as exactly eight beats, with ``out_last`` on the eighth, in the order in which the lane received it. ``out_meta``, ``out_length`` and ``out_status`` are constant over the eight beats of a window. While ``out_valid`` is 1 and ``out_ready`` is 0, the beat and these fields hold. While ``out_valid`` is 0, ``out_data``, ``out_last``, ``out_meta``, ``out_length`` and ``out_status`` carry no meaning, and the receiver must ignore them.
 
 A window that is rewritten (status 0) leaves as the new header of `Rewrite`_, with bytes from ``out_length`` to 127 zero. ``out_meta`` is the outgoing instance ID in bits [31:8] and the template's port class in bits [7:0].
 
