@@ -48,7 +48,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=reset_crossing"
+      "+test=reset_crossing",
+      "+test=counter_wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -236,6 +236,14 @@ module ovp_map_cache_tb;
   longint hits_served = 0;
   longint total_responses = 0;
 
+  // hit streaming
+  bit           streaming = 0;
+  logic [139:0] stream_key [LANES];
+  logic [7:0]   stream_template [LANES];
+  logic [23:0]  stream_instance [LANES];
+  longint       stream_lookups = 0;
+  longint       stream_hits = 0;
+
   // table writes whose moment is not known exactly
   write_record_t history [$];
   int            version = 0;
@@ -590,6 +598,11 @@ module ovp_map_cache_tb;
     forever begin
       @(posedge clk);
       edge_count++;
+
+      // leave the lanes to a hit stream
+      if (streaming)
+        continue;
+
       #(clk_period * 0.2);
       generate_requests();
       drive_lanes();
@@ -603,6 +616,23 @@ module ovp_map_cache_tb;
       check_feedthroughs();
       sample_lanes(edge_count + 1);
     end
+  end
+
+  // Count streamed responses at the falling edge in a block of its own, which keeps a run of a
+  // million cycles to a few seconds where the lane engine would take several times as long.
+  always @(negedge clk) begin
+    if (streaming)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lookup_rsp_valid[lane] !== 1'b0) begin
+          stream_lookups += 1;
+          if (lookup_rsp_hit[lane] === 1'b1 && lookup_rsp_template[8*lane +: 8] === stream_template[lane]
+              && lookup_rsp_instance[24*lane +: 24] === stream_instance[lane])
+            stream_hits += 1;
+          else
+            fail($sformatf("lane %0d: streamed response valid %b hit %b template %02h instance %06h, expected a hit with %02h %06h",
+                           lane, lookup_rsp_valid[lane], lookup_rsp_hit[lane], lookup_rsp_template[8*lane +: 8],
+                           lookup_rsp_instance[24*lane +: 24], stream_template[lane], stream_instance[lane]));
+        end
   end
 
   // count ring edges
@@ -1692,6 +1722,93 @@ module ovp_map_cache_tb;
     check_counters_exact("after counting");
   endtask
 
+  // Hold a hit key on every lane for a number of cycles, then let each lane drop valid once its last
+  // request is taken and count the responses that are still on their way.
+  task automatic run_hit_stream(longint cycles);
+    logic         hit;
+    logic [3:0]   taken;
+    longint       chunk;
+
+    drain_lookups();
+    // take pool keys that still hit, since a later pool entry can overwrite an earlier one
+    for (int lane = 0; lane < LANES; lane++) begin
+      hit = 1'b0;
+      for (int index = lane; index < pool_keys.size() && hit !== 1'b1; index += LANES) begin
+        stream_key[lane] = pool_keys[index];
+        model.lookup(stream_key[lane], hit, stream_template[lane], stream_instance[lane]);
+      end
+      if (hit !== 1'b1)
+        fail($sformatf("lane %0d: no pool key hits", lane));
+    end
+    stream_lookups = 0;
+    stream_hits = 0;
+    streaming = 1;
+
+    @(posedge clk);
+    #(clk_period * 0.2);
+    for (int lane = 0; lane < LANES; lane++)
+      lookup_req_key[140*lane +: 140] = stream_key[lane];
+    lookup_req_valid = 4'hF;
+    for (longint run = 0; run < cycles; run += chunk) begin
+      chunk = cycles - run < 262144 ? cycles - run : 262144;
+      #(clk_period * real'(chunk));
+      note($sformatf("streaming: %0d cycles, %0d lookups, %0d hits", run + chunk, stream_lookups, stream_hits));
+    end
+
+    // release each lane after an edge that takes its request
+    while (lookup_req_valid != '0) begin
+      #(clk_period * 0.55);
+      taken = lookup_req_valid & lookup_req_ready;
+      @(posedge clk);
+      #(clk_period * 0.2);
+      lookup_req_valid = lookup_req_valid & ~taken;
+    end
+    wait_cycles(20);
+    streaming = 0;
+    lookups_served += stream_lookups;
+    hits_served += stream_hits;
+    total_responses += stream_lookups;
+    note($sformatf("streamed %0d lookups and %0d hits in %0d cycles", stream_lookups, stream_hits, cycles));
+  endtask
+
+  task automatic test_counter_wrap();
+    logic [31:0] value;
+    logic [3:0]  status;
+    longint      cycles;
+
+    load_pool(16, 6);
+
+    note("mixed traffic before the long run");
+    burst_mode = 1;
+    wait_cycles(2000);
+    drain_lookups();
+    check_counters_exact("before streaming");
+    note($sformatf("%0d lookups, %0d hits so far", lookups_served, hits_served));
+
+    note("four lanes hitting back to back until the hit count passes bit 20");
+    cycles = longint'(1) << 20;
+    cycles = cycles + 4096 - hits_served;
+    run_hit_stream(cycles);
+    if (hits_served < (longint'(1) << 20) + 1024)
+      fail($sformatf("only %0d hits streamed, short of bit 20", hits_served));
+    read_counter(REGISTER_HITS, value, status);
+    note($sformatf("hits counter %08h, expected %08h", value, 32'(hits_served)));
+    if (status !== STATUS_DONE || value !== 32'(hits_served))
+      fail($sformatf("hits counter %08h (STATUS %h) after the long run, expected %08h", value, status,
+                     32'(hits_served)));
+    read_counter(REGISTER_LOOKUPS, value, status);
+    note($sformatf("lookups counter %08h, expected %08h", value, 32'(lookups_served)));
+    if (status !== STATUS_DONE || value !== 32'(lookups_served))
+      fail($sformatf("lookups counter %08h (STATUS %h) after the long run, expected %08h", value, status,
+                     32'(lookups_served)));
+
+    note("mixed traffic after the long run");
+    burst_mode = 1;
+    wait_cycles(2000);
+    drain_lookups();
+    check_counters_exact("after streaming");
+  endtask
+
   // rst_n alone
 
   bit ring_reads = 0;
@@ -2056,7 +2173,7 @@ module ovp_map_cache_tb;
       void'($urandom(seed));
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
 
-    watchdog_us = 300;
+    watchdog_us = test_name == "counter_wrap" ? 1500 : 300;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2074,6 +2191,7 @@ module ovp_map_cache_tb;
       "hash": test_hash();
       "registers": test_registers();
       "counters": test_counters();
+      "counter_wrap": test_counter_wrap();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
