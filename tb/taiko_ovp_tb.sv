@@ -1533,6 +1533,50 @@ module taiko_ovp_tb;
     note("table entries read back");
   endtask
 
+  // Write a spare entry of each table on every lane, read each back in the
+  // next command, then check that a later write leaves READ0 to READ3 alone.
+  task automatic check_entry_round_trip();
+    command_t writes [$];
+    command_t reads [$];
+    ring_word_t words [$];
+    ring_reply_t replies [$];
+    logic [255:0] first_value [LANES];
+    logic [255:0] width_mask;
+    logic [7:0] index;
+    for (int table_number = 0; table_number < 3; table_number++) begin
+      width_mask = table_number == 2 ? {128'h0, {128{1'b1}}} : {192'h0, {64{1'b1}}};
+      writes = {};
+      reads = {};
+      for (int l = 0; l < LANES; l++) begin
+        index = (table_number == 2 ? 8'hF0 : 8'hE0) | 8'($urandom_range(0, 15));
+        first_value[l] = {$urandom, $urandom, $urandom, $urandom} & width_mask;
+        writes.push_back(entry_command(lane_node(l), table_number, index, first_value[l]));
+        reads.push_back(make_command(lane_node(l), READ_ENTRY, 4'(table_number), index, '0));
+      end
+      write_tables(writes);
+      verify_entries(reads);
+
+      // rewrite the entries and read only the READ registers
+      for (int l = 0; l < LANES; l++)
+        writes[l].data = ~first_value[l] & width_mask;
+      write_tables(writes);
+      words = {};
+      for (int l = 0; l < LANES; l++)
+        for (int w = 0; w < 4; w++)
+          words.push_back('{1'b0, lane_node(l), READ_ADDRESS + 8'(w), 32'h0});
+      ring_acquire();
+      ring_exchange(words, replies);
+      ring_release();
+      for (int l = 0; l < LANES; l++)
+        for (int w = 0; w < 4; w++)
+          if (!replies[4 * l + w].ack || replies[4 * l + w].data !== first_value[l][32*w +: 32])
+            fail($sformatf("READ%0d of lane %0d reads %08h with ack %b after a write to table %0d", w, l,
+                           replies[4 * l + w].data, replies[4 * l + w].ack, table_number));
+      verify_entries(reads);
+    end
+    note("a spare entry of every lane table written, read straight back and rewritten");
+  endtask
+
   // ------------------------------------------------------------------
   // Workload: four lanes at full rate with table commands at the ring's full rate
 
@@ -1639,6 +1683,7 @@ module taiko_ovp_tb;
     int windows_at_start;
     int windows_at_end;
     int windows_per_lane;
+    int worst_latency;
     real mpps;
 
     windows_per_lane = 400;
@@ -1671,19 +1716,73 @@ module taiko_ovp_tb;
     note($sformatf("latency measured on %0d windows", latency_windows));
 
     drain(1000);
+    worst_latency = max_latency;
+
+    // Short windows give more lookups than the sustained mix, so the latency
+    // bound does not apply to them.
+    note("short lookup windows on every lane at once, table writes still running");
+    latency_checked = 0;
+    for (int round = 0; round < 2; round++) begin
+      lookup_burst(40);
+      drain(1500);
+    end
     churn_on = 0;
     wait (ring_loops == 0);
     note($sformatf("%0d churn rounds of table writes ran during traffic", churn_rounds));
     check_counters();
 
     $display("FIGURE mpps %0.1f", mpps);
-    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE latency_cycles %0d", worst_latency);
     if (mpps < 500.0)
       fail($sformatf("the block carried %0.1f Mpps, under 500", mpps));
-    if (max_latency > LATENCY_BOUND)
-      fail($sformatf("worst latency %0d cycles is over %0d", max_latency, LATENCY_BOUND));
+    if (worst_latency > LATENCY_BOUND)
+      fail($sformatf("worst latency %0d cycles is over %0d", worst_latency, LATENCY_BOUND));
     if (carry_reads == 0)
       fail("no counter read fell across the carry into bit 8");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lookups from every lane in the same cycles
+
+  // Cut a window right after the last byte of its key, so each lane asks for
+  // lookups as often as its ingress allows.
+  function automatic send_item_t short_lookup_item(int lane_index);
+    packet_t packet;
+    route_t route;
+    send_item_t item;
+    lane_result_t result;
+    int last_needed;
+    route = routes[$urandom_range(0, routes.size() - 1)];
+    while (route.protocol == 8'd2 && $urandom_range(0, 3) != 0)
+      route = routes[$urandom_range(0, routes.size() - 1)];
+    packet = base_packet(lane_index);
+    packet.vlan_tags = $urandom_range(0, 3) == 0 ? 1 : 0;
+    packet.ipv6_outer = 0;
+    packet.ipv4_option_bytes = $urandom_range(0, 3) == 0 ? 4 : 0;
+    packet.next_protocol = route.protocol;
+    packet.instance_id = instance_for(route.vrf, route.protocol);
+    packet.inner_destination = route.destination;
+    item.window = build_window(packet, $urandom);
+    item.beats = 8;
+    item.extra_beats = 0;
+    result = model_result(committed, lane_index, item.window);
+    if (result.lookup_made) begin
+      case (result.next_protocol)
+        8'd1: last_needed = result.inner_start + 19;
+        8'd2: last_needed = result.inner_start + 39;
+        default: last_needed = result.inner_start + 13;
+      endcase
+      item.beats = last_needed / 16 + 1;
+    end
+    return item;
+  endfunction
+
+  // queue the same number of windows on every lane in one cycle
+  task automatic lookup_burst(int windows_per_lane);
+    @(negedge clk);
+    for (int w = 0; w < windows_per_lane; w++)
+      for (int l = 0; l < LANES; l++)
+        send_queue[l].push_back(short_lookup_item(l));
   endtask
 
   // ------------------------------------------------------------------
@@ -1698,6 +1797,7 @@ module taiko_ovp_tb;
     check_ring_basics();
     load_tables();
     verify_tables(seed % LANES);
+    check_entry_round_trip();
 
     note("random traffic with gaps, early in_last, extra beats and egress backpressure");
     set_mix(40, 10, 10, 10, 8, 12, 8, 2);
@@ -2366,40 +2466,55 @@ module taiko_ovp_tb;
   endtask
 
   // With test_mode at 1 the synchronizers are bypassed, so rst_n acts at the
-  // first edge. Stalled egress keeps out_valid high up to that edge.
+  // first edge. Two lanes hold a stalled beat on out_valid while the other two
+  // wait idle with in_ready at 1, so both pins have a level to lose at that
+  // edge. The lanes then swap roles.
   task automatic check_bypassed_reset();
     longint start;
     logic [3:0] status;
     logic [255:0] result;
-    note("rst_n with test_mode at 1, egress stalled");
-    for (int l = 0; l < LANES; l++) begin
-      gap_percent[l] = 0;
-      ready_percent[l] = 0;
+    logic [3:0] stalled_lanes;
+    logic [3:0] idle_lanes;
+    for (int pass = 0; pass < 2; pass++) begin
+      stalled_lanes = pass == 0 ? 4'b0101 : 4'b1010;
+      idle_lanes = ~stalled_lanes;
+      note($sformatf("rst_n with test_mode at 1, egress stalled on lanes %b, lanes %b idle", stalled_lanes,
+                     idle_lanes));
+
+      // stall two lanes and let the others drain
+      for (int l = 0; l < LANES; l++) begin
+        gap_percent[l] = 0;
+        ready_percent[l] = stalled_lanes[l] ? 0 : 100;
+        traffic_left[l] = stalled_lanes[l] ? 100000 : 0;
+        traffic_on[l] = stalled_lanes[l];
+      end
+      start = cycle;
+      while (((out_valid & stalled_lanes) !== stalled_lanes || (in_ready & idle_lanes) !== idle_lanes
+              || (out_valid & idle_lanes) !== 4'b0000) && cycle - start < 500)
+        @(negedge clk);
+      if ((out_valid & stalled_lanes) !== stalled_lanes || (in_ready & idle_lanes) !== idle_lanes)
+        fail($sformatf("before the bypassed reset out_valid is %b and in_ready %b", out_valid, in_ready));
+      for (int l = 0; l < LANES; l++)
+        traffic_left[l] = 0;
+
+      // drop rst_n and look after the first edge
+      test_mode = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b0;
+      @(negedge clk);
+      if (in_ready !== 4'b0000 || out_valid !== 4'b0000)
+        fail($sformatf("with test_mode at 1, in_ready is %b and out_valid %b one edge after rst_n fell",
+                       in_ready, out_valid));
+      repeat (RESET_CYCLES - 1)
+        @(negedge clk);
+      rst_n = 1'b1;
+      wait_cycles(8);
+      @(negedge clk);
+      test_mode = 1'b0;
+      wait_table_clear();
     end
-    start_traffic(100000);
-    start = cycle;
-    while (out_valid !== 4'b1111 && cycle - start < 500)
-      @(negedge clk);
-    if (out_valid !== 4'b1111)
-      fail("egress did not fill with out_ready at 0");
-    for (int l = 0; l < LANES; l++)
-      traffic_left[l] = 0;
-    test_mode = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b0;
-    @(negedge clk);
-    if (in_ready !== 4'b0000 || out_valid !== 4'b0000)
-      fail($sformatf("with test_mode at 1, in_ready is %b and out_valid %b one edge after rst_n fell",
-                     in_ready, out_valid));
-    repeat (RESET_CYCLES - 1)
-      @(negedge clk);
-    rst_n = 1'b1;
-    wait_cycles(8);
-    @(negedge clk);
-    test_mode = 1'b0;
     for (int l = 0; l < LANES; l++)
       ready_percent[l] = 100;
-    wait_table_clear();
     start_traffic(10);
     drain(1500);
     run_command(make_command(lane_node(1), READ_REGISTER, 4'd0, 8'd1, '0), status, result);
