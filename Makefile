@@ -60,6 +60,9 @@ build/$(1)/$(2)/$(2).odb: build/$(1)/$(2)/inputs.sha
 	  || { tail -n 30 build/$(1)/$(2)/$(2).log; echo "layout: $(1) $(2) failed"; exit 1; }
 	@cat build/$(1)/$(2)/$(2).rpt
 
+# Each stage writes its DEF beside its database
+build/$(1)/$(2)/$(2).def: build/$(1)/$(2)/$(2).odb ;
+
 $(2)-$(1): build/$(1)/$(2)/$(2).odb
 
 .PHONY: $(2)-$(1)
