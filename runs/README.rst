@@ -190,3 +190,5 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
 The rows of commit aa096c8 come from one rebuild of every level on the frozen RTL and the fixed outlines (4 threads a run). The lane came out the same as at commit 11473df. The top's two overflow markers lie in the north and south channels, each one track over the adjusted capacity with free tracks beneath, and the router cleared both.
+
+A rebuild of every level from an empty build folder on commit 75e4f7f gave every figure of the commit aa096c8 rows again, and is not listed twice (``2026-12-23_bumps_survivors.rst``).

@@ -39,7 +39,7 @@ taiko_ovp,exceptions,10
 taiko_ovp,hold_slack_ns,0.012847
 taiko_ovp,max_delays_ns,1
 taiko_ovp,period_ns,1
-taiko_ovp,power_mw,188.651
+taiko_ovp,power_mw,188.73
 taiko_ovp,setup_slack_ns,0.054574
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25771

@@ -6,14 +6,14 @@ Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four in
 
 ## Targets and results
 
-The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Layout figures come from one rebuild of every level on commit aa096c8, and the sign-off figures from the whole sign-off runs of that layout, recorded in `runs/signoff.csv` and `runs/2026-12-23_freeze_outlines_drop.rst`. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
+The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Layout figures come from one rebuild of every level from an empty build folder on commit 75e4f7f, which repeated the figures of commit aa096c8 exactly. The sign-off figures come from whole sign-off runs of that layout on commit 7de5cb1, with the bumps of commit 8a7de63, recorded in `runs/signoff.csv` and `runs/2026-12-23_bumps_survivors.rst`. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
 
 | target | limit | lane | map-cache | top | from |
 |---|---|---|---|---|---|
 | sign-off (`signoff run signoff/LEVEL.toml`) | SIGNOFF PASS | PASS | PASS | PASS | `build/signoff/LEVEL/report.json` |
 | setup and hold at sign-off, extracted, every mode and corner | met | +22.6 ps, +5.1 ps | +11.0 ps, +7.6 ps | +54.6 ps, +12.8 ps | sign-off `slack` |
 | flat timing, top with every partition, `func` and `shift` at SS and FF | met | | | setup +47.1 ps, hold +6.2 ps at worst | `make check-flat` |
-| static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.30% | 2.29% (VSS), 1.34% (VDD) | sign-off `ir` |
+| static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.30% | 1.27% (VDD), 1.17% (VSS) | sign-off `ir` |
 | core clock, routed, flow's mode | 1.0 GHz | +21.9 ps | +3.0 ps | +46.6 ps | `make final-LEVEL` (`final.rpt`) |
 | hold, routed | met at FF | +6.1 ps | +8.6 ps | +12.8 ps | `final.rpt` |
 | core clock, placed, `func` mode, before the tree | WNS no worse than -50 ps | +4.3 ps | -73.8 ps, over the bound | +22.8 ps | `make place-LEVEL` (`place_func.rpt`) |
@@ -30,14 +30,14 @@ The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the pla
 | global-route overflow, routed | none | 1 | 7 | 2, both in channels, each one track over the adjusted capacity with free tracks | `route.rpt`, `congestion_repair.rpt` |
 | router DRC markers | none | 0 | 0 | 0 | `route.rpt` |
 | coverage, lines and branches | 90% | 100%, 99.6% | 98.6%, 97.6% | 99.3%, 99.3% | sign-off `coverage` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 28, 20 | 29, 17 | sign-off `mutants` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 17 | sign-off `mutants` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 
 The top's static drop rests on the partitions' currents being drawn at every 5.4 um along their M6 supply straps, where the top's M7 straps cross them, as the views now write those straps. With whole straps as single pin shapes, the analysis drew each partition's current down its centre line, and the top's first sign-off read 4.95% and 5.99% on the layout before the freeze (`runs/2026-12-23_freeze_outlines_drop.rst`).
 
 ## Status
 
-The design is built at full size, frozen, and signed off: the lane, the map-cache and the top each give SIGNOFF PASS on the layout of commit aa096c8, and `signoff/pending` is empty. The closed and open items:
+The design is built at full size, frozen, and signed off: the lane, the map-cache and the top each give SIGNOFF PASS on commit 7de5cb1, and `signoff/pending` is empty. The closed and open items:
 
 | item | state |
 |---|---|
@@ -47,11 +47,11 @@ The design is built at full size, frozen, and signed off: the lane, the map-cach
 | benches of every level, reference model, mutants, coverage | pass at every level under sign-off; coverage runs in CI |
 | constraints by mode, flow through GDS, floorplan and scan check | done; the flow fails on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply |
 | lane and map-cache sign-off | SIGNOFF PASS (`runs/signoff.csv`) |
-| top sign-off | SIGNOFF PASS (`runs/signoff.csv`); the static drop on VSS keeps 0.21 points of margin |
+| top sign-off | SIGNOFF PASS (`runs/signoff.csv`); with each bump pad over a crossing of its rail's M8 and M9 straps, the static drop is 1.27% against 2.5% |
 | flat timing across the hierarchy with extracted parasitics | met in both modes at SS and FF (`make check-flat`); the top's port paths are left to sign-off at the top |
 | the project's own checks | scan shift, four-state reset, skew and insertion, SLVT share, outlines and channels, flat timing: all pass on this layout, and each fails its bad case |
 | `make signoff` | rebuilds every level to GDS, then runs sign-off on each level and the project's checks |
-| surviving mutants | open: sign-off's sample leaves 2 in the lane, 2 in the map-cache and 4 at the top (listed in `runs/2026-12-23_freeze_outlines_drop.rst`), each level above its limit; better tests for them are not yet written |
+| surviving mutants | the map-cache's counter survivor is caught by the run `counter_wrap`. Of the 7 left, 5 were traced as equivalent at the ports, the map-cache's ring-node survivor differs only under a reset pulse shorter than the interface allows, and the top's spare-key survivor sits in logic that the top's pins can't reach (`runs/2026-12-23_bumps_survivors.rst`). None is proved formally |
 | the late change (ECO) | not started |
 
 Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure.
