@@ -89,7 +89,7 @@ The top bench was made stronger all the same. With ``test_mode`` at 1, ``rst_n``
 Sign-off
 --------
 
-Whole sign-off runs with ``signoff/pending`` empty gave SIGNOFF PASS at every level. The map-cache and the top were run on commit 7de5cb1, which holds every bench change, and the top's levels check read the partitions' verdicts of these runs. The lane was run on commit 75e4f7f, and nothing that its sign-off reads changed after it but one sentence of the interface::
+Whole sign-off runs with ``signoff/pending`` empty gave SIGNOFF PASS at every level on commit 7de5cb1, which holds every bench change. The top's levels check read the map-cache's verdict of this commit and the lane's of commit 75e4f7f, whose run gave the same figures, and the lane's run on commit 7de5cb1 ended after the top's::
 
     SIGNOFF PASS ovp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ovp_map_cache: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -109,7 +109,7 @@ Whole sign-off runs with ``signoff/pending`` empty gave SIGNOFF PASS at every le
      - 0.43%
      - 100%, 99.6%
      - 28 of 30, 20 of 20
-     - 12, 1.9 s
+     - 12, 2.2 s
    * - map-cache
      - +11.0 ps, +7.6 ps
      - 0.30%
