@@ -4,6 +4,11 @@ CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
+# The top's benches build and run longest, so its run gets most of the cores
+CI_JOBS_ovp_lane := 2
+CI_JOBS_ovp_map_cache := 2
+CI_JOBS_taiko_ovp := 8
+
 ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
 	@echo "ci: 6 passed, 0 failed"
 
@@ -11,7 +16,7 @@ ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
 define ci_bench
 ci-bench-$(1):
 	@echo "ci: $(CI_CHECKS) of $(1)"
-	@signoff run signoff/$(1).toml --only $(CI_CHECKS) -j 2 --out $(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 \
+	@signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(CI_JOBS_$(1)) --out $(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 \
 	  || { tail -n 40 $(CI_OUT)/$(1).log; echo "ci: $(1) failed"; exit 1; }
 	@grep -E '^(PASS|FAIL|SIGNOFF)|figures' $(CI_OUT)/$(1).log
 
