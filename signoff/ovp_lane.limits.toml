@@ -40,3 +40,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_mpps"
 min = 125
+
+# lane outline fixed at RTL freeze from 56% utilization: die 123.282 x 123.390 um (15,211.8 um2); it does not grow, the ECO build included
+[[goal]]
+figure = "die_area_um2"
+max = 15212

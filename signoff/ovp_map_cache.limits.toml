@@ -44,3 +44,8 @@ min = 500
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 9
+
+# map-cache outline fixed at RTL freeze from 56% utilization: die 175.014 x 135.270 um (23,674.1 um2); it does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 23675

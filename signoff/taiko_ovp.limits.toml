@@ -67,3 +67,8 @@ min = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# top die fixed at RTL freeze by the partitions at 56% and channels under 10 um: 256.338 x 402.030 um (103,055.6 um2); it does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 103056
