@@ -173,11 +173,29 @@ check-flat-bad:
 	  CHECK_SDC=tests/cases/flat_bad.sdc CHECK_OUT=$(CHECK_OUT)/bad/flat $(CHECK_STA) checks/flat_timing.tcl,\
 	  $(CHECK_OUT)/bad/flat.log,FAIL flat: hold in func at FF)
 
+# Lookup links of the top through buffers and inverters alone
+check-lookup-taiko_ovp: STAGE = $(call latest_stage,taiko_ovp,final route cts place)
+check-lookup-taiko_ovp:
+	@test -n "$(STAGE)" || { echo "FAIL lookup: taiko_ovp has no placed layout"; exit 1; }
+	@echo "check: lookup links of taiko_ovp at $(STAGE)"
+	@mkdir -p $(CHECK_OUT)/taiko_ovp
+	@CHECK_DEF=build/taiko_ovp/$(STAGE)/$(STAGE).def $(CHECK_RUN) checks/lookup_link.tcl \
+	  > $(CHECK_OUT)/taiko_ovp/lookup.log 2>&1; status=$$?; \
+	  grep -E '^(lookup|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/lookup.log; exit $$status
+
+check-lookup-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: lookup links of tests/cases/lookup_bad_top.def, which must fail"
+	$(call expect_failure,CHECK_DEF=tests/cases/lookup_bad_top.def \
+	  PARTITION_LEFS=tests/cases/lookup_bad_partitions.lef $(CHECK_RUN) checks/lookup_link.tcl,\
+	  $(CHECK_OUT)/bad/lookup.log,FAIL lookup: lane 0 lookup_req_valid .* flop u_valid_stage)
+
 # Every check and every bad case
 CHECK_NAMES := scan reset clock slvt outline
 
-checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat
+checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
+  check-lookup-taiko_ovp
 
-checks-bad: $(foreach name,$(CHECK_NAMES) flat,check-$(name)-bad)
+checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)
 
-.PHONY: checks checks-bad check-flat $(foreach name,$(CHECK_NAMES) flat,check-$(name)-bad)
+.PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)
