@@ -125,4 +125,4 @@ Second reading
      - Register slices on the lookup link would break the 9-cycle bound at the lane while the map-cache's own bench still reads 8.
      - minor
      - No slice is placed on the link, so the map-cache's pins are the lanes' pins. The lookup latency is measured at those pins.
-     - ``ovp_map_cache: test=workload`` (``FIGURE lookup_latency_cycles``) and ``test=latency``
+     - ``ovp_map_cache: test=workload`` (``FIGURE lookup_latency_cycles``) and ``test=latency`` for the latency at the map-cache's pins, and ``make check-lookup-taiko_ovp`` for the top's layout, in which every link bit must pass through buffers and inverters alone
