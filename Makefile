@@ -191,3 +191,28 @@ signoff-checks: all
 signoff: signoff-taiko_ovp signoff-checks
 
 .PHONY: signoff signoff-checks $(foreach level,$(LEVELS),signoff-$(level))
+
+# ECO sources
+# The late change lives in eco/ as patches against the frozen sources. They are applied to a copy in
+# build/eco/src, so that rtl/, tb/ and doc/ stay frozen and the frozen build repeats exactly.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(sort $(shell find rtl tb models -name '*.sv*')) doc/interface.rst
+
+$(ECO_SRC)/inputs.sha: $(ECO_PATCHES) $(ECO_COPIED) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
+	@rm -rf $(addprefix $(ECO_SRC)/,rtl tb models doc) $@
+	@cp --parents $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch --quiet --forward --directory $(ECO_SRC) -p1 < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco: applied $(notdir $(ECO_PATCHES)) in $(ECO_SRC)"
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+.PHONY: eco-src
