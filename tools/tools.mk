@@ -10,15 +10,20 @@ SYNTH_THREADS ?= 4
 SYNTH_VTS ?= RVT LVT
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-SYNTH_LEVELS := ovp_lane ovp_map_cache taiko_ovp
+SYNTH_LEVELS := ovp_lane ovp_map_cache taiko_ovp ovp_lane_eco
 
 # Design file, top module and hardened partitions of each level
 design_file_ovp_lane := designs/ovp_lane.json
 design_file_ovp_map_cache := designs/ovp_map_cache.json
 design_file_taiko_ovp := design.json
+design_file_ovp_lane_eco := designs/ovp_lane_eco.json
 black_boxes_ovp_lane :=
 black_boxes_ovp_map_cache :=
 black_boxes_taiko_ovp := ovp_lane ovp_map_cache
+black_boxes_ovp_lane_eco :=
+
+# The ECO lane is synthesized from the patched copy of the sources, which make eco-src writes
+synth_inputs_ovp_lane_eco := build/eco/src/applied build/eco/src/inputs.sha
 
 design_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(design_file_$(1)))
 design_rtl = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(design_file_$(1)))
@@ -46,7 +51,8 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT, \
 # Synthesize one level
 # The netlist, its log and the stages that guide the equivalence check land in build/LEVEL/synth.
 define synth_level
-build/$(1)/synth/inputs.sha: tools/synth.tcl constraints/$(1).sdc $(design_file_$(1)) $(call design_rtl,$(1)) FORCE
+build/$(1)/synth/inputs.sha: tools/synth.tcl constraints/$$(call design_top,$(1)).sdc $(design_file_$(1)) $(synth_inputs_$(1)) \
+  $(call design_rtl,$(1)) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
