@@ -40,6 +40,13 @@ foreach partition $partitions {
   read_liberty $::env(BUILD)/$partition/abstract/${partition}_$corner.lib
 }
 
+# Pad crowded masters
+# A level may keep free sites beside masters that gather with many pins, such as clock gates and the roots
+# of their gated trees.
+if {[info exists padded_masters]} {
+  set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+}
+
 # Report a stage
 proc report_stage {name timing} {
   global stage_dir

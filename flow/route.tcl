@@ -24,6 +24,14 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Drop the first route's congestion markers
+# An incremental route that leaves no overflow stores no markers, and its report would repeat the first
+# route's.
+set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 write_db $stage_dir/global.odb
 
@@ -49,12 +57,13 @@ proc count_lines {file pattern} {
   return $count
 }
 set drc_markers [count_lines $stage_dir/drc.rpt {violation type}]
+set first_overflow [count_lines $stage_dir/congestion.rpt {violation type}]
 set overflow [count_lines $stage_dir/congestion_repair.rpt {violation type}]
 
 # Write the routed layout before extraction, which drops the router's patches
 save_stage route
 set stream [open $stage_dir/route.rpt a]
-foreach line [list "drc_markers $drc_markers" "overflow_markers $overflow"] {
+foreach line [list "drc_markers $drc_markers" "first_overflow_markers $first_overflow" "overflow_markers $overflow"] {
   puts $line
   puts $stream $line
 }

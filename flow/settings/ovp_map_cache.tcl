@@ -16,8 +16,11 @@ set tap_distance 25
 set row_min_width 14
 
 # Placement
-# Cells are packed to 65% where they gather, which leaves room near the macros' pins for hold buffers.
-set place_density 0.65
+# The bands above and below the macros hold about a quarter of their area in cells. Packed to 65%, the ways'
+# compare logic gathered over the middle ways, and the read data of the outer ways crossed into it on M2 and
+# M4 at the edges of the heap (x = 70.7 and 103.7 um). At 45% the logic spreads along the bands towards
+# its own ways, and leaves room near the macros' pins for hold buffers.
+set place_density 0.45
 
 # Scan
 set scan_port_base 0

@@ -19,7 +19,9 @@ set tap_distance 25
 set row_min_width 14
 
 # Placement
-set place_density 0.65
+# The ring node and the staging logic of the north lanes gathered at 65% in the west strip, where the north
+# channel opens, and left one M2 edge there over capacity. At 55% they spread down the strip.
+set place_density 0.55
 
 # Scan
 # Ports 0 to 9 serve the partitions' chains, so the top's own chains take ports 10 and 11.
