@@ -154,12 +154,23 @@ FORCE:
 
 .PHONY: all $(STAGES) FORCE
 
-# README picture
-# doc/taiko_ovp.png is committed, and made by this rule from the top's GDS.
-doc/taiko_ovp.png: build/taiko_ovp/final/final.gds flow/picture.py
-	@GDS=$(abspath $<) IMAGE=$(abspath $@) klayout -zz -r flow/picture.py
+# Floorplan pictures
+# doc/LEVEL.png is committed, and made by flow/floorplan_picture.py from the level's final DEF, with the
+# partitions' abstracts for the top. It shows outlines, macros, partitions, channels and pins, with the
+# standard cells coloured by the unit in their instance names, and leaves the routing out.
+define floorplan_picture
+doc/$(1).png: build/$(1)/final/final.def flow/floorplan_picture.py flow/settings/$(1).tcl \
+  $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(PARTITIONS),$(call abstract_dir,$(partition))/$(partition).lef))
+	@echo "picture: $(1)"
+	@LEVEL=$(1) DEF=$$(abspath $$<) IMAGE=$$(abspath $$@) PARTITION_LEFS="$(call partition_lefs,$(1))" \
+	  klayout -zz -r flow/floorplan_picture.py > build/$(1)/final/picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/final/picture.log; exit 1; }
+	@tail -n 1 build/$(1)/final/picture.log
+endef
 
-picture: doc/taiko_ovp.png
+$(foreach level,$(LEVELS),$(eval $(call floorplan_picture,$(level))))
+
+picture: $(foreach level,$(LEVELS),doc/$(level).png)
 
 .PHONY: picture
 
