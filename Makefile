@@ -186,15 +186,18 @@ bumps: signoff/taiko_ovp_bumps.toml
 # Sign-off of every level
 # Every level is rebuilt to GDS first. The partitions are signed off before the top, whose levels check reads
 # their verdicts, and one after the other, because each run writes its figures into runs/signoff.csv. The
-# project's own checks, each with its bad case, can run beside them.
+# project's own checks, each with its bad case, can run beside them. SIGNOFF_JOBS sets how many tools each
+# run keeps going at once.
+SIGNOFF_JOBS ?= 8
+
 signoff-ovp_lane: final-ovp_lane
-	signoff run signoff/ovp_lane.toml --record
+	signoff run signoff/ovp_lane.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-ovp_map_cache: final-ovp_map_cache | signoff-ovp_lane
-	signoff run signoff/ovp_map_cache.toml --record
+	signoff run signoff/ovp_map_cache.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-taiko_ovp: final-taiko_ovp bumps picture signoff-ovp_lane signoff-ovp_map_cache
-	signoff run signoff/taiko_ovp.toml --record
+	signoff run signoff/taiko_ovp.toml --record -j $(SIGNOFF_JOBS)
 
 signoff-checks: all
 	$(MAKE) --no-print-directory checks checks-bad
