@@ -17,9 +17,10 @@ set row_min_width 14
 
 # Placement
 # The bands above and below the macros hold about a quarter of their area in cells. Packed to 65%, the ways'
-# compare logic gathered over the middle ways, and the read data of the outer ways crossed into it on M2 and
-# M4 at the edges of the heap (x = 70.7 and 103.7 um). At 45% the logic spreads along the bands towards
-# its own ways, and leaves room near the macros' pins for hold buffers.
+# compare logic gathered over the middle ways at 60 to 80%, and the read data of the outer ways crossed into
+# the heap on M2 and M4 at its edges (x = 70.7 and 103.7 um), over capacity. At 45% the same logic takes more
+# of the bands, at 40 to 50%, and its pins leave those layers room for the wires that cross. It also leaves
+# room near the macros' pins for hold buffers.
 set place_density 0.45
 
 # Scan
