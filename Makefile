@@ -230,3 +230,27 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 eco-src: $(ECO_SRC)/applied
 
 .PHONY: eco-src
+
+# Worst paths of each level at sign-off
+# flow/margins.tcl lists the worst setup endpoints at SS and hold endpoints at FF of a finished level, each with
+# the class of its path, on sign-off's own parasitics. It runs after the level's sign-off.
+MARGIN_OUT := build/margins
+
+define level_margins
+margins-$(1):
+	@mkdir -p $(MARGIN_OUT)
+	@for corner in SS FF; do \
+	  LEVEL=$(1) CORNER=$$$$corner SPEF=build/signoff/$(1)/parasitics/$$$$corner.spef SDC=constraints/$(1).sdc \
+	    REPORT=$(MARGIN_OUT)/$(1)_$$$$corner.txt sta -exit -no_init -no_splash flow/margins.tcl \
+	    > $(MARGIN_OUT)/$(1)_$$$$corner.log 2>&1 || { tail -n 20 $(MARGIN_OUT)/$(1)_$$$$corner.log; exit 1; }; \
+	  tail -n 1 $(MARGIN_OUT)/$(1)_$$$$corner.log; \
+	done
+
+.PHONY: margins-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_margins,$(level))))
+
+margins: $(foreach level,$(LEVELS),margins-$(level))
+
+.PHONY: margins

@@ -28,6 +28,10 @@ if {$level eq "taiko_ovp"} {
 # Read the finished netlist and its parasitics
 read_verilog $build/$level/final/final.v
 link_design $level
+if {![file exists $spef_file]} {
+  puts "margins: no parasitics $spef_file; run the level's sign-off first"
+  exit 1
+}
 read_spef $spef_file
 set ::env(SDC_MODE) func
 set ::clock_tree_built 1
