@@ -34,8 +34,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # Timing repair (ps)
 # Hold repair may add buffers up to a quarter of the cell count, because the SRAM inputs need about 50 ps
 # of hold.
+# Sign-off read the hold of the lookup keys into the request queues 6 ps worse than the flow's single
+# extraction did (1.2 against 7.5 ps at FF), so hold repair aims at 20 ps here.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 20
 set hold_buffer_percent 25
 
 # Routing
