@@ -192,7 +192,13 @@ module taiko_ovp_tb;
       twin = new();
       foreach (lanes[i])
         twin.lanes[i] = lanes[i].copy();
-      twin.cache.ways = cache.ways;
+
+      // Copy the map-cache entry by entry. Verilator unrolls a whole-array
+      // assignment of the ways into 8,192 word copies in one C++ function,
+      // which took the compiler almost 8 minutes on every build of the bench.
+      for (int way = 0; way < 4; way++)
+        for (int set = 0; set < 256; set++)
+          twin.cache.write_entry(way, set, cache.read_entry(way, set));
       return twin;
     endfunction
   endclass
