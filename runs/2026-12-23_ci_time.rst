@@ -83,7 +83,19 @@ Both runs gave the same results. Each of the 10 runs ends with BENCH PASS, the w
 
 Of the 730 s, the three builds take about 220 s, against 1,406 s before, and the mutants' runs about 450 s in both runs.
 
+Whole CI on 4 cores
+-------------------
+
+``make -j 4 ci LAYOUT_CPUS=11-14``, pinned to CPUs 11-14 in a fresh clone of commit a46b7bf with an empty build folder, passed in 1,298 s. The top's checks ended at 1,092 s (bench 200 s, coverage 188 s, mutants 1,085 s on their own clock), and the lane's checks are now the longest path, ending with the whole run at 1,292 s::
+
+    PASS  mutants      2 of 2 items passed, 1085 s
+    figures: bench_mpps=500 bench_latency_cycles=25
+    ...
+    PASS  mutants      2 of 2 items passed, 1292 s
+    figures: bench_mpps=125
+    ci: 6 passed, 0 failed
+
 Not measured
 ------------
 
-CI was not rerun on 12 cores. There the lane's checks took 831 s in the last CI run, so they may now be the longest path, and the split of cores in ``ci.mk`` was left as it is. The lane model's own ``copy()`` is 3,098 lines and compiles in 8 s, off the critical path, and was left. The test dispatch's 55 s could be cut only by keeping the ring tasks out of line, which Verilator refuses (``IMPURE``) while they call the ring master by its hierarchical name.
+CI was not rerun on 12 cores, where the 20-minute aim applies. The split of cores in ``ci.mk`` (8 for the top, 2 for each partition) was left as it is, although the lane's checks now set the length of CI. The lane model's own ``copy()`` is 3,098 lines and compiles in 8 s, off the critical path, and was left. The test dispatch's 55 s could be cut only by keeping the ring tasks out of line, which Verilator refuses (``IMPURE``) while they call the ring master by its hierarchical name.

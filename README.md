@@ -53,7 +53,7 @@ The design is built at full size, frozen, and signed off: the lane, the map-cach
 | flat timing across the hierarchy with extracted parasitics | met in both modes at SS and FF (`make check-flat`); the top's port paths are left to sign-off at the top |
 | the project's own checks | scan shift, four-state reset, skew and insertion, SLVT share, outlines and channels, flat timing: all pass on this layout, and each fails its bad case |
 | `make signoff` | rebuilds every level to GDS, then runs sign-off on each level and the project's checks. Its steps were run one by one from an empty build folder, and `make -n signoff` goes through in a fresh clone, but it has not been run end to end as one command |
-| CI (`.ci/run`) | passes in 1,736 s on 12 cores in a fresh clone of commit ffd277f with the CI settings of commit 4366040, which later commits change only in documents, over the 20-minute aim. Each build of the top bench then took about 8 minutes. It now takes about 70 s on 4 cores, and the top's bench, coverage and mutants there take 732 s against 1,915 s (`runs/2026-12-23_ci_time.rst`). CI has not been timed on 12 cores since |
+| CI (`.ci/run`) | passes in 1,736 s on 12 cores in a fresh clone of commit ffd277f with the CI settings of commit 4366040, which later commits change only in documents, over the 20-minute aim. Each build of the top bench then took about 8 minutes. It now takes about 70 s on 4 cores, and the top's bench, coverage and mutants there take 732 s against 1,915 s (`runs/2026-12-23_ci_time.rst`). On 4 cores a fresh clone of commit a46b7bf passes in 1,298 s, with the lane's checks as the longest path. CI has not been timed on 12 cores since |
 | surviving mutants | the map-cache's counter survivor is caught by the run `counter_wrap`. Of the 7 left, 5 were traced as equivalent at the ports, the map-cache's ring-node survivor differs only under a reset pulse shorter than the interface allows, and the top's spare-key survivor sits in logic that the top's pins can't reach (`runs/2026-12-23_bumps_survivors.rst`). None is proved formally |
 | the late change (ECO) | not started |
 
