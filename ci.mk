@@ -4,10 +4,11 @@ CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The top's benches build and run longest, so its run gets most of the cores
-CI_JOBS_ovp_lane := 2
+# The lane's mutants run longest once the top's bench compiles in about a minute, so the lane gets most of
+# the cores
+CI_JOBS_ovp_lane := 6
 CI_JOBS_ovp_map_cache := 2
-CI_JOBS_taiko_ovp := 8
+CI_JOBS_taiko_ovp := 4
 
 ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
 	@echo "ci: 6 passed, 0 failed"
