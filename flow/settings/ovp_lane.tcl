@@ -19,10 +19,10 @@ set row_min_width 14
 # Placement
 # Cells are packed to 65% where they gather, which leaves room near the macros' pins for hold buffers.
 # The 32 clock gates of the landing buffer gather by the clock pin, each with the root buffer of its gated
-# tree beside it, and their root nets left one M2 edge over capacity. Two free sites on each side of these
-# masters spread the cluster.
+# tree beside it, and their root nets left one M2 edge over capacity. Two free sites on each side of the
+# clock gates spread the cluster. Padding the root buffers as well cost 4 ps of setup at sign-off.
 set place_density 0.65
-set padded_masters {ICGx1_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+set padded_masters {ICGx1_ASAP7_75t_R}
 set padding_sites 2
 
 # Scan
