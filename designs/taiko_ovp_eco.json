@@ -47,6 +47,7 @@
       "+test=workload",
       "+test=traffic +seed=1",
       "+test=traffic +seed=2",
+      "+test=drops",
       "+test=rewrite",
       "+test=core_reset +seed=1",
       "+test=core_reset +seed=2",
