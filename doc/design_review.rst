@@ -1,7 +1,7 @@
 Taiko-OVP design review
 =======================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second reading of the plan and the requirements added cases R1 to R5. Each row gives the failing case, its severity, what was done, and the bench run, check or recorded run that covers it. Bench runs are named as ``level: run``, after the run's plusargs.
+The plan was reviewed before design work by readers who had only the requirements and the plan, and who worked concrete cases through it. A second reading of the plan and the requirements added cases R1 to R5. The plan of the late change to the lane (the ECO) added cases E1 to E5, each fixed in the patched interface specification. Each row gives the failing case, its severity, what was done, and the bench run, check or recorded run that covers it. Bench runs are named as ``level: run``, after the run's plusargs.
 
 Serious faults
 --------------
@@ -126,3 +126,43 @@ Second reading
      - minor
      - No slice is placed on the link, so the map-cache's pins are the lanes' pins. The lookup latency is measured at those pins.
      - ``ovp_map_cache: test=workload`` (``FIGURE lookup_latency_cycles``) and ``test=latency`` for the latency at the map-cache's pins, and ``make check-lookup-taiko_ovp`` for the top's layout, in which every link bit must pass through buffers and inverters alone
+
+Late change
+-----------
+
+The ECO's rows are covered by the lane and top benches as patched in ``eco/bench.patch`` and run on the patched sources under ``signoff/ovp_lane_eco.toml`` and ``signoff/taiko_ovp_eco.toml``. Every lane run also follows each dropped window to the edge at which the interface removes it, and fails if ``out_valid`` is 1 in the next cycle or if a fifth window is taken while four are in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``out_ready`` is 0 from cycle 0 to 100 and six VXLAN-GPE windows with a non-permitted next protocol and bit 15 set arrive 8 cycles apart. Counting a drop when it would have started to leave makes register 23 read 0 at cycle 90 and defers the count without bound, while freeing its slot no later than the frozen design lets an egress remove all six by cycle 60, so a bench and an RTL written from the plan disagree.
+     - serious
+     - A dropped window is removed at the egress head at the first edge at which its first beat could have been loaded into the output register, which can fall while ``out_ready`` is 0. That edge frees its slot and counts it.
+     - ``ovp_lane: test=counter`` (six drops taken and counted while ``out_ready`` is 0, then three drops behind a beat held at beat 0 and at beat 7, with register 23 read during the stall and the fifth window's slot checked against the model)
+   * - E2
+     - About 40 um2 of new cells take the lane from 56.4% to about 56.7% of its fixed core.
+     - minor, raised as serious
+     - The outline stays as fixed at the RTL freeze, so the density rises by the change's area. The plan states the ECO's utilization beside the frozen one.
+     - the placed utilization of the ECO lane in its run record in ``runs/``
+   * - E3
+     - A stalled window with two dropped windows behind it releases both in adjacent cycles. A counter built like the status counters, whose upper half is carried from a registered flag, loses 65,536 counts at 0x0000FFFE.
+     - minor
+     - Register 23 takes a whole 32-bit increment at every edge.
+     - ``ovp_lane: test=counter`` (about 70,000 drops in bursts behind leaving windows and ``out_ready`` stalls, 0xFFFE, 0xFFFF and 0x10000 counted at consecutive edges, register 23 read over the ring throughout)
+   * - E4
+     - While software swaps the two ports, both registers hold 4341, and a LISP-GPE window to 4341 is both recognized on the VXLAN-GPE register and LISP-GPE, left unchanged.
+     - minor
+     - A window whose destination port equals the VXLAN-GPE register is VXLAN-GPE, whatever the LISP-GPE register holds.
+     - ``ovp_lane: test=status`` (both registers at 4790) and ``ovp_lane: test=ports`` (registers made equal during traffic)
+   * - E5
+     - Register 23 holds 5 and ``rst_n`` is held for 40 cycles with no drop in flight. The counter's clock gate never opens, so it still reads 5 after the clear.
+     - minor
+     - The counter's clock gate is open while ``rst_n`` is in effect.
+     - ``ovp_lane: test=reset_egress`` (``rst_n`` with a nonzero count and no drop in flight, register 23 read as the first command after the clear) and ``ovp_lane: test=reset_ingress`` (the same with drops in flight)
