@@ -254,3 +254,36 @@ $(foreach level,$(LEVELS),$(eval $(call level_margins,$(level))))
 margins: $(foreach level,$(LEVELS),margins-$(level))
 
 .PHONY: margins
+
+# ECO of the lane
+# The change is brought into the frozen lane's routed database by a script, not by a new layout run. The
+# chains step reads the frozen scan links, the netlist step makes the target netlist from the resynthesized
+# patched RTL with those links kept, and the ECO step takes the routed database to it and finishes it.
+ECO_DIR := build/ovp_lane_eco
+eco_env = LEVEL=ovp_lane SDC=constraints/ovp_lane.sdc FROZEN_DB=build/ovp_lane/final/final.odb \
+  CHAINS=$(ECO_DIR)/chains/chains.txt ECO_SYNTH=$(ECO_DIR)/synth/synth.v ECO_TARGET=$(ECO_DIR)/eco/target.v
+
+define eco_step
+$(ECO_DIR)/$(1)/inputs.sha: flow/platform.tcl flow/settings/ovp_lane.tcl constraints/ovp_lane.sdc $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(3): $(ECO_DIR)/$(1)/inputs.sha
+	$$(check_router)
+	@echo "eco: $(4)"
+	@$(eco_env) STAGE_DIR=$(ECO_DIR)/$(1) taskset -c $(LAYOUT_CPUS) $(PNR) $(5) > $(ECO_DIR)/$(1)/$(1).log 2>&1 \
+	  || { tail -n 30 $(ECO_DIR)/$(1)/$(1).log; echo "eco: $(4) failed"; exit 1; }
+endef
+
+$(eval $(call eco_step,chains,build/ovp_lane/final/final.odb flow/eco_chains.tcl,$(ECO_DIR)/chains/chains.txt,\
+  frozen scan links,flow/eco_chains.tcl))
+$(eval $(call eco_step,eco,$(ECO_DIR)/synth/synth.v $(ECO_DIR)/chains/chains.txt flow/eco_netlist.tcl,\
+  $(ECO_DIR)/eco/target.v,target netlist,flow/eco_netlist.tcl))
+$(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl,\
+  $(ECO_DIR)/final/final.odb,layout,flow/eco.tcl))
+
+eco-ovp_lane: $(ECO_DIR)/final/final.odb
+	@cat $(ECO_DIR)/final/final.rpt
+
+.PHONY: eco-ovp_lane
