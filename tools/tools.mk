@@ -62,7 +62,7 @@ build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
 	@echo "synthesis: $(1)"
 	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  gatesyn tools/synth.tcl $(1) $(call design_top,$(1)) build/$(1)/synth "$(black_boxes_$(1))" \
-	  $(call design_rtl,$(1)) > build/$(1)/synth/synth.log 2>&1 \
+	  $$(call design_rtl,$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -n 40 build/$(1)/synth/synth.log; echo "synthesis: $(1) failed"; exit 1; }
 	@grep -E '^(Warning|Error)|FLOW-040|^wns|^tns' build/$(1)/synth/synth.log || true
 	@echo "synthesis: $(1) done, build/$(1)/synth/synth.log"
@@ -74,7 +74,7 @@ synth-$(1): build/$(1)/synth/synth.v
 equiv-$(1): build/$(1)/synth/synth.v
 	@EQUIV_LIBS="$(EQUIV_LIBS)" EQUIV_THREADS=$(SYNTH_THREADS) \
 	  tools/equiv.sh $(1) $(call design_top,$(1)) $(or $(EQUIV_NETLIST),build/$(1)/synth/synth.v) \
-	  "$(black_boxes_$(1))" $(call design_rtl,$(1))
+	  "$(black_boxes_$(1))" $$(call design_rtl,$(1))
 
 .PHONY: synth-$(1) equiv-$(1)
 endef
