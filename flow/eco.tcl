@@ -76,7 +76,9 @@ report_corners eco_placed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired to 0 here. The frozen lane's margin would pad every frozen scan link under 10 ps again
+# (686 buffers in the first trial), where the change needs a few.
+repair_timing -hold -hold_margin 0
 
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
