@@ -76,9 +76,9 @@ report_corners eco_placed
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold is repaired to 0 here. The frozen lane's margin would pad every frozen scan link under 10 ps again
-# (686 buffers in the first trial), where the change needs a few.
-repair_timing -hold -hold_margin 0
+# Hold is repaired to just under 0 here, because a margin of 0 or more pads every end that meets hold
+# narrowly. The frozen scan links under 10 ps then took 650 to 690 buffers, where the change needs a few.
+repair_timing -hold -hold_margin -0.1
 
 # Legalize the new and resized cells alone
 foreach inst [$block getInsts] {
