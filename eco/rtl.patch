@@ -145,7 +145,7 @@ index 1d73474..6b2fb9d 100644
    end
  
 diff --git a/rtl/lane/ovp_lane_counters.sv b/rtl/lane/ovp_lane_counters.sv
-index 3e5c1bb..42f9471 100644
+index 3e5c1bb..9ecb50b 100644
 --- a/rtl/lane/ovp_lane_counters.sv
 +++ b/rtl/lane/ovp_lane_counters.sv
 @@ -3,12 +3,17 @@
@@ -167,7 +167,7 @@ index 3e5c1bb..42f9471 100644
  );
  
    logic [6:0] event_q;
-@@ -44,4 +49,34 @@ module ovp_lane_counters (
+@@ -44,4 +49,35 @@ module ovp_lane_counters (
      end
    end
  
@@ -184,6 +184,7 @@ index 3e5c1bb..42f9471 100644
 +
 +  // Count dropped windows with a whole 32-bit add, because removals can come in
 +  // consecutive cycles. The gate stays open during reset so that the clear lands.
++  // The add is qualified by the event as well, because test_mode holds the gate open.
 +  logic drop_clk;
 +
 +  ovp_clock_gate u_drop_gate (
@@ -196,7 +197,7 @@ index 3e5c1bb..42f9471 100644
 +  always_ff @(posedge drop_clk) begin
 +    if (!reset_n) begin
 +      drop_count <= 32'd0;
-+    end else begin
++    end else if (drop_event) begin
 +      drop_count <= drop_count + 32'd1;
 +    end
 +  end
