@@ -1,46 +1,46 @@
 name,figure,value
 ovp_lane,bench_mpps,125
-ovp_lane,cell_area_um2,6314.6
+ovp_lane,cell_area_um2,6457.57
 ovp_lane,core_area_um2,14946.5
 ovp_lane,die_area_um2,15211.8
 ovp_lane,excepted_endpoints,4362
 ovp_lane,exceptions,10
-ovp_lane,hold_slack_ns,0.005128
+ovp_lane,hold_slack_ns,0.005864
 ovp_lane,max_delays_ns,1.7
 ovp_lane,period_ns,1
-ovp_lane,power_mw,27.5559
-ovp_lane,setup_slack_ns,0.022564
+ovp_lane,power_mw,27.7892
+ovp_lane,setup_slack_ns,0.019163
 ovp_lane,synth_cells,27449
 ovp_lane,timed_endpoints,41936
-ovp_lane,wire_length_um,311094
+ovp_lane,wire_length_um,330186
 ovp_map_cache,bench_cycles,25402
 ovp_map_cache,bench_lookup_latency_cycles,8
 ovp_map_cache,bench_mpps,500
-ovp_map_cache,cell_area_um2,2284.19
+ovp_map_cache,cell_area_um2,2356.87
 ovp_map_cache,core_area_um2,23340.2
 ovp_map_cache,die_area_um2,23674.1
 ovp_map_cache,excepted_endpoints,4646
 ovp_map_cache,exceptions,10
-ovp_map_cache,hold_slack_ns,0.007572
+ovp_map_cache,hold_slack_ns,0.008908
 ovp_map_cache,max_delays_ns,1.7
 ovp_map_cache,period_ns,1
-ovp_map_cache,power_mw,68.1511
-ovp_map_cache,setup_slack_ns,0.010991
+ovp_map_cache,power_mw,68.4595
+ovp_map_cache,setup_slack_ns,0.031896
 ovp_map_cache,synth_cells,9786
 ovp_map_cache,timed_endpoints,15481
-ovp_map_cache,wire_length_um,362868
+ovp_map_cache,wire_length_um,366514
 taiko_ovp,bench_latency_cycles,25
 taiko_ovp,bench_mpps,500
-taiko_ovp,cell_area_um2,3892.98
+taiko_ovp,cell_area_um2,4145.68
 taiko_ovp,core_area_um2,39242.8
 taiko_ovp,die_area_um2,103056
 taiko_ovp,excepted_endpoints,1286
 taiko_ovp,exceptions,10
-taiko_ovp,hold_slack_ns,0.012847
+taiko_ovp,hold_slack_ns,0.014051
 taiko_ovp,max_delays_ns,1
 taiko_ovp,period_ns,1
-taiko_ovp,power_mw,188.73
-taiko_ovp,setup_slack_ns,0.054574
+taiko_ovp,power_mw,190.291
+taiko_ovp,setup_slack_ns,0.079148
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25771
-taiko_ovp,wire_length_um,232815
+taiko_ovp,wire_length_um,245341
