@@ -3,6 +3,9 @@
 # Router for the layout stages
 PNR ?= laypnr -exit
 
+# Router hooks of the ECO, read by flow/eco.tcl
+export ECO_HOOKS ?= tools/eco.tcl
+
 # Bounds of the router's clock tree builder, read by flow/cts.tcl
 export CTS_ARGS ?= -max_skew 30 -max_slew 50
 
