@@ -280,7 +280,7 @@ $(eval $(call eco_step,chains,build/ovp_lane/final/final.odb flow/eco_chains.tcl
   frozen scan links,flow/eco_chains.tcl))
 $(eval $(call eco_step,eco,$(ECO_DIR)/synth/synth.v $(ECO_DIR)/chains/chains.txt flow/eco_netlist.tcl,\
   $(ECO_DIR)/eco/target.v,target netlist,flow/eco_netlist.tcl))
-$(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl,\
+$(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl $(ECO_HOOKS),\
   $(ECO_DIR)/final/final.odb,layout,flow/eco.tcl))
 
 eco-ovp_lane: $(ECO_DIR)/final/final.odb

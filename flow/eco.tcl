@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(ECO_HOOKS)
 set ::clock_tree_built 1
 read_db $::env(FROZEN_DB)
 read_sdc $::env(SDC)
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
 # flops join the end of chain 0, so that port net alone is freed.
 global_route -start_incremental
 unset_dont_touch [get_nets -of_objects [get_ports {scan_out[0]}]]
-set changed_nets [update_netlist $::env(ECO_TARGET)]
+set changed_nets [eco_take_netlist $::env(ECO_TARGET)]
 set added {}
 foreach inst [$block getInsts] {
   if {![dict exists $frozen [$inst getName]]} {
