@@ -227,7 +227,7 @@ The late change
 
 The late change drops VXLAN-GPE windows whose instance entry has bit 15 set and whose next protocol that instance does not permit, and counts them in lane register 23. It is specified as a patch of the interface specification, and it is taken in the lane alone, as an ECO on the closed lane layout. The frozen sources, scripts and databases stay as they are, so that ``make`` still rebuilds the frozen design exactly. The change lives in ``eco/`` as patches of the specification, the reference model, the benches and the lane RTL, which ``make eco-src`` applies to a copy in ``build/eco/src``.
 
-The RTL change is a few gates beside the parser's status decision, one drop flag for each egress slot, the removal of a flagged window at the egress head, and a 32-bit counter under its own clock gate: about 270 cells and 35 um2 at synthesis. The new flops are scan flops and join the end of the lane's ``clk`` chain, so that only the link into ``scan_out[0]`` changes. Their clock comes from the existing ``clk`` tree, and the counter's from a small tree under its new gate.
+The RTL change is a few gates beside the parser's status decision, one drop flag for each egress slot, the removal of a flagged window at the egress head, and a 32-bit counter under its own clock gate: about 390 cells and 40 um2 at synthesis. The new flops are scan flops and join the end of the lane's ``clk`` chain, so that only the link into ``scan_out[0]`` changes. Their clock comes from the existing ``clk`` tree, and the counter's from a small tree under its new gate.
 
 The ECO script opens the frozen lane's routed database and takes it to the resynthesized patched netlist. The outline, every pin and the macros stay in place. New cells are placed with every frozen cell locked, frozen cells on failing paths may be sized in place, and only the changed nets are routed again. The fixed outline does not grow, so the lane's utilization rises by the change's area, from 62.4% to about 62.7% with taps, the tree and repairs. This figure is reported beside the frozen one and is not a target of its own.
 

@@ -20,9 +20,9 @@ The ECO top bench fails its two ``both_resets`` runs on every lane::
     ERROR node 1 counter 23 reads 8, expected 0
     ERROR lane 0: the top took 10 windows and sent 10, but the lane counts 8 drops
 
-Register 23 adds one on every edge of its gated clock, and ``test_mode`` holds the gate open for 8 cycles after ``rst_n`` in that run, so the counter moves with no window dropped. This is a fault of the RTL patch against the specification, and a fix of the patch is open. The lane bench ties ``test_mode`` to 0 and cannot see it.
+Register 23 adds one on every edge of its gated clock, and ``test_mode`` holds the gate open for 8 cycles after ``rst_n`` in that run, so the counter moves with no window dropped. This was a fault of the RTL patch against the specification. The lane bench ties ``test_mode`` to 0 and cannot see it. The patch now counts only on a registered drop, with the clock gate's enable as it was, so that the clear still lands during ``rst_n``. With it, the ECO top bench passes 15 of 15 items and the ECO lane bench 16 of 16. Its own cost is 117 cells and 5.4 um2, because the 32 counter flops became enable flops.
 
-Synthesis of the patched lane gives 27,720 cells against the frozen lane's 27,452 (268 more, 39 more flops and one more clock gate), and 7,674.3 um2 of cells against 7,639.4 um2.
+Synthesis of the patched lane gives 27,837 cells against the frozen lane's 27,452 (385 more, 39 more flops and one more clock gate), and 7,679.7 um2 of cells against 7,639.4 um2.
 
 ECO layout
 ----------
@@ -33,7 +33,7 @@ ECO layout
 2. ``flow/eco_netlist.tcl`` swaps the patched netlist's flops for their scan twins as the frozen flow did, keeps every frozen link, and appends the 39 new flops to chain 0 in name order, so that only the link into ``scan_out[0]`` changes.
 3. ``flow/eco.tcl`` opens the frozen routed database, frees the ``scan_out[0]`` net alone, and brings in the target netlist. The new cells are placed with every frozen cell locked, and a tree is built under the new clock gate alone. Repairs run at both corners, with frozen cells sized in place. Then the changed nets are routed, and the rows are filled.
 
-The router's netlist update paired 40 registers by name and changed 167 register and port inputs. It added 327 cells, removed 27, and left 258 nets without their detailed wires. The new flops landed on the existing ``clk`` leaf nets, and the counter's 32 flops on the new gate's output.
+In the first trials, the router's netlist update paired 40 registers by name and changed 167 register and port inputs. It added 327 cells, removed 27, and left 258 nets without their detailed wires. The new flops landed on the existing ``clk`` leaf nets, and the counter's 32 flops on the new gate's output.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +63,19 @@ The router's netlist update paired 40 registers by name and changed 167 register
      - 26
      - -5.3 ps, +7.5 ps
      - ``out_ready`` to the egress beat counter, 5 ps short
+   * - the same, with the fixed RTL patch (commit fac24c3)
+     - 514, 96, 703, 75
+     - 9
+     - +1.2 ps, +6.5 ps
+     - met in the flow; ``out_ready`` to the landing buffer's slot flags is the worst path
 
-A hold margin of exactly 0 ps still padded every end that meets hold narrowly (648 buffers), so the script repairs to -0.1 ps. Every trial routed with no DRC marker. The ECO lane's utilization in the last trial is 62.7% against 62.4% for the frozen lane, both with taps, the tree and repairs (``final.rpt``). At the frozen design's own count, the change adds 34.8 um2 to 7,639.4 um2 of cells at synthesis, about 0.2 points of the core.
+Sign-off's ``slack`` and ``electrical`` checks alone (``signoff run signoff/ovp_lane_eco.toml --only slack,electrical``) pass on the last trial's layout, with setup +1.1 ps and hold +5.9 ps over every mode and corner. No other sign-off check was run on it.
+
+A hold margin of exactly 0 ps still padded every end that meets hold narrowly (648 buffers), so the script repairs to -0.1 ps. Every trial routed with no DRC marker. The ECO lane's utilization in the last trial is 62.7% against 62.4% for the frozen lane, both with taps, the tree and repairs (``final.rpt``). At the frozen design's own count (flops at scan size, over the core), the change adds 40.3 um2 of cells at synthesis, which takes the lane from 56.4% to 56.7%.
 
 Open
 ----
 
-- The ECO's setup on ``out_ready`` to the egress beat counter, 5 ps short in the flow. The patched RTL's synthesis already read this path 47 ps worse than the frozen lane's, so the next step is a repair after detailed routing, and otherwise a patch that takes the drop flag off that path.
-- The RTL patch's count in ``test_mode``.
+- The ECO's setup margin: +1.1 ps at sign-off on ``out_ready`` paths, against +19.2 ps for the frozen lane, which leaves nothing for the top's re-extraction.
 - The ECO lane's sign-off (``signoff/ovp_lane_eco.toml`` with its ``[frozen]`` table and the ECO's goals), equivalence of the ECO netlist to the patched RTL, and the top's reassembly with the ECO lane's views (``signoff/taiko_ovp_eco.toml``) were not run.
 - ``make signoff`` and CI don't include the ECO builds yet. The hand-off views and release 1.0 are not started.

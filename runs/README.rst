@@ -246,15 +246,15 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      - 0
      - 4,146
      - 2026-12-23_closure_overflow_margins.rst
-   * - c66b0d7 and later, trial
+   * - fac24c3, trial
      - ECO lane
      - ECO final
-     - -5.3
+     - +1.2
      -
-     - +7.5
+     - +6.5
      - 0
      - 0
-     - 6,508
+     - 6,504
      - 2026-12-23_eco_first_trials.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
@@ -263,4 +263,4 @@ The rows of commit aa096c8 come from one rebuild of every level on the frozen RT
 
 A rebuild of every level from an empty build folder on commit 75e4f7f gave every figure of the commit aa096c8 rows again, and is not listed twice (``2026-12-23_bumps_survivors.rst``).
 
-The rows of commit 3432e5d come from the one ``make signoff`` run on a fresh clone (4 router threads a run), whose sign-off gave SIGNOFF PASS at every level. The placed rows were read from that run's layouts with ``flow/mode_timing.tcl``. The top's one overflow marker, on M7 at the map-cache's south edge, is explained in the record. The ECO row is the last of four trials of ``make eco-ovp_lane`` on the same frozen lane, in a scratch build, and is not signed off.
+The rows of commit 3432e5d come from the one ``make signoff`` run on a fresh clone (4 router threads a run), whose sign-off gave SIGNOFF PASS at every level. The placed rows were read from that run's layouts with ``flow/mode_timing.tcl``. The top's one overflow marker, on M7 at the map-cache's south edge, is explained in the record. The ECO row is the last of five trials of ``make eco-ovp_lane`` on the same frozen lane, in a scratch build, and is not signed off.

@@ -8,58 +8,59 @@ Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four in
 
 ## Targets and results
 
-The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Layout figures come from one rebuild of every level from an empty build folder on commit 75e4f7f, which repeated the figures of commit aa096c8 exactly. The sign-off figures come from whole sign-off runs of that layout on commit 7de5cb1, with the bumps of commit 8a7de63, recorded in `runs/signoff.csv` and `runs/2026-12-23_bumps_survivors.rst`. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
+The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Every figure below comes from one `make signoff` run on a fresh clone of commit 3432e5d with an empty build folder, pinned to 12 cores and 4 router threads a layout run, which took 5,479 s and gave SIGNOFF PASS at every level (`runs/2026-12-23_closure_overflow_margins.rst`). Sign-off figures are recorded in `runs/signoff.csv`. Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF. Later commits change documents, CI settings, the top bench's table copy (same results, `runs/2026-12-23_ci_time.rst`) and the late change's files, which the frozen build does not read.
 
 | target | limit | lane | map-cache | top | from |
 |---|---|---|---|---|---|
-| sign-off (`signoff run signoff/LEVEL.toml`) | SIGNOFF PASS | PASS | PASS | PASS | `build/signoff/LEVEL/report.json` |
-| setup and hold at sign-off, extracted, every mode and corner | met | +22.6 ps, +5.1 ps | +11.0 ps, +7.6 ps | +54.6 ps, +12.8 ps | sign-off `slack` |
-| flat timing, top with every partition, `func` and `shift` at SS and FF | met | | | setup +47.1 ps, hold +6.2 ps at worst | `make check-flat` |
-| static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.30% | 1.27% (VDD), 1.17% (VSS) | sign-off `ir` |
-| core clock, routed, flow's mode | 1.0 GHz | +21.9 ps | +3.0 ps | +46.6 ps | `make final-LEVEL` (`final.rpt`) |
-| hold, routed | met at FF | +6.1 ps | +8.6 ps | +12.8 ps | `final.rpt` |
-| core clock, placed, `func` mode, before the tree | WNS no worse than -50 ps | +4.3 ps | -73.8 ps, over the bound | +22.8 ps | `make place-LEVEL` (`place_func.rpt`) |
+| sign-off (`signoff run signoff/LEVEL.toml`) | SIGNOFF PASS | PASS | PASS | PASS | `make signoff` |
+| die area | 15,212, 23,675 and 103,056 um2 at most | 15,211.8 um2 | 23,674.1 um2 | 103,055.6 um2 | sign-off `goals` |
+| setup and hold at sign-off, extracted, every mode and corner | met | +19.2 ps, +5.9 ps | +31.9 ps, +8.9 ps | +79.1 ps, +14.1 ps | sign-off `slack` |
+| flat timing, top with every partition, `func` and `shift` at SS and FF | met | | | setup +66.1 ps, hold +7.5 ps at worst | `make check-flat` |
+| static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.30% | 1.26% (VDD), 1.13% (VSS) | sign-off `ir` |
+| core clock, routed, flow's mode | 1.0 GHz | +21.5 ps | +24.0 ps | +92.8 ps | `final.rpt` |
+| hold, routed, flow's estimate | met at FF | +7.5 ps | +13.6 ps | +14.6 ps | `final.rpt` |
+| core clock, placed, `func` mode, before the tree | WNS no worse than -50 ps | +0.5 ps | -57.0 ps, over the bound | +39.5 ps | `flow/mode_timing.tcl` on the run's layouts |
 | throughput | 125 Mpps a lane, 500 a block | 125 | 500 | 500 | benches, `FIGURE mpps` |
 | latency, first beat in to first beat out | 32 cycles | 22 at the lane pins | | 25 | top bench, `FIGURE latency_cycles` |
-| lookup latency at the lane pins | 9 cycles | | 8 | | map-cache bench, `FIGURE lookup_latency_cycles` |
+| lookup latency at the lane pins | 9 cycles | | 8 | no register on any link | map-cache bench, `FIGURE lookup_latency_cycles`; `make check-lookup-taiko_ovp` |
 | utilization of the frozen design | 56% | 56.4% | 56.0% | | the plan, Area and outlines |
-| utilization, placed | 56% within 3 points | 58.4% | 57.1% | | `make check-outline-LEVEL` |
+| utilization, placed | 56% within 3 points | 58.5% | 57.2% | | `make check-outline-LEVEL` |
 | core aspect | near square, 1.3 at most | 1.001 | 1.296 | | `make check-outline-LEVEL` |
 | channels between partitions | 10 um | | | 9.774, 9.986, 9.994 um | `make check-outline-taiko_ovp` |
 | routing layers | M1 to M6 in partitions, M7 at the top | M6 | M6 | M7, M8 and M9 power only | flow settings, floorplan check |
 | SLVT share | 28% | 0% | 0% | 0% | `make check-slvt-LEVEL` |
-| cells, placed | about 24,000, 19,000, 10,000 | 30,609 | 12,991 | 20,329 | `place.rpt`; 155,700 in all against 125,000 |
-| global-route overflow, routed | none | 1 | 7 | 2, both in channels, each one track over the adjusted capacity with free tracks | `route.rpt`, `congestion_repair.rpt` |
+| cells at synthesis | about 125,000 in all | 27,449 | 9,786 | 17,255 | sign-off `size`; 136,470 in all |
+| global-route overflow, first and repair route | none | 0, 0 | 0, 0 | 1, 1: one M7 edge of capacity 0 at the map-cache's south edge, one net | `route.rpt` |
 | router DRC markers | none | 0 | 0 | 0 | `route.rpt` |
 | coverage, lines and branches | 90% | 100%, 99.6% | 98.6%, 97.6% | 99.3%, 99.3% | sign-off `coverage` |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 17 | sign-off `mutants` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 
-The top's static drop rests on the partitions' currents being drawn at every 5.4 um along their M6 supply straps, where the top's M7 straps cross them, as the views now write those straps. With whole straps as single pin shapes, the analysis drew each partition's current down its centre line, and the top's first sign-off read 4.95% and 5.99% on the layout before the freeze (`runs/2026-12-23_freeze_outlines_drop.rst`).
+What limits each level's margin at sign-off (`make margins`): the lane's setup is the `out_ready` port path into the egress and the landing buffer's slot flags, within the interface's 300 ps budget inside the lane, and its hold the scan-shift links. The map-cache's setup is `lookup_req_valid` into the request queues and their clock-gate enables, and its hold the lookup keys into the queues. The top's setup is the ingress port paths into lane 0's pin slice, and its hold scan-shift links of the egress slices.
 
 ## Status
 
-The design is built at full size, frozen, and signed off: the lane, the map-cache and the top each give SIGNOFF PASS on commit 7de5cb1, and `signoff/pending` is empty. The closed and open items:
+The frozen design is closed: one `make signoff` from a fresh clone gives SIGNOFF PASS at every level under the die-area goals, every project check passes and rejects its bad case, and `signoff/pending` is empty. The closed and open items:
 
 | item | state |
 |---|---|
-| specification, plan and review table (`doc/`) | written; the review table covers the plan's review and a second reading |
-| RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2. From here an RTL change needs a reason from a report, a review or a failing test |
-| outlines | fixed from 56% of the frozen design and derived in the plan; the map-cache's core went from 514 to 497 rows |
-| benches of every level, reference model, mutants, coverage | pass at every level under sign-off; coverage runs in CI |
+| specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading and the late change |
+| RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2 |
+| outlines | fixed from 56% of the frozen design, derived in the plan, and held as sign-off goals on `die_area_um2` |
+| benches of every level, reference model, mutants, coverage | pass at every level under sign-off |
 | constraints by mode, flow through GDS, floorplan and scan check | done; the flow fails on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply |
-| lane and map-cache sign-off | SIGNOFF PASS (`runs/signoff.csv`) |
-| top sign-off | SIGNOFF PASS (`runs/signoff.csv`); with each bump pad over a crossing of its rail's M8 and M9 straps, the static drop is 1.27% against 2.5% |
-| flat timing across the hierarchy with extracted parasitics | met in both modes at SS and FF (`make check-flat`); the top's port paths are left to sign-off at the top |
-| the project's own checks | scan shift, four-state reset, skew and insertion, SLVT share, outlines and channels, flat timing: all pass on this layout, and each fails its bad case |
-| `make signoff` | rebuilds every level to GDS, then runs sign-off on each level and the project's checks. Its steps were run one by one from an empty build folder, and `make -n signoff` goes through in a fresh clone, but it has not been run end to end as one command |
-| CI (`.ci/run`) | passes in 1,736 s on 12 cores in a fresh clone of commit ffd277f with the CI settings of commit 4366040, which later commits change only in documents, over the 20-minute aim. Each build of the top bench then took about 8 minutes. It now takes about 70 s on 4 cores, and the top's bench, coverage and mutants there take 732 s against 1,915 s (`runs/2026-12-23_ci_time.rst`). On 4 cores a fresh clone of commit a46b7bf passes in 1,298 s, with the lane's checks as the longest path. CI has not been timed on 12 cores since |
-| surviving mutants | the map-cache's counter survivor is caught by the run `counter_wrap`. Of the 7 left, 5 were traced as equivalent at the ports, the map-cache's ring-node survivor differs only under a reset pulse shorter than the interface allows, and the top's spare-key survivor sits in logic that the top's pins can't reach (`runs/2026-12-23_bumps_survivors.rst`). None is proved formally |
-| the late change (ECO) | not started |
+| `make signoff` | run end to end as one command on a fresh clone of commit 3432e5d: 6 minutes to build every level to GDS, then sign-off of the lane (26 min), the map-cache (16 min) and the top (46 min), with the checks beside them; SIGNOFF PASS at every level |
+| global-route overflow | 0 at both routes in the lane and the map-cache, by cause (clock-gate padding, a lower placement density in the map-cache's bands). The top has one M7 edge of capacity 0 where a repair buffer's net leaves the area over the map-cache; it routed with no DRC marker, and no fix was tried (open) |
+| margins | read path by path at every level; the map-cache's hold repair now aims at 20 ps (+8.9 ps at sign-off from +1.2 ps in its trial). The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
+| the project's own checks | scan shift, four-state reset, skew and insertion, SLVT share, outlines and channels, flat timing, and the lookup links (every bit through buffers and inverters alone): all pass, and each fails its bad case |
+| layout pictures | generated from the final DEFs by `flow/floorplan_picture.py` (`make picture`): the top here, the lane and the map-cache in the plan |
+| CI (`.ci/run`) | the top bench's compile fell from 464 s to 70 s once its table copy went entry by entry (`runs/2026-12-23_ci_time.rst`); a fresh clone of commit a46b7bf passed in 1,298 s on 4 cores. With the lane's checks given six cores (commit da96ce1), `.ci/run` on a fresh clone of commit 8262ff2 passed in 801 s on 15 cores with an empty HOME, inside the 20-minute aim. The ECO's checks are not in CI yet |
+| surviving mutants | 7 survivors, 5 traced as equivalent at the ports, 1 only under a reset shorter than the interface allows, 1 out of reach of the top's pins (`runs/2026-12-23_bumps_survivors.rst`); none is proved formally |
+| the late change (ECO) | in progress (`runs/2026-12-23_eco_first_trials.rst`). The specification, model, bench and RTL patches are in `eco/`. The ECO benches found a counting fault in the first RTL patch, now fixed; with the fixed patch the ECO lane bench passes 16 of 16 items and the ECO top bench 15 of 15 (mutants were run on the first patch only: 29 of 30 caught). `make eco-ovp_lane` brings the change into the frozen routed lane; its last trial, with the fixed RTL patch, adds 514 cells, removes 96, sizes 703 frozen cells in place and moves 75, and meets setup by 1.2 ps and hold by 6.5 ps in the flow, with no DRC marker; sign-off's `slack` and `electrical` checks alone pass on it, at +1.1 ps and +5.9 ps. The ECO lane's and top's sign-off, `make signoff` and CI for the ECO builds, the hand-off views and release 1.0 are not done |
 
 Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure.
 
-The size is over the plan: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices, as `runs/2026-12-22_first_synthesis.rst` explains. The map-cache's placed WNS before the clock tree is 73.8 ps short on its new outline. Repair after the tree recovers it, and its sign-off passes with +11.0 ps.
+The size is over the plan: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices, as `runs/2026-12-22_first_synthesis.rst` explains.
 
 ## Using the repository
 
@@ -69,7 +70,10 @@ The size is over the plan: the lanes hold four 1,024-bit windows and their strip
 | `make` | every level to its finished layout and GDS |
 | `make place-LEVEL`, `make final-LEVEL`, `make gds-LEVEL` | one level to a stage (LEVEL is `ovp_lane`, `ovp_map_cache` or `taiko_ovp`) |
 | `make checks` | the project's own checks on the newest layouts (`checks/README.rst`) |
-| `make signoff` | every level rebuilt to GDS, sign-off of the lane, the map-cache and the top, and the project's checks with their bad cases |
+| `make signoff` | every level rebuilt to GDS, sign-off of the lane, the map-cache and the top, and the project's checks with their bad cases (`SIGNOFF_JOBS` tools at once in each run) |
+| `make margins` | the worst 20 setup and hold endpoints of each level, with the class of each path, after its sign-off |
+| `make picture` | the floorplan pictures in `doc/` |
+| `make eco-src`, `make eco-ovp_lane` | the late change's patched sources in `build/eco/src`, and the ECO of the frozen routed lane in `build/ovp_lane_eco` |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
 The sign-off command `signoff` is a tool that the project needs, beside the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator. Build results go to `build/`, which you can make a link to a folder on a large disk.
@@ -79,6 +83,7 @@ The sign-off command `signoff` is a tool that the project needs, beside the synt
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`) and the design review (`design_review.rst`) |
 | `rtl/` | the RTL, one module per file; `models/` holds the SRAM models named to sign-off |
 | `tb/` | the testbenches of the three levels and the reference model |
+| `eco/` | the late change, as patches of the interface specification, the model, the benches and the lane RTL |
 | `constraints/` | the constraints of each level, by mode |
 | `flow/` | one script per layout stage, and the settings of each level |
 | `checks/` | the project's own checks of what sign-off does not measure |
