@@ -6,3 +6,9 @@
 proc eco_take_netlist {netlist} {
   return [update_netlist $netlist]
 }
+
+# Options of the repair on the routed layout
+# Only the steps that change a few cells at a time, each timed, so that paths that meet stay as they are.
+proc eco_post_route_options {} {
+  return {-few_cells}
+}
