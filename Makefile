@@ -185,7 +185,8 @@ bumps: signoff/taiko_ovp_bumps.toml
 
 # Sign-off of every level
 # Every level is rebuilt to GDS first. The partitions are signed off before the top, whose levels check reads
-# their verdicts, and one after the other, because each run writes its figures into runs/signoff.csv. The
+# their verdicts, and one after the other, because each run writes its figures into runs/signoff.csv. The ECO
+# build follows the frozen one (its rules are under "Sign-off of the ECO build"). The
 # project's own checks, each with its bad case, can run beside them. SIGNOFF_JOBS sets how many tools each
 # run keeps going at once.
 SIGNOFF_JOBS ?= 8
@@ -202,9 +203,12 @@ signoff-taiko_ovp: final-taiko_ovp bumps picture signoff-ovp_lane signoff-ovp_ma
 signoff-checks: all
 	$(MAKE) --no-print-directory checks checks-bad
 
-signoff: signoff-taiko_ovp signoff-checks
+signoff-checks-eco: all
+	$(MAKE) --no-print-directory checks-eco
 
-.PHONY: signoff signoff-checks $(foreach level,$(LEVELS),signoff-$(level))
+signoff: signoff-taiko_ovp signoff-checks signoff-taiko_ovp_eco signoff-checks-eco
+
+.PHONY: signoff signoff-checks signoff-checks-eco $(foreach level,$(LEVELS),signoff-$(level))
 
 # ECO sources
 # The late change lives in eco/ as patches against the frozen sources. They are applied to a copy in
@@ -283,7 +287,120 @@ $(eval $(call eco_step,eco,$(ECO_DIR)/synth/synth.v $(ECO_DIR)/chains/chains.txt
 $(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl $(ECO_HOOKS),\
   $(ECO_DIR)/final/final.odb,layout,flow/eco.tcl))
 
-eco-ovp_lane: $(ECO_DIR)/final/final.odb
-	@cat $(ECO_DIR)/final/final.rpt
+$(ECO_DIR)/final/changed_cells.txt: $(ECO_DIR)/final/final.odb ;
+
+# Build root of the ECO
+# build/eco_root holds the ECO build as the frozen one is laid out, with the ECO lane and the ECO top in place
+# of the frozen ones and the map-cache as it is. The abstract script, the project's checks and the hand-off
+# views read it through BUILD, by the frozen levels' names.
+ECO_ROOT := build/eco_root
+
+$(ECO_ROOT)/links:
+	@mkdir -p $(ECO_ROOT)/checks
+	@ln -sfn ../ovp_lane_eco $(ECO_ROOT)/ovp_lane
+	@ln -sfn ../ovp_map_cache $(ECO_ROOT)/ovp_map_cache
+	@ln -sfn ../taiko_ovp_eco $(ECO_ROOT)/taiko_ovp
+	@touch $@
+
+# Views of the ECO lane
+# The views are written as the frozen lane's are, one corner a session, from the ECO's routed database.
+eco_abstract_files := $(ECO_DIR)/abstract/ovp_lane.lef $(foreach corner,$(CORNERS),$(ECO_DIR)/abstract/ovp_lane_$(corner).lib)
+
+$(ECO_DIR)/abstract/inputs.sha: flow/platform.tcl flow/abstract.tcl constraints/ovp_lane.sdc $(ECO_DIR)/final/final.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_abstract_files) &: $(ECO_DIR)/abstract/inputs.sha $(ECO_ROOT)/links
+	$(check_router)
+	@echo "abstract: ovp_lane ECO"
+	@$(foreach corner,$(CORNERS),LEVEL=ovp_lane BUILD=$(ECO_ROOT) STAGE_DIR=$(ECO_DIR)/abstract SDC=constraints/ovp_lane.sdc \
+	  SDC_VIEW=1 CORNER=$(corner) ABSTRACT_STAGE=final taskset -c $(LAYOUT_CPUS) $(PNR) flow/abstract.tcl \
+	  > $(ECO_DIR)/abstract/$(corner).log 2>&1 || { tail -n 30 $(ECO_DIR)/abstract/$(corner).log; exit 1; };)
+
+$(ECO_DIR)/final/final.gds: $(ECO_DIR)/final/final.odb flow/stream.py
+	@echo "gds: ovp_lane ECO"
+	@DEF=$(abspath $(ECO_DIR)/final/final.def) GDS=$(abspath $@) klayout -zz -r flow/stream.py \
+	  > $(ECO_DIR)/final/stream.log 2>&1 || { tail -n 20 $(ECO_DIR)/final/stream.log; echo "gds: ovp_lane ECO failed"; exit 1; }
+	@tail -n 3 $(ECO_DIR)/final/stream.log
+
+eco-ovp_lane: $(ECO_DIR)/final/final.odb $(ECO_DIR)/final/final.gds $(eco_abstract_files)
+	@grep -E '^(utilization_pct|setup_wns_ps|hold_wns_ps|cells_|nets_)' $(ECO_DIR)/final/final.rpt
 
 .PHONY: eco-ovp_lane
+
+# Frozen table of the ECO lane
+# signoff/ovp_lane_eco_frozen.toml is committed, and made by flow/eco_frozen.py from the cells that the ECO
+# layout records as replaced, removed or moved.
+signoff/ovp_lane_eco_frozen.toml: $(ECO_DIR)/final/changed_cells.txt flow/eco_frozen.py
+	@python3 flow/eco_frozen.py $< build/ovp_lane/final/final.def > $@.new && mv $@.new $@
+	@echo "$$(grep -c '^  "' $@) cells excepted in $@"
+
+# Top of the ECO
+# The top's own netlist, placement, routing and parasitics stay the frozen top's, and only the lane's views
+# change, so the ECO top is the frozen top's files with the ECO lane's GDS streamed in.
+TOP_ECO_DIR := build/taiko_ovp_eco
+TOP_ECO_FILES := synth/synth.v final/final.odb final/final.def final/final.v final/final.spef
+
+$(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_FILES)): $(TOP_ECO_DIR)/%: build/taiko_ovp/%
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(TOP_ECO_DIR)/final/final.gds: $(TOP_ECO_DIR)/final/final.def flow/stream.py $(ECO_DIR)/final/final.gds \
+  build/ovp_map_cache/final/final.gds $(eco_abstract_files)
+	@echo "gds: taiko_ovp ECO"
+	@DEF=$(abspath $<) GDS=$(abspath $@) \
+	  PARTITION_LEFS="$(abspath $(ECO_DIR)/abstract/ovp_lane.lef build/ovp_map_cache/abstract/ovp_map_cache.lef)" \
+	  PARTITION_GDS="$(abspath $(ECO_DIR)/final/final.gds build/ovp_map_cache/final/final.gds)" \
+	  klayout -zz -r flow/stream.py > $(TOP_ECO_DIR)/final/stream.log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO_DIR)/final/stream.log; echo "gds: taiko_ovp ECO failed"; exit 1; }
+	@tail -n 3 $(TOP_ECO_DIR)/final/stream.log
+
+eco-taiko_ovp: $(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_FILES)) $(TOP_ECO_DIR)/final/final.gds $(ECO_ROOT)/links
+
+eco: eco-ovp_lane eco-taiko_ovp
+
+.PHONY: eco eco-taiko_ovp
+
+# Sign-off of the ECO build
+# The ECO lane is signed off after the frozen levels, and the ECO top after the ECO lane, whose verdict its
+# levels check reads.
+signoff-ovp_lane_eco: eco-ovp_lane signoff/ovp_lane_eco_frozen.toml | signoff-taiko_ovp
+	signoff run signoff/ovp_lane_eco.toml --record -j $(SIGNOFF_JOBS)
+
+signoff-taiko_ovp_eco: eco-taiko_ovp signoff-ovp_lane_eco
+	signoff run signoff/taiko_ovp_eco.toml --record -j $(SIGNOFF_JOBS)
+
+# Project checks of the ECO build
+# They run on build/eco_root at the final layouts, with the patched RTL for the reset check. The map-cache is
+# unchanged and is checked in the frozen build, apart from the clock check, whose top reads its result. The
+# lane's outline is held by the ECO sign-off's frozen table, and its utilization after the tree and repairs
+# is not held to the placed target.
+design_file_taiko_ovp_eco := designs/taiko_ovp_eco.json
+ECO_CHECKS := check-scan-ovp_lane check-scan-taiko_ovp check-reset-ovp_lane check-reset-taiko_ovp \
+  check-clock-taiko_ovp check-slvt-ovp_lane check-slvt-taiko_ovp check-outline-taiko_ovp check-flat \
+  check-lookup-taiko_ovp
+
+checks-eco: eco eco-src check-frozen-taiko_ovp_eco check-frozen-bad
+	@$(MAKE) --no-print-directory CHECK_BUILD=$(ECO_ROOT) CHECK_VARIANT=_eco CHECK_STAGE=final $(ECO_CHECKS)
+
+# Frozen files of the ECO top
+# The ECO top's netlists, layout and parasitics must equal the frozen top's byte for byte. Its sign-off holds
+# the netlist too, but takes a start layout equal to the final one for an error, so this compare stands in
+# for placement, routing and pins.
+frozen_compare = for file in $(1); do \
+  if cmp -s $(2)/$$file $(3)/$$file; then echo "frozen: $$file equal"; \
+  else echo "FAIL frozen: $(3)/$$file differs from $(2)/$$file"; status=1; fi; done
+
+check-frozen-taiko_ovp_eco: eco-taiko_ovp
+	@echo "check: the ECO top against the frozen top"
+	@status=0; $(call frozen_compare,$(TOP_ECO_FILES),build/taiko_ovp,$(TOP_ECO_DIR)); \
+	  if [ $$status -eq 0 ]; then echo "PASS frozen: $(words $(TOP_ECO_FILES)) files equal"; fi; exit $$status
+
+check-frozen-bad: eco-ovp_lane
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: the ECO lane's layout against the frozen lane's, which must fail"
+	$(call expect_failure,sh -c 'status=0; $(call frozen_compare,final/final.def,build/ovp_lane,$(ECO_DIR)); exit $$status',\
+	  $(CHECK_OUT)/bad/frozen.log,FAIL frozen: $(ECO_DIR)/final/final.def differs)
+
+.PHONY: signoff-ovp_lane_eco signoff-taiko_ovp_eco checks-eco check-frozen-taiko_ovp_eco check-frozen-bad

@@ -1,4 +1,4 @@
-include = "signoff/ovp_lane.limits.toml"
+include = ["signoff/ovp_lane.limits.toml", "signoff/ovp_lane_eco_frozen.toml"]
 design = "designs/ovp_lane_eco.json"
 
 [files]
@@ -86,3 +86,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan_out low"
+
+
+# drop runs of the patched bench: full-rate ingress with a third of the windows dropped, and the drop
+# counter taken across the carry of its low 16 bits
+[[goal]]
+figure = "bench_drop_stream_mpps"
+min = 125
+
+[[goal]]
+figure = "bench_drops_counted"
+min = 70000

@@ -23,6 +23,7 @@ name = "ovp_lane"
 lef = "build/ovp_lane_eco/$views/ovp_lane.lef"
 gds = "build/ovp_lane_eco/final/final.gds"
 lib = { slow = "build/ovp_lane_eco/$views/ovp_lane_SS.lib", typical = "build/ovp_lane_eco/$views/ovp_lane_TT.lib", fast = "build/ovp_lane_eco/$views/ovp_lane_FF.lib" }
+report = "build/signoff/ovp_lane_eco/report.json"
 
 [[macro]]
 name = "ovp_map_cache"
@@ -94,3 +95,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan_out low"
+
+# the top itself is the frozen top: only the lane's views and GDS change
+# The start is the frozen top's netlist, because sign-off takes a start layout equal to the final one for an
+# error. Placement, routing and pins are held by make check-frozen-taiko_ovp_eco, which compares the files.
+[frozen]
+start = "build/taiko_ovp/final/final.v"
+keep = ["ports", "netlist"]
+reason = "the ECO top reassembles the frozen top's netlist, placement, routing and pins with the ECO lane's abstract and GDS"
