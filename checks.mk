@@ -2,7 +2,12 @@
 
 include tools/checks.mk
 
-CHECK_OUT := build/checks
+# CHECK_BUILD names the build root that the checks read. build/eco_root is the ECO build by the frozen
+# levels' names, and CHECK_VARIANT=_eco then takes the patched RTL where a level has it.
+CHECK_BUILD ?= build
+CHECK_OUT := $(CHECK_BUILD)/checks
+CHECK_VARIANT ?=
+check_rtl = $(call design_rtl,$(if $(design_file_$(1)$(CHECK_VARIANT)),$(1)$(CHECK_VARIANT),$(1)))
 CHECK_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CHECK_PARTITIONS := ovp_lane ovp_map_cache
 CHECK_RUN = openroad -exit -no_init -no_splash
@@ -12,8 +17,8 @@ export SIM SIM_FLAGS SIM_GATE_FLAGS SIM_TOP
 
 # Latest layout of a level
 # The latest of the listed stages whose DEF is not older than the placed one, or CHECK_STAGE when it is set.
-latest_stage = $(or $(CHECK_STAGE),$(shell for stage in $(2); do def=build/$(1)/$$stage/$$stage.def; \
-  if [ -f $$def ] && ! [ build/$(1)/place/place.def -nt $$def ]; then echo $$stage; break; fi; done))
+latest_stage = $(or $(CHECK_STAGE),$(shell for stage in $(2); do def=$(CHECK_BUILD)/$(1)/$$stage/$$stage.def; \
+  if [ -f $$def ] && ! [ $(CHECK_BUILD)/$(1)/place/place.def -nt $$def ]; then echo $$stage; break; fi; done))
 
 # Expect a bad case to fail for its own reason
 # Arguments: the command, its log and a pattern that its failure must print.
@@ -50,7 +55,7 @@ check-scan-$(1): STAGE = $$(call latest_stage,$(1),final route cts place)
 check-scan-$(1): $(CHECK_CELLS)
 	@test -n "$$(STAGE)" || { echo "FAIL scan: $(1) has no placed layout"; exit 1; }
 	@echo "check: scan chains of $(1) at $$(STAGE)"
-	@checks/scan.sh $(1) build/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_OUT)/$(1)/scan
+	@BUILD=$(CHECK_BUILD) checks/scan.sh $(1) $(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_OUT)/$(1)/scan
 
 .PHONY: check-scan-$(1)
 endef
@@ -67,7 +72,7 @@ check-scan-bad: $(CHECK_CELLS)
 define reset_check
 check-reset-$(1):
 	@echo "check: control outputs of $(1) after reset"
-	@checks/reset.sh $(1) $(CHECK_OUT)/$(1)/reset $$(call design_rtl,$(1))
+	@checks/reset.sh $(1) $(CHECK_OUT)/$(1)/reset $$(call check_rtl,$(1))
 
 .PHONY: check-reset-$(1)
 endef
@@ -90,7 +95,8 @@ check-clock-$(1): $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(CHECK_PART
 	@echo "check: clock insertion and skew of $(1) at $$(STAGE)"
 	@mkdir -p $(CHECK_OUT)/$(1)/clock
 	@status=0; for corner in SS FF; do \
-	  LEVEL=$(1) CHECK_DEF=build/$(1)/$$(STAGE)/$$(STAGE).def CHECK_SDC=constraints/$(1).sdc CORNER=$$$$corner \
+	  BUILD=$(CHECK_BUILD) LEVEL=$(1) CHECK_DEF=$(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def CHECK_SDC=constraints/$(1).sdc \
+	    CORNER=$$$$corner \
 	    CHECK_RESULT=$(CHECK_OUT)/$(1)/clock/$$$$corner.txt \
 	    $(CHECK_RUN) checks/clock_skew.tcl > $(CHECK_OUT)/$(1)/clock/$$$$corner.log 2>&1 || status=1; \
 	  grep -E '^(clock|  |PASS|FAIL|Error)' $(CHECK_OUT)/$(1)/clock/$$$$corner.log; \
@@ -114,7 +120,7 @@ check-slvt-$(1): STAGE = $$(call latest_stage,$(1),final route cts place)
 check-slvt-$(1):
 	@test -n "$$(STAGE)" || { echo "FAIL slvt: $(1) has no placed layout"; exit 1; }
 	@mkdir -p $(CHECK_OUT)/$(1)
-	@LEVEL=$(1) CHECK_DEF=build/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_RUN) checks/slvt_share.tcl \
+	@BUILD=$(CHECK_BUILD) LEVEL=$(1) CHECK_DEF=$(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_RUN) checks/slvt_share.tcl \
 	  > $(CHECK_OUT)/$(1)/slvt.log 2>&1; status=$$$$?; \
 	  grep -E '^(slvt|PASS|FAIL|Error)' $(CHECK_OUT)/$(1)/slvt.log; exit $$$$status
 
@@ -134,7 +140,7 @@ define outline_check
 check-outline-$(1): STAGE = $(or $(CHECK_STAGE),place)
 check-outline-$(1):
 	@mkdir -p $(CHECK_OUT)/$(1)
-	@LEVEL=$(1) CHECK_DEF=build/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_RUN) checks/outline.tcl \
+	@BUILD=$(CHECK_BUILD) LEVEL=$(1) CHECK_DEF=$(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def $(CHECK_RUN) checks/outline.tcl \
 	  > $(CHECK_OUT)/$(1)/outline.log 2>&1; status=$$$$?; \
 	  grep -E '^(outline|PASS|FAIL|Error)' $(CHECK_OUT)/$(1)/outline.log; exit $$$$status
 
@@ -160,7 +166,7 @@ check-flat:
 	@echo "check: flat timing of taiko_ovp with its partitions' final netlists and parasitics"
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%/*}; corner=$${run#*/}; \
-	  LEVEL=taiko_ovp MODE=$$mode CORNER=$$corner CHECK_SDC=constraints/taiko_ovp.sdc \
+	  BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$$mode CORNER=$$corner CHECK_SDC=constraints/taiko_ovp.sdc \
 	    CHECK_OUT=$(CHECK_OUT)/taiko_ovp/flat $(CHECK_STA) checks/flat_timing.tcl \
 	    > $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(flat|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log; \
@@ -179,7 +185,7 @@ check-lookup-taiko_ovp:
 	@test -n "$(STAGE)" || { echo "FAIL lookup: taiko_ovp has no placed layout"; exit 1; }
 	@echo "check: lookup links of taiko_ovp at $(STAGE)"
 	@mkdir -p $(CHECK_OUT)/taiko_ovp
-	@CHECK_DEF=build/taiko_ovp/$(STAGE)/$(STAGE).def $(CHECK_RUN) checks/lookup_link.tcl \
+	@BUILD=$(CHECK_BUILD) CHECK_DEF=$(CHECK_BUILD)/taiko_ovp/$(STAGE)/$(STAGE).def $(CHECK_RUN) checks/lookup_link.tcl \
 	  > $(CHECK_OUT)/taiko_ovp/lookup.log 2>&1; status=$$?; \
 	  grep -E '^(lookup|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/lookup.log; exit $$status
 

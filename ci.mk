@@ -2,6 +2,8 @@
 
 CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
+CI_ECO_LEVELS := ovp_lane_eco taiko_ovp_eco
+CI_ECO_CHECKS := lock,design,bench
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The lane's mutants run longest once the top's bench compiles in about a minute, so the lane gets most of
@@ -10,8 +12,9 @@ CI_JOBS_ovp_lane := 6
 CI_JOBS_ovp_map_cache := 2
 CI_JOBS_taiko_ovp := 4
 
-ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) ci-layout ci-equiv ci-early
-	@echo "ci: 6 passed, 0 failed"
+ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) $(foreach level,$(CI_ECO_LEVELS),ci-bench-$(level)) ci-layout \
+  ci-equiv ci-early
+	@echo "ci: 8 passed, 0 failed"
 
 # Run a level's benches and mutants under sign-off
 define ci_bench
@@ -25,6 +28,22 @@ ci-bench-$(1):
 endef
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_bench,$(level))))
+
+# ECO configurations: the lock, the design and the patched benches, on the sources that make eco-src writes
+CI_JOBS_ovp_lane_eco := 2
+CI_JOBS_taiko_ovp_eco := 2
+
+define ci_eco_bench
+ci-bench-$(1): eco-src | $(CI_OUT)
+	@echo "ci: $(CI_ECO_CHECKS) of $(1)"
+	@signoff run signoff/$(1).toml --only $(CI_ECO_CHECKS) -j $(CI_JOBS_$(1)) --out $(CI_OUT)/$(1) > $(CI_OUT)/$(1).log 2>&1 \
+	  || { tail -n 40 $(CI_OUT)/$(1).log; echo "ci: $(1) failed"; exit 1; }
+	@grep -E '^(PASS|FAIL|SIGNOFF)|figures' $(CI_OUT)/$(1).log
+
+.PHONY: ci-bench-$(1)
+endef
+
+$(foreach level,$(CI_ECO_LEVELS),$(eval $(call ci_eco_bench,$(level))))
 
 $(foreach level,$(CI_LEVELS),ci-bench-$(level)): | $(CI_OUT)
 
