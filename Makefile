@@ -404,3 +404,5 @@ check-frozen-bad: eco-ovp_lane
 	  $(CHECK_OUT)/bad/frozen.log,FAIL frozen: $(ECO_DIR)/final/final.def differs)
 
 .PHONY: signoff-ovp_lane_eco signoff-taiko_ovp_eco checks-eco check-frozen-taiko_ovp_eco check-frozen-bad
+
+include handoff.mk

@@ -1,0 +1,128 @@
+# Hand-off views
+
+HANDOFF := build/handoff
+HANDOFF_VIEWS ?= ovp_lane ovp_lane_eco ovp_map_cache taiko_ovp taiko_ovp_eco
+HANDOFF_MODES := func shift
+HANDOFF_TOPS := taiko_ovp taiko_ovp_eco
+
+# Where each view comes from
+# Every input is named by its absolute path, so that make never reaches the rules that build a level and
+# never rebuilds a finished level from here. A missing input is left out of the prerequisites and reported
+# by the view's input check instead.
+handoff_cell = $(patsubst %_eco,%,$(1))
+handoff_source = $(abspath build/$(1))
+handoff_partition_dirs_taiko_ovp := build/ovp_lane build/ovp_map_cache
+handoff_partition_dirs_taiko_ovp_eco := build/ovp_lane_eco build/ovp_map_cache
+handoff_partition_views = $(foreach dir,$(handoff_partition_dirs_$(1)),\
+  $(foreach cell,$(call handoff_cell,$(notdir $(dir))),$(abspath $(dir)/abstract/$(cell).lef) \
+  $(foreach corner,$(CORNERS),$(abspath $(dir)/abstract/$(cell)_$(corner).lib))))
+handoff_is_top = $(filter $(HANDOFF_TOPS),$(1))
+
+# The ECO views are read through a tree of links in which the ECO lane and the ECO top stand in for the
+# frozen ones, because platform.tcl takes each partition's views from BUILD/PARTITION/abstract.
+HANDOFF_ECO_BUILD := $(HANDOFF)/eco_build
+handoff_build = $(if $(filter %_eco,$(1)),$(HANDOFF_ECO_BUILD),build)
+
+handoff-eco-build:
+	@mkdir -p $(HANDOFF_ECO_BUILD)
+	@ln -sfn $(abspath build/ovp_lane_eco) $(HANDOFF_ECO_BUILD)/ovp_lane
+	@ln -sfn $(abspath build/ovp_map_cache) $(HANDOFF_ECO_BUILD)/ovp_map_cache
+	@ln -sfn $(abspath build/taiko_ovp_eco) $(HANDOFF_ECO_BUILD)/taiko_ovp
+
+.PHONY: handoff-eco-build
+
+# Copy one file of a view
+define handoff_copy
+$(2): $$(wildcard $(1)) | handoff-inputs-$(3)
+	@mkdir -p $$(@D)
+	@cp $(1) $$@
+	@echo "handoff: $(3) $$(notdir $$@)"
+endef
+
+# Views of one level
+define handoff_view
+handoff_dir_$(1) := $(HANDOFF)/$(1)
+handoff_stem_$(1) := $(HANDOFF)/$(1)/$(call handoff_cell,$(1))
+handoff_level_$(1) := $(call handoff_source,$(1))/final/final.odb $(call handoff_source,$(1))/final/final.spef
+handoff_inputs_$(1) := $(call handoff_source,$(1))/final/final.gds $(call handoff_source,$(1))/final/final.v \
+  $$(handoff_level_$(1)) \
+  $(if $(call handoff_is_top,$(1)),$(call handoff_partition_views,$(1)),\
+    $(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1)).lef \
+    $(foreach corner,$(CORNERS),$(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1))_$(corner).lib \
+      $(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1))_$(corner).spef))
+handoff_files_$(1) := $$(addprefix $$(handoff_stem_$(1)),.gds .v .lef $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _budgets.csv)
+
+# Check that the finished level is there
+handoff-inputs-$(1):
+	@missing=""; for file in $$(handoff_inputs_$(1)); do test -e $$$$file || missing="$$$$missing $$$$file"; done; \
+	  if [ -n "$$$$missing" ]; then \
+	    echo "handoff: $(1) lacks$$$$missing"; \
+	    echo "handoff: build the level first; make handoff only reads it"; exit 1; \
+	  fi
+
+# Layout and netlist
+$(call handoff_copy,$(call handoff_source,$(1))/final/final.gds,$$(handoff_stem_$(1)).gds,$(1))
+$(call handoff_copy,$(call handoff_source,$(1))/final/final.v,$$(handoff_stem_$(1)).v,$(1))
+
+# Abstract, timing views and parasitics
+# A partition's come from its own abstract step. The top's are written here, one session a corner, because
+# with several corners loaded the fast view takes the slow corner's clock-to-output and hides hold at the
+# next level up. They are written from the constraints without driving cells (SDC_VIEW), since a driving
+# cell on the clock pin would be counted into every arc.
+ifeq ($(call handoff_is_top,$(1)),)
+$(call handoff_copy,$(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1)).lef,$$(handoff_stem_$(1)).lef,$(1))
+$(foreach corner,$(CORNERS),
+$(call handoff_copy,$(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1))_$(corner).lib,$$(handoff_stem_$(1))_$(corner).lib,$(1))
+$(call handoff_copy,$(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1))_$(corner).spef,$$(handoff_stem_$(1))_$(corner).spef,$(1)))
+else
+$$(handoff_stem_$(1)).lef $(foreach corner,$(CORNERS),$$(handoff_stem_$(1))_$(corner).lib $$(handoff_stem_$(1))_$(corner).spef) &: \
+  $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) flow/handoff.tcl flow/platform.tcl \
+  flow/settings/$(call handoff_cell,$(1)).tcl constraints/$(call handoff_cell,$(1)).sdc \
+  | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+	$$(check_router)
+	@mkdir -p $$(handoff_dir_$(1))
+	@$$(foreach corner,$(CORNERS),echo "handoff: $(1) views at $$(corner)"; \
+	  LEVEL=$(call handoff_cell,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
+	  SDC=constraints/$(call handoff_cell,$(1)).sdc SDC_VIEW=1 CORNER=$$(corner) \
+	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/handoff.tcl > $$(handoff_dir_$(1))/views_$$(corner).log 2>&1 \
+	  || { tail -n 30 $$(handoff_dir_$(1))/views_$$(corner).log; echo "handoff: $(1) views failed"; exit 1; };)
+endif
+
+# Constraints of each mode
+$(foreach mode,$(HANDOFF_MODES),
+$$(handoff_stem_$(1))_$(mode).sdc: $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) \
+  flow/handoff_sdc.tcl flow/platform.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+	$$(check_router)
+	@mkdir -p $$(handoff_dir_$(1))
+	@echo "handoff: $(1) constraints of $(mode)"
+	@LEVEL=$(call handoff_cell,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
+	  SDC=constraints/$(call handoff_cell,$(1)).sdc SDC_MODE=$(mode) SDC_OUT=$$@ \
+	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/handoff_sdc.tcl > $$(handoff_dir_$(1))/sdc_$(mode).log 2>&1 \
+	  || { tail -n 30 $$(handoff_dir_$(1))/sdc_$(mode).log; echo "handoff: $(1) constraints failed"; exit 1; }
+)
+
+# Port budgets
+$$(handoff_stem_$(1))_budgets.csv: $(foreach mode,$(HANDOFF_MODES),$$(handoff_stem_$(1))_$(mode).sdc) \
+  $$(handoff_stem_$(1)).lef $$(handoff_stem_$(1))_SS.lib flow/budgets.py
+	@python3 flow/budgets.py --name $(1) --lef $$(handoff_stem_$(1)).lef --liberty $$(handoff_stem_$(1))_SS.lib \
+	  --output $$@ $(foreach mode,$(HANDOFF_MODES),$(mode)=$$(handoff_stem_$(1))_$(mode).sdc) \
+	  > $$(handoff_dir_$(1))/budgets.log 2>&1 || { tail -n 20 $$(handoff_dir_$(1))/budgets.log; exit 1; }
+	@tail -n 1 $$(handoff_dir_$(1))/budgets.log
+
+handoff-$(1): $$(handoff_files_$(1))
+
+.PHONY: handoff-$(1) handoff-inputs-$(1)
+endef
+
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(view))))
+
+# Contents of the hand-off
+$(HANDOFF)/README.txt: $(foreach view,$(HANDOFF_VIEWS),$(handoff_files_$(view))) flow/handoff_readme.py FORCE
+	@python3 flow/handoff_readme.py --output $@ --commit "$$(git describe --always --dirty)" \
+	  $(foreach view,$(HANDOFF_VIEWS),$(view)=build/$(view))
+	@echo "handoff: wrote $@"
+
+handoff: $(HANDOFF)/README.txt
+
+.PHONY: handoff
