@@ -52,7 +52,8 @@ lines = ["Taiko-OVP hand-off views", "========================", "",
 # Corners from the first timing view found
 for view_source in arguments.views:
     view = view_source.partition("=")[0]
-    libs = sorted(name for name in os.listdir(os.path.join(folder, view)) if name.endswith(".lib"))
+    libs = [name for corner_name in ("SS", "TT", "FF") for name in os.listdir(os.path.join(folder, view))
+            if name.endswith(f"_{corner_name}.lib")]
     if libs:
         lines.append("Corners (from the Liberty of " + view + "):")
         for name in libs:
