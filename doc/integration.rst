@@ -8,7 +8,7 @@ The sign-off figures in this guide come from the one ``make signoff`` run on a f
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. It reads the finished layouts and never builds them, and on 3 cores it takes about a minute.
+``make handoff`` writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. It reads the finished layouts and never builds them, and on 3 cores it takes about a minute and a half.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ The late change (the ECO) drops VXLAN-GPE windows that an instance does not perm
 
 A dropped window keeps its place in the lane's order and is removed at the egress head in one edge, after which ``out_valid`` is 0 for a cycle. The throughput and latency bounds hold for the windows that leave. The top counts a dropped window at its west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. A table written for the ECO build loads unchanged into the frozen design, and one written for the frozen design drops nothing in the ECO build. The whole behaviour is in the Taiko-OVP interface as patched for the ECO (``make eco-src``), under Dropped windows, Status codes and Register ring, and the cases that shaped it are rows E1 to E5 of the Taiko-OVP design review, under Late change.
 
-For you, the ECO block is the same hard block with the same abstract. The ECO lane's LEF from ``make handoff`` is identical byte for byte to the frozen lane's. The ECO adds 514 cells to the lane, removes 96, sizes 703 frozen cells in place and moves 75, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_first_trials.rst``). The ECO lane meets setup by +1.2 ps and hold by +6.5 ps in the flow, and sign-off's slack check gives +1.1 ps and +5.9 ps, against +19.2 ps and +5.9 ps for the frozen lane. That setup margin leaves nothing for the top's re-extraction.
+For you, the ECO block is the same hard block with the same abstract. Its LEF and budget files from ``make handoff`` are identical byte for byte to the frozen block's, and so is the ECO lane's LEF to the frozen lane's. Only the timing views, the netlist of the lane and the GDS differ. The ECO adds 514 cells to the lane, removes 96, sizes 703 frozen cells in place and moves 75, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_first_trials.rst``). The ECO lane meets setup by +1.2 ps and hold by +6.5 ps in the flow, and sign-off's slack check gives +1.1 ps and +5.9 ps, against +19.2 ps and +5.9 ps for the frozen lane. That setup margin leaves nothing for the top's re-extraction.
 
 What was not checked
 --------------------
@@ -353,7 +353,7 @@ What was not checked
 The frozen design is closed, and ``signoff/pending`` is empty. These items stay open or were not checked:
 
 - The ECO is not signed off. The ECO lane's full sign-off, the equivalence of its netlist with the patched RTL, the ECO block's assembly and sign-off, and ``make signoff`` and CI for the ECO builds were not run (the README, Status, and ``runs/2026-12-23_eco_first_trials.rst``). The ECO's mutants were run on the first RTL patch only.
-- The ECO block's views (``taiko_ovp_eco``) need the ECO top's finished layout in ``build/taiko_ovp_eco``. Until that exists, ``make handoff`` stops with the list of missing inputs, and ``make handoff HANDOFF_VIEWS="ovp_lane ovp_lane_eco ovp_map_cache taiko_ovp"`` writes the rest.
+- The ECO block's views come from the ECO top in ``build/taiko_ovp_eco``, which keeps the frozen top's layout and netlist and takes the ECO lane's views and GDS. No timing of the ECO block beyond the writing of its views was run.
 - The block's global route left one M7 edge over capacity at the map-cache's south edge. It routed with no DRC marker, and no fix was tried.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Seven mutants survive. Five were traced as equivalent at the ports, one differs only under a reset shorter than the interface allows, and one is out of reach of the block's pins, but none is proved formally (``runs/2026-12-23_bumps_survivors.rst``).
