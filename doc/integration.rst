@@ -345,7 +345,7 @@ The late change (the ECO) drops VXLAN-GPE windows that an instance does not perm
 
 A dropped window keeps its place in the lane's order and is removed at the egress head in one edge, after which ``out_valid`` is 0 for a cycle. The throughput and latency bounds hold for the windows that leave. The top counts a dropped window at its west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. A table written for the ECO build loads unchanged into the frozen design, and one written for the frozen design drops nothing in the ECO build. The whole behaviour is in the Taiko-OVP interface as patched for the ECO (``make eco-src``), under Dropped windows, Status codes and Register ring, and the cases that shaped it are rows E1 to E5 of the Taiko-OVP design review, under Late change.
 
-For you, the ECO block is the same hard block with the same abstract. Its LEF and budget files from ``make handoff`` are identical byte for byte to the frozen block's, and so is the ECO lane's LEF to the frozen lane's. Only the timing views, the netlist of the lane and the GDS differ. The ECO adds 514 cells to the lane, removes 96, sizes 703 frozen cells in place and moves 75, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_first_trials.rst``). The ECO lane meets setup by +1.2 ps and hold by +6.5 ps in the flow, and sign-off's slack check gives +1.1 ps and +5.9 ps, against +19.2 ps and +5.9 ps for the frozen lane. That setup margin leaves nothing for the top's re-extraction.
+For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 514 cells to the lane, removes 96, sizes 703 frozen cells in place and moves 75, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_first_trials.rst``). The ECO lane meets setup by +1.2 ps and hold by +6.5 ps in the flow, and sign-off's slack check gives +1.1 ps and +5.9 ps, against +19.2 ps and +5.9 ps for the frozen lane. That setup margin leaves nothing for the top's re-extraction.
 
 What was not checked
 --------------------
