@@ -146,7 +146,7 @@ Sign-off gives the power at full rate below. The top's figure includes its parti
      - 68.5 mW
      - 0.30%, against 0.5%
 
-The shares add up to 3% per rail from the bump to a cell (the Taiko-OVP plan, Power).
+The top's 2.5% and a partition's 0.5% add up to the 3% per rail that the Taiko-OVP plan allows, under Power, because the drops of the two levels add.
 
 Clocks
 ------
@@ -172,7 +172,7 @@ Clocks
 
 Both clocks must reach every instance. You need no phase relation between them, because every crossing inside the block is a two-flop synchronizer or data held until a synchronized acknowledge. The block builds its own trees from these pins. Each timing view gives the clock's insertion delay at its corner, as the minimum and maximum clock tree path of the clock pin, so you can balance your tree against it as the top balances its partitions. The constraints take 30 ps of setup and 8 ps of hold uncertainty on each clock.
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. In normal operation you must tie both to 0. Each block has twelve chains, each on one clock (the Taiko-OVP interface, Scan).
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. In normal operation you must hold both at 0. Each block has twelve chains, each on one clock (the Taiko-OVP interface, Scan).
 
 Resets
 ------
