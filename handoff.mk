@@ -123,6 +123,11 @@ $(HANDOFF)/README.txt: $(foreach view,$(HANDOFF_VIEWS),$(handoff_files_$(view)))
 	  $(foreach view,$(HANDOFF_VIEWS),$(view)=build/$(view))
 	@echo "handoff: wrote $@"
 
-handoff: $(HANDOFF)/README.txt
+# Build every level first, then read them in a second pass, whose prerequisites see the finished files
+handoff:
+	@$(MAKE) --no-print-directory all eco
+	@$(MAKE) --no-print-directory handoff-views
 
-.PHONY: handoff
+handoff-views: $(HANDOFF)/README.txt
+
+.PHONY: handoff handoff-views
