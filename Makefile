@@ -184,21 +184,24 @@ bumps: signoff/taiko_ovp_bumps.toml
 .PHONY: bumps
 
 # Sign-off of every level
-# Every level is rebuilt to GDS first. The partitions are signed off before the top, whose levels check reads
-# their verdicts, and one after the other, because each run writes its figures into runs/signoff.csv. The ECO
-# build follows the frozen one (its rules are under "Sign-off of the ECO build"). The
-# project's own checks, each with its bad case, can run beside them. SIGNOFF_JOBS sets how many tools each
-# run keeps going at once.
+# Every level is rebuilt to GDS first, and a top is signed off after its partitions, whose verdicts its levels
+# check reads. With --record (the default) the runs go one after the other, because each writes its figures
+# into runs/signoff.csv. A release run (SIGNOFF_FLAGS=--release) compares its figures with that record and
+# writes nothing, so under make -j the three partitions run side by side and then the two tops. The ECO build
+# follows the frozen one (its rules are under "Sign-off of the ECO build"). The project's own checks, each
+# with its bad case, can run beside them. SIGNOFF_JOBS sets how many tools each run keeps going at once.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --record
+signoff_after = $(if $(filter --record,$(SIGNOFF_FLAGS)),| $(1))
 
 signoff-ovp_lane: final-ovp_lane
-	signoff run signoff/ovp_lane.toml --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/ovp_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-ovp_map_cache: final-ovp_map_cache | signoff-ovp_lane
-	signoff run signoff/ovp_map_cache.toml --record -j $(SIGNOFF_JOBS)
+signoff-ovp_map_cache: final-ovp_map_cache $(call signoff_after,signoff-ovp_lane)
+	signoff run signoff/ovp_map_cache.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-taiko_ovp: final-taiko_ovp bumps picture signoff-ovp_lane signoff-ovp_map_cache
-	signoff run signoff/taiko_ovp.toml --record -j $(SIGNOFF_JOBS)
+	signoff run signoff/taiko_ovp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-checks: all
 	$(MAKE) --no-print-directory checks checks-bad
@@ -363,13 +366,13 @@ eco: eco-ovp_lane eco-taiko_ovp
 .PHONY: eco eco-taiko_ovp
 
 # Sign-off of the ECO build
-# The ECO lane is signed off after the frozen levels, and the ECO top after the ECO lane, whose verdict its
-# levels check reads.
-signoff-ovp_lane_eco: eco-ovp_lane signoff/ovp_lane_eco_frozen.toml | signoff-taiko_ovp
-	signoff run signoff/ovp_lane_eco.toml --record -j $(SIGNOFF_JOBS)
+# The ECO top is signed off after the ECO lane and the map-cache, whose verdicts its levels check reads. With
+# --record the ECO lane waits for the frozen top.
+signoff-ovp_lane_eco: eco-ovp_lane signoff/ovp_lane_eco_frozen.toml $(call signoff_after,signoff-taiko_ovp)
+	signoff run signoff/ovp_lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-taiko_ovp_eco: eco-taiko_ovp signoff-ovp_lane_eco
-	signoff run signoff/taiko_ovp_eco.toml --record -j $(SIGNOFF_JOBS)
+signoff-taiko_ovp_eco: eco-taiko_ovp signoff-ovp_lane_eco signoff-ovp_map_cache
+	signoff run signoff/taiko_ovp_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # Project checks of the ECO build
 # They run on build/eco_root at the final layouts, with the patched RTL for the reset check. The map-cache is

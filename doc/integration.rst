@@ -8,7 +8,7 @@ The sign-off figures in this guide come from the one ``make signoff`` run on a f
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. It reads the finished layouts and never builds them, and on 3 cores it takes about a minute and a half.
+``make handoff`` builds every level and the late change if they are not built yet, then writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. Writing the views from finished layouts takes about a minute and a half on 3 cores.
 
 .. list-table::
    :header-rows: 1
