@@ -150,7 +150,7 @@ The ECO's rows are covered by the lane and top benches as patched in ``eco/bench
      - About 40 um2 of new cells take the lane from 56.4% to about 56.7% of its fixed core.
      - minor, raised as serious
      - The outline stays as fixed at the RTL freeze, so the density rises by the change's area. The plan states the ECO's utilization beside the frozen one.
-     - the placed utilization of the ECO lane in its run record in ``runs/``
+     - ``runs/2026-12-23_eco_closure.rst``: 56.4% to 56.7% at the frozen design's own count, and 62.4% to 62.7% after taps, the tree and repairs (``make eco-ovp_lane``)
    * - E3
      - A stalled window with two dropped windows behind it releases both in adjacent cycles. A counter built like the status counters, whose upper half is carried from a registered flag, loses 65,536 counts at 0x0000FFFE.
      - minor

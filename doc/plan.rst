@@ -227,8 +227,8 @@ The late change
 
 The late change drops VXLAN-GPE windows whose instance entry has bit 15 set and whose next protocol that instance does not permit, and counts them in lane register 23. It is specified as a patch of the interface specification, and it is taken in the lane alone, as an ECO on the closed lane layout. The frozen sources, scripts and databases stay as they are, so that ``make`` still rebuilds the frozen design exactly. The change lives in ``eco/`` as patches of the specification, the reference model, the benches and the lane RTL, which ``make eco-src`` applies to a copy in ``build/eco/src``.
 
-The RTL change is a few gates beside the parser's status decision, one drop flag for each egress slot, the removal of a flagged window at the egress head, and a 32-bit counter under its own clock gate: about 390 cells and 40 um2 at synthesis. The new flops are scan flops and join the end of the lane's ``clk`` chain, so that only the link into ``scan_out[0]`` changes. Their clock comes from the existing ``clk`` tree, and the counter's from a small tree under its new gate.
+The RTL change is a few gates beside the parser's status decision, one drop flag for each egress slot, the removal of a flagged window at the egress head, and a 32-bit counter under its own clock gate: about 390 cells and 40 um2 at synthesis. The new flops are scan flops and join the end of the lane's ``clk`` chain, so that only the link into ``scan_out[0]`` changes. Their clock comes from the nearest leaf of the existing ``clk`` tree, and the counter's from a small tree under its new gate, whose clock input is taken from the trunk net at which its registers meet the tree's mean arrival.
 
-The ECO script opens the frozen lane's routed database and takes it to the resynthesized patched netlist. The outline, every pin and the macros stay in place. New cells are placed with every frozen cell locked, frozen cells on failing paths may be sized in place, and only the changed nets are routed again. The fixed outline does not grow, so the lane's utilization rises by the change's area, from 62.4% to about 62.7% with taps, the tree and repairs. This figure is reported beside the frozen one and is not a target of its own.
+The ECO script opens the frozen lane's routed database and takes it to the resynthesized patched netlist. The outline, every pin and the macros stay in place. New cells are placed with every frozen cell locked, frozen cells may be sized in place and moved to fit, and only the changed nets are routed again. A second repair on the routed layout takes on the failing paths alone. The landing buffer's slot flags, whose ``out_ready`` cone the drop term lengthens and whose outputs have over 500 ps to spare, each get a clock buffer of their own. Every frozen cell that is replaced, removed or moved is listed with its reason in the ECO sign-off's frozen table. The fixed outline does not grow, so the lane's utilization rises by the change's area, from 62.4% to about 62.7% with taps, the tree and repairs. This figure is reported beside the frozen one and is not a target of its own.
 
 The top is reassembled with the ECO lane's abstract and GDS. The map-cache and the top's own netlist, placement and pins stay as they are. Both ECO configurations (``signoff/ovp_lane_eco.toml`` and ``signoff/taiko_ovp_eco.toml``) are held to the frozen design's limits.
