@@ -13,6 +13,22 @@ ovp_lane,setup_slack_ns,0.019163
 ovp_lane,synth_cells,27449
 ovp_lane,timed_endpoints,41936
 ovp_lane,wire_length_um,330186
+ovp_lane_eco,bench_drop_stream_mpps,125
+ovp_lane_eco,bench_drops_counted,70002
+ovp_lane_eco,bench_mpps,125
+ovp_lane_eco,cell_area_um2,6513.47
+ovp_lane_eco,core_area_um2,14946.5
+ovp_lane_eco,die_area_um2,15211.8
+ovp_lane_eco,excepted_endpoints,4438
+ovp_lane_eco,exceptions,10
+ovp_lane_eco,hold_slack_ns,0.003762
+ovp_lane_eco,max_delays_ns,1.7
+ovp_lane_eco,period_ns,1
+ovp_lane_eco,power_mw,27.6869
+ovp_lane_eco,setup_slack_ns,0.001624
+ovp_lane_eco,synth_cells,27834
+ovp_lane_eco,timed_endpoints,42094
+ovp_lane_eco,wire_length_um,335790
 ovp_map_cache,bench_cycles,25402
 ovp_map_cache,bench_lookup_latency_cycles,8
 ovp_map_cache,bench_mpps,500
@@ -44,3 +60,18 @@ taiko_ovp,setup_slack_ns,0.079148
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25771
 taiko_ovp,wire_length_um,245341
+taiko_ovp_eco,bench_latency_cycles,25
+taiko_ovp_eco,bench_mpps,500
+taiko_ovp_eco,cell_area_um2,4145.68
+taiko_ovp_eco,core_area_um2,39242.8
+taiko_ovp_eco,die_area_um2,103056
+taiko_ovp_eco,excepted_endpoints,1286
+taiko_ovp_eco,exceptions,10
+taiko_ovp_eco,hold_slack_ns,0.014051
+taiko_ovp_eco,max_delays_ns,1
+taiko_ovp_eco,period_ns,1
+taiko_ovp_eco,power_mw,189.865
+taiko_ovp_eco,setup_slack_ns,0.079148
+taiko_ovp_eco,synth_cells,17255
+taiko_ovp_eco,timed_endpoints,25771
+taiko_ovp_eco,wire_length_um,245341
