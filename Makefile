@@ -345,6 +345,8 @@ signoff/ovp_lane_eco_frozen.toml: $(ECO_DIR)/final/changed_cells.txt flow/eco_fr
 TOP_ECO_DIR := build/taiko_ovp_eco
 TOP_ECO_FILES := synth/synth.v final/final.odb final/final.def final/final.v final/final.spef
 
+build/taiko_ovp/final/final.v build/taiko_ovp/final/final.spef: build/taiko_ovp/final/final.odb ;
+
 $(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_FILES)): $(TOP_ECO_DIR)/%: build/taiko_ovp/%
 	@mkdir -p $(@D)
 	@cp $< $@
