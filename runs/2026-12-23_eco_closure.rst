@@ -83,7 +83,79 @@ The lane's LEF written from the ECO layout is identical to the frozen lane's, so
 Sign-off
 --------
 
-The sign-off runs of this record are listed below with their figures from ``runs/signoff.csv``.
+The ECO lane and the ECO top were signed off with ``--record`` on this layout, and those runs wrote their rows of ``runs/signoff.csv`` (commit 8a90c8f). The ECO lane gave SIGNOFF PASS. The ECO top's first run failed ``drc`` and ``lvs`` on a GDS streamed before the ECO lane's final one, and every check passed across the runs that followed, once the GDS was streamed again; its power row comes from a run of ``power``, ``ir``, ``levels``, ``drc`` and ``lvs`` alone. Their reports were lost with the machine they ran on, so the figures below are those of the release run (``2026-12-23_release_1.0.rst``), which rebuilt both ECO configurations from a fresh clone, repeated the ECO lane's layout exactly (the same ``final.rpt`` and DEF), and gave SIGNOFF PASS under ``--release``, within 2% of the recorded figures.
+
+.. list-table:: ECO lane, ``signoff run signoff/ovp_lane_eco.toml --release`` (30 checks passed; antenna, rebuilt, levels and faults not applicable)
+   :header-rows: 1
+
+   * - check
+     - ECO lane
+     - frozen lane, same run
+   * - ``slack``: setup at SS, hold at FF
+     - +1.6 ps (``out_ready`` to ``u_egress.head[1]``), +3.8 ps (scan link into ``u_landing.occupied[2]``)
+     - +19.2 ps, +5.9 ps
+   * - ``frozen``: ports, pins, pin order, outline, placement
+     - 0 changes each, 343 listed cells
+     - not applicable
+   * - ``frozen`` figures: cells added, removed, resized, moved; nets rerouted
+     - 569, 76, 618, 267; 2,193
+     -
+   * - ``equiv``: final netlist against the resynthesized patched RTL
+     - 361 outputs, 10,177 registers and 289 macro inputs proved, with ``scan_en`` at 0
+     -
+   * - ``goals``: die area, drop stream, drops counted
+     - 15,211.8 um2; 125 Mpps; 70,002 windows
+     - 15,211.8 um2
+   * - ``ir``: VDD, VSS
+     - 0.430%, 0.411%
+     - 0.430%
+   * - ``power`` at TT, sustained run
+     - 27.69 mW
+     - 27.79 mW
+   * - ``coverage``: lines, branches
+     - 100%, 99.18%
+     - 100%, 99.56%
+   * - ``mutants``: all, control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The ECO lane's survivor is the ring node's capture condition (``ovp_ring_node.sv``, the condition of ``command_opcode``), the same one that survives in the frozen lane (``2026-12-23_bumps_survivors.rst``). Sign-off counts 2,193 rerouted nets, against the 466 nets whose pins the flow changed. The difference is taken to be nets whose wires the incremental routes moved without a change of pins, as the router also moves neighbours' wires; this was not checked net by net.
+
+.. list-table:: ECO top, ``signoff run signoff/taiko_ovp_eco.toml --release`` (31 checks passed; antenna, rebuilt and faults not applicable)
+   :header-rows: 1
+
+   * - check
+     - ECO top
+     - frozen top, same run
+   * - ``slack``: setup at SS, hold at FF
+     - +79.1 ps, +14.1 ps
+     - +79.1 ps, +14.1 ps
+   * - ``frozen``: ports and netlist against the frozen top's final netlist
+     - 0 changes each
+     - not applicable
+   * - ``levels``
+     - the ECO lane's and the map-cache's reports say PASS
+     - the frozen lane's and the map-cache's reports say PASS
+   * - ``equiv``: final netlist against the top's RTL
+     - 742 outputs, 5,326 registers and 1,861 macro inputs proved
+     - the same
+   * - ``ir``: VDD, VSS
+     - 1.255%, 1.124%
+     - 1.256%, 1.126%
+   * - ``power`` at TT, sustained run
+     - 189.86 mW
+     - 190.29 mW
+   * - ``coverage``: lines, branches
+     - 99.28%, 99.35%
+     - 99.25%, 99.32%
+   * - ``mutants``: all, control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - ``drc``, ``lvs``
+     - pass, on the GDS with the ECO lane streamed in
+     - pass
+
+The project's checks of the ECO build (``make checks-eco``, in the same run) passed: scan shift through the ECO lane's ``clk`` chain of 9,591 flops and the top's chains, the four-state reset on the patched RTL, clock insertion and skew, SLVT share, the top's channels, the lookup links, and flat timing (setup +20.4 ps inside lane 2, hold +4.2 ps on a scan link inside lane 0). The frozen files of the ECO top were equal to the frozen top's, and the bad case failed as it must.
 
 Open
 ----

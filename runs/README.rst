@@ -256,6 +256,26 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      - 0
      - 6,504
      - 2026-12-23_eco_first_trials.rst
+   * - 7d37311
+     - ECO lane
+     - ECO final
+     - +2.9
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 6,513
+     - 2026-12-23_eco_closure.rst
+   * - b5b458d, release 1.0
+     - every level, frozen and ECO
+     - sign-off, ``--release``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-23_release_1.0.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -264,3 +284,5 @@ The rows of commit aa096c8 come from one rebuild of every level on the frozen RT
 A rebuild of every level from an empty build folder on commit 75e4f7f gave every figure of the commit aa096c8 rows again, and is not listed twice (``2026-12-23_bumps_survivors.rst``).
 
 The rows of commit 3432e5d come from the one ``make signoff`` run on a fresh clone (4 router threads a run), whose sign-off gave SIGNOFF PASS at every level. The placed rows were read from that run's layouts with ``flow/mode_timing.tcl``. The top's one overflow marker, on M7 at the map-cache's south edge, is explained in the record. The ECO row is the last of five trials of ``make eco-ovp_lane`` on the same frozen lane, in a scratch build, and is not signed off.
+
+The ECO row of commit 7d37311 is the final ECO layout, signed off with ``--record`` (its figures are in commit 8a90c8f) and again in the release run, which repeated it exactly. The release row is the one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS on all five configurations. It repeated every figure of the commit 3432e5d rows and of the commit 7d37311 row, which are not listed twice. Its sign-off figures are in the record.
