@@ -3,7 +3,7 @@ Taiko-OVP integration guide
 
 Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes at 1.0 GHz. You receive it as one hard block, ``taiko_ovp``, built on ASAP7 with four lanes (``ovp_lane``) and one map-cache (``ovp_map_cache``) hardened inside it, and you place it eight times on your die. What the block does at its ports and registers is specified in the Taiko-OVP interface, and how its figures were derived in the Taiko-OVP plan.
 
-The sign-off figures in this guide come from the one ``make signoff`` run on a fresh clone of commit 3432e5d, which gave SIGNOFF PASS at the top, the lane and the map-cache. They are recorded in ``runs/signoff.csv`` and in ``runs/2026-12-23_closure_overflow_margins.rst``.
+The sign-off figures in this guide come from the release run of release 1.0 (commit b5b458d): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top (``runs/2026-12-23_release_1.0.rst``). The frozen levels came out identical to the earlier run of commit 3432e5d (``runs/2026-12-23_closure_overflow_margins.rst``). The figures are recorded in ``runs/signoff.csv``.
 
 Hand-off views
 --------------
@@ -345,15 +345,15 @@ The late change (the ECO) drops VXLAN-GPE windows that an instance does not perm
 
 A dropped window keeps its place in the lane's order and is removed at the egress head in one edge, after which ``out_valid`` is 0 for a cycle. The throughput and latency bounds hold for the windows that leave. The top counts a dropped window at its west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. A table written for the ECO build loads unchanged into the frozen design, and one written for the frozen design drops nothing in the ECO build. The whole behaviour is in the Taiko-OVP interface as patched for the ECO (``make eco-src``), under Dropped windows, Status codes and Register ring, and the cases that shaped it are rows E1 to E5 of the Taiko-OVP design review, under Late change.
 
-For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 514 cells to the lane, removes 96, sizes 703 frozen cells in place and moves 75, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_first_trials.rst``). The ECO lane meets setup by +1.2 ps and hold by +6.5 ps in the flow, and sign-off's slack check gives +1.1 ps and +5.9 ps, against +19.2 ps and +5.9 ps for the frozen lane. That setup margin leaves nothing for the top's re-extraction.
+For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 569 cells to the lane, removes 76, sizes 618 frozen cells in place and moves 267, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_closure.rst``). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, against +19.2 ps and +5.9 ps for the frozen lane, and the ECO block meets setup by +79.1 ps and hold by +14.1 ps. Flat timing of the ECO block with every partition gives setup +20.4 ps (inside lane 2) and hold +4.2 ps (a scan link inside lane 0) at worst, against +66.1 ps and +7.5 ps for the frozen block (``make checks-eco``). The lane's setup margin is on its ``out_ready`` budget, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
 
 What was not checked
 --------------------
 
 The frozen design is closed, and ``signoff/pending`` is empty. These items stay open or were not checked:
 
-- The ECO is not signed off. The ECO lane's full sign-off, the equivalence of its netlist with the patched RTL, the ECO block's assembly and sign-off, and ``make signoff`` and CI for the ECO builds were not run (the README, Status, and ``runs/2026-12-23_eco_first_trials.rst``). The ECO's mutants were run on the first RTL patch only.
-- The ECO block's views come from the ECO top in ``build/taiko_ovp_eco``, which keeps the frozen top's layout and netlist and takes the ECO lane's views and GDS. No timing of the ECO block beyond the writing of its views was run.
+- The ECO block's placement, routing and parasitics are held equal to the frozen block's by a byte compare of the files (``make check-frozen-taiko_ovp_eco``). Sign-off's frozen table of the ECO block holds its netlist and ports only, because sign-off refuses a start layout equal to the final one.
+- The ECO lane's setup margin at sign-off is +1.6 ps and its hold margin +3.8 ps. Both are met, and both are thinner than the frozen lane's.
 - The block's global route left one M7 edge over capacity at the map-cache's south edge. It routed with no DRC marker, and no fix was tried.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Seven mutants survive. Five were traced as equivalent at the ports, one differs only under a reset shorter than the interface allows, and one is out of reach of the block's pins, but none is proved formally (``runs/2026-12-23_bumps_survivors.rst``).
