@@ -49,6 +49,22 @@ Sign-off's reasons for the checks that were not applicable: antenna, "the kit ha
 Figures
 -------
 
+The last two lines of each sign-off run, as the run printed them (excerpt of the run's log):
+
+::
+
+    figures: bench_mpps=500 bench_lookup_latency_cycles=8 bench_cycles=25402 synth_cells=9786 die_area_um2=23674 core_area_um2=23340 cell_area_um2=2356.9 wire_length_um=3.6651e+05 power_mw=68.46 period_ns=1 setup_slack_ns=0.031896 hold_slack_ns=0.008908 timed_endpoints=15481 exceptions=10 excepted_endpoints=4646 max_delays_ns=1.7
+    SIGNOFF PASS ovp_map_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_mpps=125 synth_cells=27449 die_area_um2=15212 core_area_um2=14947 cell_area_um2=6457.6 wire_length_um=3.3019e+05 power_mw=27.789 period_ns=1 setup_slack_ns=0.019163 hold_slack_ns=0.005864 timed_endpoints=41936 exceptions=10 excepted_endpoints=4362 max_delays_ns=1.7
+    SIGNOFF PASS ovp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: bench_mpps=125 bench_drop_stream_mpps=125 bench_drops_counted=70002 synth_cells=27834 die_area_um2=15212 core_area_um2=14947 cell_area_um2=6513.5 wire_length_um=3.3579e+05 power_mw=27.687 period_ns=1 setup_slack_ns=0.001624 hold_slack_ns=0.003762 timed_endpoints=42094 exceptions=10 excepted_endpoints=4438 max_delays_ns=1.7
+    SIGNOFF PASS ovp_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    figures: bench_mpps=500 bench_latency_cycles=25 synth_cells=17255 die_area_um2=1.0306e+05 core_area_um2=39243 cell_area_um2=4145.7 wire_length_um=2.4534e+05 power_mw=190.29 period_ns=1 setup_slack_ns=0.079148 hold_slack_ns=0.014051 timed_endpoints=25771 exceptions=10 excepted_endpoints=1286 max_delays_ns=1
+    SIGNOFF PASS taiko_ovp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    figures: bench_mpps=500 bench_latency_cycles=25 synth_cells=17255 die_area_um2=1.0306e+05 core_area_um2=39243 cell_area_um2=4145.7 wire_length_um=2.4534e+05 power_mw=189.86 period_ns=1 setup_slack_ns=0.079148 hold_slack_ns=0.014051 timed_endpoints=25771 exceptions=10 excepted_endpoints=1286 max_delays_ns=1
+    SIGNOFF PASS taiko_ovp_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+
 .. list-table:: Sign-off figures (setup at SS with 5% OCV and 30 ps of uncertainty, hold at FF, power at TT)
    :header-rows: 1
 
@@ -162,6 +178,11 @@ These ran on the release run's build once it had finished, and rebuilt nothing:
 - ``make equiv-ovp_lane_eco EQUIV_NETLIST=build/ovp_lane_eco/final/final.v``: the ECO lane's final netlist is equivalent to the patched RTL (exit 0, ``tools/README.rst``, Late change).
 - The placed timing of each level in ``func`` (``flow/mode_timing.tcl``): lane +0.5 ps, map-cache -57.0 ps (TNS -210.6 ps), top +39.5 ps, as in the run of commit 3432e5d. In ``shift``: +225.4, +214.9 and +17.6 ps.
 
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a fresh clone of commit 7af0857, which differs from the release commit in documents only, with an empty build folder and an empty HOME. It passed all 8 items (``ci: 8 passed, 0 failed``) in 922 s of wall time on 15 cores, inside the 20-minute aim: the three frozen levels' benches, coverage and mutants, the lock, design and patched benches of both ECO configurations (the ECO lane's bench alone took 508 s), the placed lane's floorplan and scan check with its bad case, the placed lane's equivalence, and the early sign-off of every level.
 
 Open
 ----
