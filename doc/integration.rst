@@ -128,7 +128,7 @@ The bump plan is in ``signoff/taiko_ovp_bumps.toml``, which sign-off's drop anal
 
 You must put each instance's pads at these points, transformed by the instance's orientation.
 
-Sign-off gives the power at full rate below. The top's figure includes its partitions, whose own sign-off figures add up to 179.6 mW, so the top's own logic draws about 10.7 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
+Sign-off gives the power at full rate below, at TT with the activity of each level's sustained bench run. The top's figure includes its partitions, whose own sign-off figures add up to 179.6 mW, so the top's own logic draws about 10.7 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +145,12 @@ Sign-off gives the power at full rate below. The top's figure includes its parti
    * - map-cache
      - 68.5 mW
      - 0.30%, against 0.5%
+   * - ECO block (``taiko_ovp`` with the late change)
+     - 189.9 mW, 1,518.9 mW for eight blocks
+     - 1.25% on ``VDD`` and 1.12% on ``VSS``, against 2.5%
+   * - ECO lane, each of four
+     - 27.7 mW
+     - 0.43%, against 0.5%
 
 The top's 2.5% and a partition's 0.5% add up to the 3% per rail that the Taiko-OVP plan allows, under Power, because the drops of the two levels add.
 
