@@ -356,7 +356,7 @@ For you, the ECO block is the same hard block with the same abstract. Of its ``m
 What was not checked
 --------------------
 
-The frozen design is closed, and ``signoff/pending`` is empty. These items stay open or were not checked:
+The frozen design and the ECO build are closed. ``signoff/pending`` holds one tool row, for the ECO block's frozen layout check, which sign-off refuses (below). These items stay open or were not checked:
 
 - The ECO block's placement, routing and parasitics are held equal to the frozen block's by a byte compare of the files (``make check-frozen-taiko_ovp_eco``). Sign-off's frozen table of the ECO block holds its netlist and ports only, because sign-off refuses a start layout equal to the final one.
 - The ECO lane's setup margin at sign-off is +1.6 ps and its hold margin +3.8 ps. Both are met, and both are thinner than the frozen lane's.

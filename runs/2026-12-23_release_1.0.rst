@@ -187,4 +187,4 @@ Continuous integration
 Open
 ----
 
-Nothing is in ``signoff/pending``. What stays open is listed in the README's status table: the ECO lane's thin margins (+1.6 ps setup, +3.8 ps hold), the ECO top's placement held by the project's byte compare in place of sign-off's frozen table, the top's one M7 overflow edge, the map-cache's placed WNS of -57.0 ps against the -50 ps bound, the surviving mutants, and the cell count over the plan.
+``signoff/pending`` was empty at the release commit. Commit 5843897 adds one tool row, which no sign-off check reads: sign-off refuses the ECO top's frozen start layout because it equals the final one (``frozen.start is the final layout itself``, seen again with signoff 1.6d on the release run's build), and ``make check-frozen-taiko_ovp_eco`` stands in. ``signoff run signoff/taiko_ovp_eco.toml --release -j 8`` on the release run's build at commit 5843897, with that row in place, gave ``SIGNOFF PASS taiko_ovp_eco: 31 passed; not applicable: antenna, rebuilt, faults`` again, with the same figures, in 33 minutes. What stays open is listed in the README's status table: the ECO lane's thin margins (+1.6 ps setup, +3.8 ps hold), the ECO top's placement held by the project's byte compare in place of sign-off's frozen table, the top's one M7 overflow edge, the map-cache's placed WNS of -57.0 ps against the -50 ps bound, the surviving mutants, and the cell count over the plan.

@@ -10,7 +10,7 @@ A late change, taken as an ECO on the closed lane layout, drops VXLAN-GPE window
 
 ## Release 1.0
 
-Release 1.0 is commit b5b458d. Every figure below comes from one `make -j 8 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 LAYOUT_CPUS=0-14` run on a fresh clone of that commit with an empty build folder (`runs/2026-12-23_release_1.0.rst`). It rebuilt every level and the ECO to GDS, ran `signoff run --release` on all five configurations, and ran the project's checks on both builds with their bad cases, in 116 minutes on 15 cores. Every configuration gave SIGNOFF PASS under the release bars, with the lock compared, and every project check passed and rejected its bad case. The frozen levels came out identical to the record of commit 3432e5d, and the ECO lane identical to its record (`runs/2026-12-23_eco_closure.rst`). Sign-off figures are recorded in `runs/signoff.csv`, which the release run compared within 2%. Commits after b5b458d change documents only.
+Release 1.0 is commit b5b458d. Every figure below comes from one `make -j 8 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 LAYOUT_CPUS=0-14` run on a fresh clone of that commit with an empty build folder (`runs/2026-12-23_release_1.0.rst`). It rebuilt every level and the ECO to GDS, ran `signoff run --release` on all five configurations, and ran the project's checks on both builds with their bad cases, in 116 minutes on 15 cores. Every configuration gave SIGNOFF PASS under the release bars, with the lock compared, and every project check passed and rejected its bad case. The frozen levels came out identical to the record of commit 3432e5d, and the ECO lane identical to its record (`runs/2026-12-23_eco_closure.rst`). Sign-off figures are recorded in `runs/signoff.csv`, which the release run compared within 2%. Commits after b5b458d change documents and add one tool row to `signoff/pending` (below); `signoff run signoff/taiko_ovp_eco.toml --release` with that row gave SIGNOFF PASS again on the release run's build.
 
 | configuration | what it is | verdict |
 |---|---|---|
@@ -81,7 +81,7 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are closed: the release run gave SIGNOFF PASS at every level of the frozen and the ECO builds, every project check passed and rejected its bad case, and `signoff/pending` is empty. The closed and open items:
+Both builds are closed: the release run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case. `signoff/pending` holds one row, a tool row that no sign-off check reads: sign-off refuses the ECO top's frozen start layout because it equals the final one, and the project's byte compare stands in. The closed and open items:
 
 | item | state |
 |---|---|
@@ -96,7 +96,7 @@ Both builds are closed: the release run gave SIGNOFF PASS at every level of the 
 | CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 7af0857, with an empty HOME, passed all 8 items in 922 s on 15 cores, inside the 20-minute aim (`runs/2026-12-23_release_1.0.rst`) |
 | global-route overflow | 0 at both routes in the lane and the map-cache. The top has one M7 edge of capacity 0 where a repair buffer's net leaves the area over the map-cache; it routed with no DRC marker, and no fix was tried (open) |
 | margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, less than the frozen lane's +19.2 ps and +5.9 ps (open, thin). The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
-| the ECO top's placement and routing | held by a byte compare of its DEF, netlists and SPEF with the frozen top's (`make check-frozen-taiko_ovp_eco`), because sign-off refuses a frozen start layout equal to the final one; its sign-off's [frozen] table holds the netlist and ports (open as a sign-off item, covered by the project's check) |
+| the ECO top's placement and routing | held by a byte compare of its DEF, netlists and SPEF with the frozen top's (`make check-frozen-taiko_ovp_eco`), because sign-off refuses a frozen start layout equal to the final one; its sign-off's [frozen] table holds the netlist and ports. Open as a sign-off item, in `signoff/pending` as a tool row; covered by the project's check |
 | the ECO lane's utilization | not held to the placed 56% target of the outline check, which needs a placed stage that the ECO lane does not have; its outline, pins and placement are held by its [frozen] table, and its utilization is recorded beside the frozen one |
 | surviving mutants | 7 in the frozen build, 5 traced as equivalent at the ports, 1 only under a reset shorter than the interface allows, 1 out of reach of the top's pins (`runs/2026-12-23_bumps_survivors.rst`); the ECO lane's one survivor is the same ring-node condition as the frozen lane's; none is proved formally |
 | size | 136,470 cells at synthesis against the planned 125,000: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
