@@ -182,7 +182,7 @@ These ran on the release run's build once it had finished, and rebuilt nothing:
 Continuous integration
 ----------------------
 
-``.ci/run`` ran on a fresh clone of commit 7af0857, which differs from the release commit in documents only, with an empty build folder and an empty HOME. It passed all 8 items (``ci: 8 passed, 0 failed``) in 922 s of wall time on 15 cores, inside the 20-minute aim: the three frozen levels' benches, coverage and mutants, the lock, design and patched benches of both ECO configurations (the ECO lane's bench alone took 508 s), the placed lane's floorplan and scan check with its bad case, the placed lane's equivalence, and the early sign-off of every level.
+``.ci/run`` ran on a fresh clone of commit 7af0857, which differs from the release commit in documents only, with an empty build folder and an empty HOME. It passed all 8 items (``ci: 8 passed, 0 failed``) in 922 s of wall time on 15 cores, inside the 20-minute aim: the three frozen levels' benches, coverage and mutants, the lock, design and patched benches of both ECO configurations (the ECO lane's bench alone took 508 s), the placed lane's floorplan and scan check with its bad case, the placed lane's equivalence, and the early sign-off of every level. A second run on a fresh clone of commit 6cf4896, after the tool row was added to ``signoff/pending``, passed all 8 items in 914 s.
 
 Open
 ----
