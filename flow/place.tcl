@@ -6,10 +6,12 @@ load_stage power
 # Keep logic out of the channels
 # Soft blockages over the north and south channels, along the map-cache's width, keep the global placer's
 # bulk of staging logic out of them, so that their tracks stay free for the wires that cross. Rows and taps
-# stay, so that the legalizer can still put the clock tree's and the repairs' buffers there.
+# stay, so that the legalizer can still put the clock tree's and the repairs' buffers there. Each blockage
+# runs one strap pitch past the map-cache's ends, because logic heaped at the mouth of the north channel
+# left the edge at the map-cache's corner, whose tracks the corner cuts short, over capacity.
 if {$level eq "taiko_ovp"} {
-  set channel_left $map_cache_x
-  set channel_right [expr {$map_cache_x + [lindex $map_cache_die 0]}]
+  set channel_left [expr {$map_cache_x - $strap_pitch}]
+  set channel_right [expr {$map_cache_x + [lindex $map_cache_die 0] + $strap_pitch}]
   foreach {channel_bottom channel_height} [list $lane_height $south_channel [expr {$die_height - $lane_height - $north_channel}] $north_channel] {
     set channel_top [expr {$channel_bottom + $channel_height}]
     create_blockage -soft -region [list $channel_left $channel_bottom $channel_right $channel_top]

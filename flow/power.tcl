@@ -43,10 +43,25 @@ if {$level eq "taiko_ovp"} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-  define_pdn_grid -name partitions -macro -cells {ovp_lane ovp_map_cache} -voltage_domains CORE -halo 0
-  add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch $strap_pitch -offset 1.0
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
-  add_pdn_connect -grid partitions -layers {M7 M8}
+
+  # Straps over the partitions
+  # Each partition's M7 straps stand in the columns of the channels' straps. Over a partition M7 is the
+  # only signal layer and runs one way, so a net that crosses one comes down into the channel in the column
+  # where it crossed. With the straps offset from each partition's own corner, a crossing over the map-cache
+  # met a channel strap at its south edge, an edge without a track.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {ovp_lane ovp_map_cache}} {
+      continue
+    }
+    set x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+    set offset [expr {fmod(fmod(1.0 - $x, $strap_pitch) + $strap_pitch, $strap_pitch)}]
+    set grid partition_[$inst getName]
+    define_pdn_grid -name $grid -macro -instances [$inst getName] -voltage_domains CORE -halo 0
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 0.224 -pitch $strap_pitch -offset [format %.3f $offset]
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+    add_pdn_connect -grid $grid -layers {M7 M8}
+  }
 }
 
 pdngen

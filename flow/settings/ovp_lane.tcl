@@ -39,6 +39,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set setup_margin 5
 set hold_margin 10
 set hold_buffer_percent 25
+set hold_repair_options {}
 
 # Routing
 # Capacity kept back from global routing on each layer

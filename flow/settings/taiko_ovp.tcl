@@ -33,9 +33,13 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair (ps)
-set setup_margin 5
+# The repairs aim at 90 ps of setup slack, which sign-off reads about 14 ps lower on the routed top. Hold
+# repair keeps that slack in hand, because on the port paths every hold buffer is paid for in setup, and at
+# a margin of 5 ps it had spent the rest.
+set setup_margin 90
 set hold_margin 10
 set hold_buffer_percent 25
+set hold_repair_options [list -setup_margin $setup_margin]
 
 # Routing
 # Capacity kept back from global routing on each layer. M8 and M9 carry the supply alone.
