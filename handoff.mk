@@ -123,11 +123,71 @@ $(HANDOFF)/README.txt: $(foreach view,$(HANDOFF_VIEWS),$(handoff_files_$(view)))
 	  $(foreach view,$(HANDOFF_VIEWS),$(view)=build/$(view))
 	@echo "handoff: wrote $@"
 
+# Consistency of each set
+# Every set's views are read back: the die and ports of every view, the LEF pins against the GDS pins and
+# labels, and the SDC timed with the netlist and SPEF in a fresh session against the level's final.rpt and
+# its sign-off. The ECO top has no final stage of its own, so it is compared with the frozen top's report.
+HANDOFF_CHECKS := build/checks/handoff
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_TECHNOLOGY = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_SCENES := func/SS func/TT func/FF shift/SS shift/FF
+handoff_partition_sets_taiko_ovp := ovp_lane ovp_map_cache
+handoff_partition_sets_taiko_ovp_eco := ovp_lane_eco ovp_map_cache
+handoff_final_report_taiko_ovp_eco := build/taiko_ovp/final/final.rpt
+handoff_final_report = $(or $(handoff_final_report_$(1)),build/$(1)/final/final.rpt)
+handoff_views_check = $(HANDOFF_PYTHON) checks/handoff_views.py --set $(1) --dir $(2) --cell $(call handoff_cell,$(3)) \
+  --def build/$(3)/final/final.def --technology $(HANDOFF_TECHNOLOGY) --corners $(CORNERS) --modes $(HANDOFF_MODES)
+
+define handoff_check
+handoff-check-$(1): $$(handoff_files_$(1)) $(foreach set,$(handoff_partition_sets_$(1)),$$(handoff_files_$(set))) \
+  checks/handoff_views.py checks/handoff_timing.tcl checks/handoff_slack.py
+	@mkdir -p $(HANDOFF_CHECKS)/$(1)
+	@echo "check: hand-off views of $(1)"
+	@status=0; \
+	  $(call handoff_views_check,$(1),$(HANDOFF)/$(1),$(1)) > $(HANDOFF_CHECKS)/$(1)/views.log 2>&1 || status=1; \
+	  grep -E '^(views|PASS|FAIL|Traceback)' $(HANDOFF_CHECKS)/$(1)/views.log; \
+	  echo "check: hand-off timing of $(1) in a fresh session"; \
+	  VIEW_DIR=$(HANDOFF)/$(1) CELL=$(call handoff_cell,$(1)) SCENES="$(HANDOFF_SCENES)" \
+	    PARTITION_VIEWS="$(foreach set,$(handoff_partition_sets_$(1)),$(HANDOFF)/$(set)/$(call handoff_cell,$(set)))" \
+	    RESULT=$(HANDOFF_CHECKS)/$(1)/timing.txt taskset -c $(LAYOUT_CPUS) $(CHECK_STA) checks/handoff_timing.tcl \
+	    > $(HANDOFF_CHECKS)/$(1)/timing.log 2>&1; \
+	  grep -E '^(FAIL|Error)' $(HANDOFF_CHECKS)/$(1)/timing.log; \
+	  python3 checks/handoff_slack.py --set $(1) --result $(HANDOFF_CHECKS)/$(1)/timing.txt \
+	    --log $(HANDOFF_CHECKS)/$(1)/timing.log --final-report $(call handoff_final_report,$(1)) \
+	    --signoff-report build/signoff/$(1)/report.json --scenes $(HANDOFF_SCENES) \
+	    > $(HANDOFF_CHECKS)/$(1)/slack.log 2>&1 || status=1; \
+	  cat $(HANDOFF_CHECKS)/$(1)/slack.log; exit $$$$status
+
+.PHONY: handoff-check-$(1)
+endef
+
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_check,$(view))))
+
+# Bad cases of the consistency check
+# Each is a copy of the lane's set with one view changed by tests/cases/handoff_bad.py, and must fail for its
+# own reason.
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+
+handoff-check-bad: $(handoff_files_ovp_lane) checks/handoff_views.py tests/cases/handoff_bad.py
+	@mkdir -p $(HANDOFF_BAD)
+	@echo "check: the lane's views with one LEF pin moved, which must fail"
+	@python3 tests/cases/handoff_bad.py move-pin $(HANDOFF)/ovp_lane ovp_lane $(HANDOFF_BAD)/pin_moved
+	$(call expect_failure,$(call handoff_views_check,pin_moved,$(HANDOFF_BAD)/pin_moved,ovp_lane),\
+	  $(HANDOFF_BAD)/pin_moved.log,FAIL views pin_moved: pin out_ready: LEF shape .* is not on a GDS pin shape)
+	@echo "check: the lane's views with one port left out of the FF Liberty, which must fail"
+	@python3 tests/cases/handoff_bad.py drop-port $(HANDOFF)/ovp_lane ovp_lane $(HANDOFF_BAD)/port_missing
+	$(call expect_failure,$(call handoff_views_check,port_missing,$(HANDOFF_BAD)/port_missing,ovp_lane),\
+	  $(HANDOFF_BAD)/port_missing.log,FAIL views port_missing: port out_ready is missing \(Liberty FF\))
+
+handoff-checks: $(foreach view,$(HANDOFF_VIEWS),handoff-check-$(view)) handoff-check-bad
+
+.PHONY: handoff-check-bad handoff-checks
+
 # Build every level first, then read them in a second pass, whose prerequisites see the finished files
 handoff:
 	@$(MAKE) --no-print-directory all eco
 	@$(MAKE) --no-print-directory handoff-views
 
-handoff-views: $(HANDOFF)/README.txt
+handoff-views: $(HANDOFF)/README.txt handoff-checks
 
 .PHONY: handoff handoff-views
