@@ -62,7 +62,18 @@ handoff-inputs-$(1):
 	  fi
 
 # Layout and netlist
+# The top's GDS gets its M9 straps as supply pin shapes with a label each, because its abstract gives the
+# supply pins as those straps.
+ifeq ($(call handoff_is_top,$(1)),)
 $(call handoff_copy,$(call handoff_source,$(1))/final/final.gds,$$(handoff_stem_$(1)).gds,$(1))
+else
+$$(handoff_stem_$(1)).gds: $$(wildcard $(call handoff_source,$(1))/final/final.gds) flow/handoff_gds.py | handoff-inputs-$(1)
+	@mkdir -p $$(@D)
+	@GDS_IN=$(call handoff_source,$(1))/final/final.gds GDS_OUT=$$@ klayout -zz -r flow/handoff_gds.py \
+	  > $$(handoff_dir_$(1))/gds.log 2>&1 || { tail -n 20 $$(handoff_dir_$(1))/gds.log; echo "handoff: $(1) GDS failed"; exit 1; }
+	@echo "handoff: $(1) $$(notdir $$@)"
+	@grep 'pin on' $$(handoff_dir_$(1))/gds.log
+endif
 $(call handoff_copy,$(call handoff_source,$(1))/final/final.v,$$(handoff_stem_$(1)).v,$(1))
 
 # Abstract, timing views and parasitics
