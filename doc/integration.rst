@@ -8,7 +8,7 @@ The sign-off figures in this guide come from the release run of release 1.0 (com
 Hand-off views
 --------------
 
-``make handoff`` builds every level and the late change if they are not built yet, then writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. Writing the views from finished layouts takes about a minute and a half on 3 cores.
+``make handoff`` builds every level and the late change if they are not built yet, then writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. Writing the views from finished layouts takes about a minute and a half on 3 cores. It then reads every folder back: the abstract's outline against the die, each port's name, direction and bits in every view, the abstract's pins against the GDS pins and labels, and the SDC files timed in a fresh session with the netlist and SPEF (the checks README, Hand-off views). The check takes about 10 minutes on 2 cores.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Each folder holds the same kinds of file, named after the cell (``taiko_ovp_eco`
    * - file
      - contents
    * - ``CELL.gds``
-     - the finished layout, with the partitions' layouts merged in at the top
+     - the finished layout, with the partitions' layouts merged in at the top, where the M9 straps also carry ``VDD`` and ``VSS`` pin shapes (datatype 251) and one label each (datatype 2), as the abstract gives them
    * - ``CELL.lef``
      - the abstract: outline, pins, and an obstruction over every layer
    * - ``CELL.v``
@@ -364,5 +364,6 @@ The frozen design and the ECO build are closed. ``signoff/pending`` holds one to
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Seven mutants survive. Five were traced as equivalent at the ports, one differs only under a reset shorter than the interface allows, and one is out of reach of the block's pins, but none is proved formally (``runs/2026-12-23_bumps_survivors.rst``).
 - The flow's own repairs do not use sign-off's fast-corner parasitics, and the lane's hold margin is +5.9 ps at sign-off.
-- The hand-off views were not read back into a chip-level run. The block's timing views were not compared with a flat run of the block, and the supply pins on the M9 straps, which ``make handoff`` writes in place of the grid's edge pins, were not checked in a chip-level DRC or LVS.
-- The SDC files name the registers nearest the mean clock arrival as measured at SS on the flow's parasitics. Sign-off measures the same mean at every corner on its own parasitics and may name other registers, a few picoseconds apart.
+- Every hand-off folder agrees with itself: the abstract's size equals the die, each of the block's 1,342 signal ports (586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The views were not read back into a chip-level run, the timing views were not compared with a flat run of the block, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS.
+- The SDC files name the registers nearest the mean clock arrival as measured at SS on the flow's parasitics. Sign-off measures the same mean at each corner on its own parasitics and may name other registers. It named the same ones at the block's SS corner, and other ones at FF and in the partitions.
+- Timed in a fresh session with the hand-off netlist and SPEF, the SDC files do not meet the flow's figures in ``final.rpt`` within 2 ps, so ``make handoff`` fails its timing comparison at every level. Hold agrees with the flow within 0.1 ps at the lane, the ECO lane and the block. The setup figures differ on port paths, by 2.5 to 3.2 ps in the lanes and by 15.5 and 16.9 ps in the block, and the map-cache differs by 5 to 21 ps in all four figures. Most of it comes from the flow's own timing, which counts the budgets from registers chosen before the final parasitics were read. The fresh figures lie within 2 ps of sign-off's at SS at every level (``runs/2026-12-24_view_consistency.rst``). The ECO lane meets setup by +0.2 ps in the fresh session, against +1.6 ps at sign-off.
