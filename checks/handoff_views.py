@@ -329,7 +329,7 @@ def check_gds(gds_file, cell, lef_pins, die, layer_map, report):
                 continue
             polygon = shape.polygon
             names = {name for name, points in label_points.items()
-                     if any(polygon.inside(point) or polygon.bbox().contains(point) for point in points)}
+                     if any(polygon.inside(point) for point in points)}
             if not names and shape.property(1) is not None:
                 names = {str(shape.property(1))}
             for name in names:
