@@ -7,7 +7,7 @@ The run
 -------
 
 - Build: the release run's level folders of commit b5b458d, read through links and not written.
-- Command: ``make -k -j 2 handoff-views LAYOUT_CPUS=9-10`` on 2 cores, at the commit that adds the check. It wrote the five folders and ran ``handoff-checks`` with the bad cases, in 9 minutes 31 seconds.
+- Command: ``make -k -j 2 handoff-views LAYOUT_CPUS=9-10`` on 2 cores, at the commit that adds the check. It wrote the five folders and ran ``handoff-checks`` with the bad cases, in 9 minutes 31 seconds. The same command, repeated once the check and the fix were committed, with the tops' GDS files removed first, gave the same figures in 9 minutes 27 seconds and exited with an error for the timing failures below.
 - ``make handoff`` itself was not run. Its first pass (``make all eco``) would have streamed every level's GDS and redrawn its picture again, because the checkout's scripts are newer than the build's files, although every stage's input checksums matched. The second pass, ``handoff-views``, only reads the levels.
 
 Each set's timing session ran in OpenSTA on one core: 232 s and 2.0 GB for the lane, 112 s and 1.4 GB for the map-cache. The view check took about 10 s for a lane and the bad cases 21 s together.
@@ -74,6 +74,12 @@ Both bad cases were rejected for their own reasons:
     FAIL views pin_moved: pin out_ready: LEF shape M3 (84.224,0;84.242,0.038) is not on a GDS pin shape of out_ready (GDS)
     FAIL views pin_moved: pin out_ready: no GDS label out_ready on M3 inside its LEF shapes (GDS)
     FAIL views port_missing: port out_ready is missing (Liberty FF)
+
+An SDC that names a port which the netlist lacks fails both halves of the check. This was tried by hand on a copy of the map-cache's set with one such line added, and the timing half printed:
+
+::
+
+    FAIL slack sdcbad: the constraints read with 'Warning 366: ovp_map_cache_func.sdc line 4551, port 'no_such_port' not found.'
 
 Timing
 ------
