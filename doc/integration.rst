@@ -366,4 +366,4 @@ The frozen design and the ECO build are closed. ``signoff/pending`` holds one to
 - The flow's own repairs do not use sign-off's fast-corner parasitics, and the lane's hold margin is +5.9 ps at sign-off.
 - Every hand-off folder agrees with itself: the abstract's size equals the die, each of the block's 1,342 signal ports (586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The views were not read back into a chip-level run, the timing views were not compared with a flat run of the block, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS.
 - The SDC files name the registers nearest the mean clock arrival as measured at SS on the flow's parasitics. Sign-off measures the same mean at each corner on its own parasitics and may name other registers. It named the same ones at the block's SS corner, and other ones at FF and in the partitions.
-- Timed in a fresh session with the hand-off netlist and SPEF, the SDC files do not meet the flow's figures in ``final.rpt`` within 2 ps, so ``make handoff`` fails its timing comparison at every level. Hold agrees with the flow within 0.1 ps at the lane, the ECO lane and the block. The setup figures differ on port paths, by 2.5 to 3.2 ps in the lanes and by 15.5 and 16.9 ps in the block, and the map-cache differs by 5 to 21 ps in all four figures. Most of it comes from the flow's own timing, which counts the budgets from registers chosen before the final parasitics were read. The fresh figures lie within 2 ps of sign-off's at SS at every level (``runs/2026-12-24_view_consistency.rst``). The ECO lane meets setup by +0.2 ps in the fresh session, against +1.6 ps at sign-off.
+- Timed in a fresh session with the hand-off netlist and SPEF, the SDC files do not meet the flow's figures in ``final.rpt`` within 2 ps, so ``make handoff`` fails its timing comparison at every level. Hold agrees with the flow within 0.1 ps at the lane, the ECO lane and the block. The setup figures differ on port paths, by 2.5 to 3.2 ps in the lanes and by 15.5 and 16.9 ps in the block, and the map-cache differs by 5 to 21 ps in all four figures. Most of it comes from the flow's own timing, which counts the budgets from registers chosen before the final parasitics were read. The fresh figures lie within 2 ps of sign-off's at SS at every level (the run record View consistency of the hand-off). The ECO lane meets setup by +0.2 ps in the fresh session, against +1.6 ps at sign-off.

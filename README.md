@@ -92,7 +92,7 @@ Both builds are closed: the release run gave SIGNOFF PASS at every level of the 
 | constraints by mode, flow through GDS, floorplan and scan check | done; the flow fails on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply |
 | `make signoff` | rebuilds every level and the ECO, signs off all five configurations and runs both builds' checks; the release run on a fresh clone of commit b5b458d gave SIGNOFF PASS on each, under `--release` |
 | the late change (ECO) | closed: patches in `eco/`, one scripted layout stage on the frozen routed lane, the ECO lane and the ECO top signed off with their [frozen] tables and the ECO's own goals, the ECO lane's final netlist proved equal to the patched RTL by sign-off and by the equivalence tool (`tools/README.rst`). The frozen lane's synthesis count and routed slack are unchanged after the ECO work: in the release run, 27,449 cells, +21.5 ps and +7.5 ps in the flow and +19.2 ps and +5.9 ps at sign-off, as before it |
-| hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top; `make handoff` on the release run's build wrote all five in about 2 minutes. The ECO block's LEF, netlist, SPEF, SDC and budgets are identical to the frozen block's, and its timing views and GDS differ. `make handoff` then checks every folder (`checks/README.rst`): the views agree in die, ports and pins, with the top's M9 supply pins now in its GDS, but the SDC timed afresh misses the flow's `final.rpt` by more than 2 ps on port paths at every level, so the check fails there (open, `runs/2026-12-24_view_consistency.rst`) |
+| hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top; `make handoff` on the release run's build wrote all five in about 2 minutes. The ECO block's LEF, netlist, SPEF, SDC and budgets are identical to the frozen block's, and its timing views and GDS differ. `make handoff` then checks every folder (the checks README, Hand-off views): the views agree in die, ports and pins, with the top's M9 supply pins now in its GDS, but the SDC timed afresh misses the flow's `final.rpt` by more than 2 ps on port paths at every level, so the check fails there (open, the run record View consistency of the hand-off) |
 | CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on fresh clones with an empty HOME passed all 8 items in 922 s at commit 7af0857 and in 914 s at commit 6cf4896, on 15 cores, inside the 20-minute aim (`runs/2026-12-23_release_1.0.rst`) |
 | global-route overflow | 0 at both routes in the lane and the map-cache. The top has one M7 edge of capacity 0 where a repair buffer's net leaves the area over the map-cache; it routed with no DRC marker, and no fix was tried (open) |
 | margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, less than the frozen lane's +19.2 ps and +5.9 ps (open, thin). The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
