@@ -103,7 +103,7 @@ endif
 # Constraints of each mode
 $(foreach mode,$(HANDOFF_MODES),
 $$(handoff_stem_$(1))_$(mode).sdc: $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) \
-  flow/handoff_sdc.tcl flow/platform.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+  flow/handoff_sdc.tcl flow/platform.tcl flow/corners.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
 	$$(check_router)
 	@mkdir -p $$(handoff_dir_$(1))
 	@echo "handoff: $(1) constraints of $(mode)"
@@ -138,6 +138,9 @@ $(HANDOFF)/README.txt: $(foreach view,$(HANDOFF_VIEWS),$(handoff_files_$(view)))
 # Every set's views are read back: the die and ports of every view, the LEF pins against the GDS pins and
 # labels, and the SDC timed with the netlist and SPEF in a fresh session against the level's final.rpt and
 # its sign-off. The ECO top has no final stage of its own, so it is compared with the frozen top's report.
+# The fresh session runs in the router's timer, which wrote final.rpt. OpenSTA takes the late arrival of an
+# output delay's reference register at capture, where that timer takes the early one, so on port paths the
+# two differ by the derate of that register's clock path.
 HANDOFF_CHECKS := build/checks/handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_TECHNOLOGY = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -160,7 +163,7 @@ handoff-check-$(1): $$(handoff_files_$(1)) $(foreach set,$(handoff_partition_set
 	  echo "check: hand-off timing of $(1) in a fresh session"; \
 	  VIEW_DIR=$(HANDOFF)/$(1) CELL=$(call handoff_cell,$(1)) SCENES="$(HANDOFF_SCENES)" \
 	    PARTITION_VIEWS="$(foreach set,$(handoff_partition_sets_$(1)),$(HANDOFF)/$(set)/$(call handoff_cell,$(set)))" \
-	    RESULT=$(HANDOFF_CHECKS)/$(1)/timing.txt taskset -c $(LAYOUT_CPUS) $(CHECK_STA) checks/handoff_timing.tcl \
+	    RESULT=$(HANDOFF_CHECKS)/$(1)/timing.txt taskset -c $(LAYOUT_CPUS) $(PNR) checks/handoff_timing.tcl \
 	    > $(HANDOFF_CHECKS)/$(1)/timing.log 2>&1; \
 	  grep -E '^(FAIL|Error)' $(HANDOFF_CHECKS)/$(1)/timing.log; \
 	  python3 checks/handoff_slack.py --set $(1) --result $(HANDOFF_CHECKS)/$(1)/timing.txt \

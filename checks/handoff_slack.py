@@ -7,10 +7,10 @@ import sys
 
 # Each flow figure in final.rpt, by mode, corner and check of the fresh session
 FLOW_FIGURES = {
-    ("func", "SS", "setup"): "setup_wns_ps",
-    ("func", "SS", "hold"): "hold_ss_wns_ps",
-    ("func", "FF", "setup"): "setup_ff_wns_ps",
-    ("func", "FF", "hold"): "hold_wns_ps",
+    ("func", "SS", "setup"): "func_setup_wns_ps",
+    ("func", "SS", "hold"): "func_hold_ss_wns_ps",
+    ("func", "FF", "setup"): "func_setup_ff_wns_ps",
+    ("func", "FF", "hold"): "func_hold_wns_ps",
 }
 
 

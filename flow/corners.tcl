@@ -29,14 +29,14 @@ define_scene SS -liberty [corner_libraries SS]
 define_scene FF -liberty [corner_libraries FF]
 
 # Report setup at SS and hold at FF
-proc report_corners {name} {
+proc report_corners {name {prefix ""}} {
   global stage_dir
   set lines {}
   foreach {check scene min_max} {setup SS max hold FF min setup_ff FF max hold_ss SS min} {
     set found [sta::find_scene $scene]
     lappend lines \
-      [format "%s_wns_ps %.1f" $check [expr {[sta::worst_slack_scene $found $min_max] * 1e12}]] \
-      [format "%s_tns_ps %.1f" $check [expr {[sta::total_negative_slack_scene_cmd $found $min_max] * 1e12}]]
+      [format "%s%s_wns_ps %.1f" $prefix $check [expr {[sta::worst_slack_scene $found $min_max] * 1e12}]] \
+      [format "%s%s_tns_ps %.1f" $prefix $check [expr {[sta::total_negative_slack_scene_cmd $found $min_max] * 1e12}]]
   }
   set stream [open $stage_dir/$name.rpt a]
   foreach line $lines {
@@ -55,4 +55,21 @@ proc report_paths {prefix} {
     -fields {slew capacitance fanout} > $stage_dir/${prefix}_hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/${prefix}_design_rules.rpt
   report_clock_skew > $stage_dir/${prefix}_skew.rpt
+}
+
+# Report a finished layout
+# The port budgets count from the mean register clock arrival that the loaded parasitics give, so the
+# constraints are read again once the extracted ones are in. The func mode's figures follow the flow's own,
+# as the timing that the hand-off views must give again.
+proc report_finished {name} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  report_paths $name
+  report_stage $name 1
+  report_corners $name
+  set ::env(SDC_MODE) func
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  report_corners $name func_
+  unset ::env(SDC_MODE)
 }

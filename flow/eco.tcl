@@ -349,9 +349,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 }
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
-report_paths final
-report_stage final 1
-report_corners final
+report_finished final
 set stream [open $stage_dir/final.rpt a]
 foreach line [list "cells_added $added" "cells_removed $removed" "cells_resized $resized" "cells_moved $moved" \
   "nets_changed $changed_nets"] {

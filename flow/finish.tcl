@@ -48,9 +48,7 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
 }
 write_spef $stage_dir/final.spef
 read_spef $stage_dir/final.spef
-report_paths final
-report_stage final 1
-report_corners final
+report_finished final
 
 # Count the fillers apart from the cells
 set fillers 0
