@@ -196,12 +196,117 @@ check-lookup-bad:
 	  PARTITION_LEFS=tests/cases/lookup_bad_partitions.lef $(CHECK_RUN) checks/lookup_link.tcl,\
 	  $(CHECK_OUT)/bad/lookup.log,FAIL lookup: lane 0 lookup_req_valid .* flop u_valid_stage)
 
+# Timing views against flat timing
+# Each view that a parent times in place of a layout is compared with flat timing of the same netlists and
+# SPEF, in func and shift at SS and FF (checks/README.rst, Timing views). One run of the top for each mode and
+# corner times every partition pin with the partitions' views (view_inside.tcl, SIDE=views) and flat
+# (SIDE=flat, the session of check-flat), and then the top's ports flat under its hand-off budgets, beside the
+# hand-off's view of the top in a wrapper (view_block.tcl). Each partition's hand-off view is compared at its
+# own ports in the same way, against a flat run of the partition alone. A run of the top holds a flat session of
+# about 3 GB, so the shift runs wait for the func runs and two run at once (VIEW_SERIAL= lets all four go).
+# VIEW_REUSE=1 judges the runs already made again, without timing them anew.
+VIEW_RUNS := func_SS func_FF shift_SS shift_FF
+VIEW_TOP := $(CHECK_OUT)/taiko_ovp/views/runs
+VIEW_PARTITIONS := ovp_lane ovp_map_cache
+VIEW_THREADS ?= 4
+VIEW_SERIAL ?= 1
+VIEW_HANDOFF ?= build/handoff
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+# The hand-off set of a level in the build that the checks read: the ECO's where it has one
+view_set = $(VIEW_HANDOFF)/$(if $(and $(CHECK_VARIANT),$(wildcard $(VIEW_HANDOFF)/$(1)$(CHECK_VARIANT))),$(1)$(CHECK_VARIANT),$(1))
+view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mode,$(2)).sdc \
+  BLOCK_LIB=$(call view_set,$(1))/$(1)_$(call view_corner,$(2)).lib BLOCK_NETLIST=$(call view_set,$(1))/$(1).v
+# Run one session, print its progress lines, and stop on a failure
+# Arguments: the log, then the environment and script.
+view_session = $(2) $(CHECK_STA) $(3) > $(1) 2>&1 || { grep -E '^ *(views|FAIL|Error)' $(1); \
+  echo "FAIL views: the session of $(1) failed"; exit 1; }; grep -E '^ *(views|FAIL)' $(1) | grep -v ' done in '
+
+define view_top_run
+view-run-$(1): $(if $(and $(VIEW_SERIAL),$(filter shift_%,$(1))),| view-run-$(subst shift_,func_,$(1)))
+	@mkdir -p $(VIEW_TOP)/$(1)
+	@echo "check: views of the partitions in the top and of the top at its ports, $(call view_mode,$(1)) at $(call view_corner,$(1))"
+	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(VIEW_TOP)/$(1)/done ]; then echo "views: the run of $$$$(cat $(VIEW_TOP)/$(1)/done) is read again"; \
+	  exit 0; fi; \
+	rm -rf $(VIEW_TOP)/$(1)/deep_* $(VIEW_TOP)/$(1)/*.csv $(VIEW_TOP)/$(1)/deep_*.txt $(VIEW_TOP)/$(1)/done; \
+	$(call view_session,$(VIEW_TOP)/$(1)/views.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
+	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1),checks/view_inside.tcl); \
+	$(call view_session,$(VIEW_TOP)/$(1)/flat.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
+	  CORNER=$(call view_corner,$(1)) SIDE=flat CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1) \
+	  VIEW_THREADS=$(VIEW_THREADS) $(call view_block_env,taiko_ovp,$(1)),checks/view_inside.tcl); \
+	$(call view_session,$(VIEW_TOP)/$(1)/views_deep.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
+	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1) \
+	  DEEP_LIST=$(VIEW_TOP)/$(1)/deep_pins.txt,checks/view_inside.tcl); \
+	date -u '+%Y-%m-%d %H:%M UTC' > $(VIEW_TOP)/$(1)/done
+
+.PHONY: view-run-$(1)
+endef
+
+$(foreach run,$(VIEW_RUNS),$(eval $(call view_top_run,$(run))))
+
+define view_block_run
+view-block-$(1)-$(2):
+	@mkdir -p $(CHECK_OUT)/$(1)/views/runs/$(2)
+	@echo "check: views of $(1) at its ports, $(call view_mode,$(2)) at $(call view_corner,$(2))"
+	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(CHECK_OUT)/$(1)/views/runs/$(2)/done ]; then \
+	  echo "views: the run of $$$$(cat $(CHECK_OUT)/$(1)/views/runs/$(2)/done) is read again"; exit 0; fi; \
+	rm -rf $(CHECK_OUT)/$(1)/views/runs/$(2)/deep_* $(CHECK_OUT)/$(1)/views/runs/$(2)/*.csv $(CHECK_OUT)/$(1)/views/runs/$(2)/done; \
+	$(call view_session,$(CHECK_OUT)/$(1)/views/runs/$(2)/block_flat.log,BUILD=$(CHECK_BUILD) MODE=$(call view_mode,$(2)) \
+	  CORNER=$(call view_corner,$(2)) SIDE=flat RUN_DIR=$(CHECK_OUT)/$(1)/views/runs/$(2) \
+	  $(call view_block_env,$(1),$(2)),checks/view_block.tcl); \
+	date -u '+%Y-%m-%d %H:%M UTC' > $(CHECK_OUT)/$(1)/views/runs/$(2)/done
+
+.PHONY: view-block-$(1)-$(2)
+endef
+
+$(foreach level,$(VIEW_PARTITIONS),$(foreach run,$(VIEW_RUNS),$(eval $(call view_block_run,$(level),$(run)))))
+
+# Judge one view over its runs
+# The tolerance counts the RC delay of the port nets, from each level's SPEF, and the views' combinational arcs.
+VIEW_NETS = --spef $(foreach level,$(CHECK_LEVELS),$(level)=$(CHECK_BUILD)/$(level)/final/final.spef) \
+  --lib $(foreach level,$(VIEW_PARTITIONS),$(level)=$(CHECK_BUILD)/$(level)/abstract/$(level)_SS.lib) \
+  taiko_ovp=$(call view_set,taiko_ovp)/taiko_ovp_SS.lib
+
+check-views-taiko_ovp: $(foreach run,$(VIEW_RUNS),view-run-$(run))
+	@python3 checks/view_compare.py compare --view $(notdir $(call view_set,taiko_ovp)) --cell taiko_ovp \
+	  --block $(addprefix $(VIEW_TOP)/,$(VIEW_RUNS)) --out-dir $(CHECK_OUT)/taiko_ovp/views --quiet $(VIEW_NETS)
+
+define view_partition_check
+check-views-$(1): $(foreach run,$(VIEW_RUNS),view-run-$(run) view-block-$(1)-$(run))
+	@python3 checks/view_compare.py compare --view $(notdir $(call view_set,$(1))) --cell $(1) \
+	  --inside $(addprefix $(VIEW_TOP)/,$(VIEW_RUNS)) --block $(addprefix $(CHECK_OUT)/$(1)/views/runs/,$(VIEW_RUNS)) \
+	  --out-dir $(CHECK_OUT)/$(1)/views --quiet $$(VIEW_NETS)
+
+.PHONY: check-views-$(1)
+endef
+
+$(foreach level,$(VIEW_PARTITIONS),$(eval $(call view_partition_check,$(level))))
+
+# The bad case: the lane's SS view with its arc from clk to out_data[5] made 20 ps faster, in the top in func,
+# against the flat run of check-views-ovp_lane. Lane 1's out_data[5] reaches a register of the top through the
+# top's own gates, so its tolerance is the base one.
+VIEW_BAD := $(CHECK_OUT)/bad/views/func_SS
+
+check-views-bad: view-run-func_SS
+	@mkdir -p $(VIEW_BAD)
+	@echo "check: the lane's view with one arc 20 ps faster (tests/cases/view_bad_arc.py), which must fail"
+	@python3 tests/cases/view_bad_arc.py $(CHECK_BUILD)/ovp_lane/abstract/ovp_lane_SS.lib $(VIEW_BAD)/ovp_lane_SS.lib \
+	  --pin 'out_data[5]' --related clk --delta 20
+	@cp $(VIEW_TOP)/func_SS/flat_pins.csv $(VIEW_BAD)/flat_pins.csv
+	@$(call view_session,$(VIEW_BAD)/views.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=func CORNER=SS SIDE=views \
+	  CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_BAD) VIEW_LIBS=ovp_lane=$(VIEW_BAD)/ovp_lane_SS.lib,checks/view_inside.tcl)
+	$(call expect_failure,python3 checks/view_compare.py compare --view ovp_lane --cell ovp_lane --inside $(VIEW_BAD) \
+	  --out-dir $(CHECK_OUT)/bad/views --quiet $(VIEW_NETS),$(CHECK_OUT)/bad/views.log,FAIL views: ovp_lane inside \
+the top in func at SS: u_lane1/out_data\[5\] setup \+[0-9.]+ ps more optimistic)
+
+.PHONY: check-views-taiko_ovp check-views-bad
+
 # Every check and every bad case
 CHECK_NAMES := scan reset clock slvt outline
 
 checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
-  check-lookup-taiko_ovp
+  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level))
 
-checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)
+checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup views,check-$(name)-bad)
 
 .PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)

@@ -207,6 +207,23 @@ Budgets are delays outside each partition, counted from the mean clock arrival a
 
 At the top, ingress inputs have 400 ps of input delay and egress outputs 450 ps of output delay on ``clk``. Ring ports have 4.5 ns on ``ring_clk``, and scan ports 4.5 ns in ``shift``.
 
+Timing views
+------------
+
+A parent times the lane, the map-cache and the block by their Liberty views. ``make check-views-LEVEL`` compares each view's slack with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``checks/README.rst``, Timing views). A view may be more pessimistic than flat by any amount. It may be more optimistic only by what an NLDM view cannot represent, which gives each pin this tolerance:
+
+   4.0 ps + 0.5 x the sum of the RC delays of the nets that the views on the pin's paths give as one capacitance at a pin
+
+The nets are the pin's own net inside its view, the nets of the pins that a combinational arc of the view or a chain of the top's buffers and inverters joins to it, and the clock net (the slower of ``clk`` and ``ring_clk``) of every view among them. Each RC delay is the net's Elmore delay in its level's SPEF, from the pin to the farthest load or from the driver to the pin.
+
+- Interpolation. A view is a table of 5 to 8 slews by 5 to 8 loads, and the timer interpolates between them. The curvature of the five views' tables bounds the error between two points at 3.7 ps at SS (the lane; the block 3.5 ps, the map-cache 3.0 ps) and 2.4 ps at FF, for slews up to 80 ps and loads up to 25 fF, which cover every boundary pin. This gives the 4.0 ps.
+- Load and slew at a pin. A view gives a pin's net inside it as one capacitance at the pin. The driver outside charges all of it at once, while flat half of a wire's capacitance sits behind the wire's resistance, and the view's own arcs time the wire from an ideal ramp at the pin. The arrival beyond the wire moves by up to the wire's resistance times that half, half the net's Elmore delay for an even wire. Most port nets are below 0.1 ps. The long ones are the lane's ring inputs (up to 28.1 ps), the map-cache's feedthrough inputs (up to 20.7 ps) and the block's scan and ring ports (up to 32.3 ps).
+- The clock pin. Its net is long in the lane (6.3 ps on ``clk``, 8.0 ps on ``ring_clk``) and in the block (11.9 and 12.2 ps), and short in the map-cache (0.7 and 1.1 ps). It moves every path of the view. On the release build the top's leaf buffers reach the lanes' clock pins 2.1 to 3.4 ps later with the views than flat, within the 4.0 ps that the lane's share gives.
+- Common-path pessimism. The credit of a path between a partition and the top or another partition lies in the top's clock tree, the same with a view as flat. A path out of a partition and back into it has more credit flat. The check times both sides without the credit, since the timer's slack at a pin mixes in the credit of other paths (59 ps at ``u_lane1/in_last`` on the release build), and the credit cannot make a view look better.
+- The derate on the inside part. A view's delay arcs carry no derate of their own, and the top's 5% applies to them as it applies flat to the cells inside, so it moves both sides alike. Nothing of it counts in the tolerance.
+
+A pin's tolerance is thus 8.0 ps at a lane pin that meets the top's own cells, 4.5 ps at such a pin of the map-cache, 10.1 ps at a port of the block, and up to 22.6 ps on the pins whose paths meet the long nets. The bad case, a lane view whose ``clk`` to ``out_data[5]`` arc is 20 ps faster, is over it at every lane. A pessimistic view passes, and the check reports its cost: the worst slack through the pins with the view against flat, and the pins that are more pessimistic than their tolerance.
+
 Scan
 ----
 
