@@ -214,7 +214,9 @@ VIEW_HANDOFF ?= build/handoff
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
 # The hand-off set of a level in the build that the checks read: the ECO's where it has one
-view_set = $(VIEW_HANDOFF)/$(if $(and $(CHECK_VARIANT),$(wildcard $(VIEW_HANDOFF)/$(1)$(CHECK_VARIANT))),$(1)$(CHECK_VARIANT),$(1))
+view_eco_sets := ovp_lane taiko_ovp
+view_set = $(VIEW_HANDOFF)/$(1)$(if $(and $(CHECK_VARIANT),$(filter $(view_eco_sets),$(1))),$(CHECK_VARIANT))
+VIEW_SETS = $(foreach level,$(CHECK_LEVELS),$(notdir $(call view_set,$(level))))
 view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mode,$(2)).sdc \
   BLOCK_LIB=$(call view_set,$(1))/$(1)_$(call view_corner,$(2)).lib BLOCK_NETLIST=$(call view_set,$(1))/$(1).v
 # Run one session, print its progress lines, and stop on a failure
@@ -222,8 +224,13 @@ view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mod
 view_session = $(2) $(CHECK_STA) $(3) > $(1) 2>&1 || { grep -E '^ *(views|FAIL|Error)' $(1); \
   echo "FAIL views: the session of $(1) failed"; exit 1; }; grep -E '^ *(views|FAIL)' $(1) | grep -v ' done in '
 
+# Write the hand-off sets that the runs read
+view-handoff: $(foreach set,$(VIEW_SETS),handoff-$(set))
+
+.PHONY: view-handoff
+
 define view_top_run
-view-run-$(1): $(if $(and $(VIEW_SERIAL),$(filter shift_%,$(1))),| view-run-$(subst shift_,func_,$(1)))
+view-run-$(1): view-handoff $(if $(and $(VIEW_SERIAL),$(filter shift_%,$(1))),| view-run-$(subst shift_,func_,$(1)))
 	@mkdir -p $(VIEW_TOP)/$(1)
 	@echo "check: views of the partitions in the top and of the top at its ports, $(call view_mode,$(1)) at $(call view_corner,$(1))"
 	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(VIEW_TOP)/$(1)/done ]; then echo "views: the run of $$$$(cat $(VIEW_TOP)/$(1)/done) is read again"; \
@@ -245,7 +252,7 @@ endef
 $(foreach run,$(VIEW_RUNS),$(eval $(call view_top_run,$(run))))
 
 define view_block_run
-view-block-$(1)-$(2):
+view-block-$(1)-$(2): view-handoff
 	@mkdir -p $(CHECK_OUT)/$(1)/views/runs/$(2)
 	@echo "check: views of $(1) at its ports, $(call view_mode,$(2)) at $(call view_corner,$(2))"
 	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(CHECK_OUT)/$(1)/views/runs/$(2)/done ]; then \
