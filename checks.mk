@@ -196,6 +196,25 @@ check-lookup-bad:
 	  PARTITION_LEFS=tests/cases/lookup_bad_partitions.lef $(CHECK_RUN) checks/lookup_link.tcl,\
 	  $(CHECK_OUT)/bad/lookup.log,FAIL lookup: lane 0 lookup_req_valid .* flop u_valid_stage)
 
+# Bench runs that kill surviving mutants
+# Each pair names a mutant of checks/mutant_rtl.py and the run of its level's bench that must kill it.
+MUTANT_KILLS := lane_spare_key:tables
+
+check-mutant-kills:
+	@status=0; for pair in $(MUTANT_KILLS); do \
+	  name=$${pair%%:*}; test=$${pair#*:}; \
+	  echo "check: bench run $$test against mutant $$name"; \
+	  checks/mutant_bench.sh $$name $$test $(CHECK_OUT)/mutants/$$name || status=1; \
+	done; exit $$status
+
+check-mutant-kills-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: bench run tables against mutant lane_parser_status, which it does not kill"
+	$(call expect_failure,checks/mutant_bench.sh lane_parser_status tables $(CHECK_OUT)/bad/mutant,\
+	  $(CHECK_OUT)/bad/mutant.log,FAIL bench: \+test=tables passes on mutant lane_parser_status)
+
+.PHONY: check-mutant-kills check-mutant-kills-bad
+
 # Every check and every bad case
 CHECK_NAMES := scan reset clock slvt outline
 
