@@ -116,11 +116,11 @@ MUTANTS = {
         "level": "ovp_lane_eco", "number": 29, "edits": [RING_CAPTURE],
     },
 
-    # bad case, an unknown instance reported as not permitted
-    "mutant_bad_status": {
+    # bad case, the ring's write flag lost at the node
+    "mutant_bad_ring_write": {
         "level": "ovp_lane", "edits": [(
-            "rtl/lane/ovp_lane_parser.sv", None,
-            [("decide_status = STATUS_UNKNOWN_INSTANCE;", "decide_status = STATUS_NOT_PERMITTED;")])],
+            "rtl/common/ovp_ring_node.sv", None,
+            [("      ring_out_write <= ring_in_write;\n", "      ring_out_write <= 1'b0;\n")])],
     },
 
     # stand-ins for the top's mutants at the partition that holds them
@@ -177,7 +177,7 @@ def main():
     # list the mutants and their levels
     if arguments.name == "list":
         for name, mutant in MUTANTS.items():
-            print(name, mutant["level"], DESIGN_FILES[mutant["level"]])
+            print(name, mutant["level"], DESIGN_FILES[mutant["level"]], mutant.get("number", "-"))
         return
 
     mutant = MUTANTS[arguments.name]
