@@ -88,3 +88,6 @@ synth: $(foreach level,$(SYNTH_LEVELS),synth-$(level))
 equiv: $(foreach level,$(SYNTH_LEVELS),equiv-$(level))
 
 .PHONY: synth equiv
+
+# Proofs of the surviving mutants
+include tools/mutants.mk
