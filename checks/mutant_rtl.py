@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import shutil
 import sys
 
@@ -143,6 +144,77 @@ MUTANTS = {
 }
 
 
+# Reset lengths of the interface
+# Both sides of a proof can carry this rule at the level's top. A pulse on a reset pin that ends early is
+# stretched to the minimum that the interface requires (40 clk cycles for rst_n, 6 ring_clk cycles for
+# ring_rst_n), and a longer one passes unchanged, so the proof sees every legal reset and no other.
+RESET_RULE = """// Reset lengths of the interface
+
+module reset_rule (
+  input  logic clk,
+  input  logic ring_clk,
+  input  logic rst_n_pin,
+  input  logic ring_rst_n_pin,
+  output logic rst_n,
+  output logic ring_rst_n
+);
+
+  logic [5:0] core_cycles;
+  logic [2:0] ring_cycles;
+
+  // count clk cycles from the fall of rst_n, up to 40
+  always_ff @(posedge clk) begin
+    if (!rst_n_pin || (core_cycles != 6'd0 && core_cycles < 6'd40)) begin
+      core_cycles <= (core_cycles < 6'd40) ? core_cycles + 6'd1 : core_cycles;
+    end else begin
+      core_cycles <= 6'd0;
+    end
+  end
+
+  assign rst_n = rst_n_pin && (core_cycles == 6'd0 || core_cycles >= 6'd40);
+
+  // count ring_clk cycles from the fall of ring_rst_n, up to 6
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n_pin || (ring_cycles != 3'd0 && ring_cycles < 3'd6)) begin
+      ring_cycles <= (ring_cycles < 3'd6) ? ring_cycles + 3'd1 : ring_cycles;
+    end else begin
+      ring_cycles <= 3'd0;
+    end
+  end
+
+  assign ring_rst_n = ring_rst_n_pin && (ring_cycles == 3'd0 || ring_cycles >= 3'd6);
+
+endmodule
+"""
+
+RESET_RULE_INSTANCE = """
+  logic legal_rst_n;
+  logic legal_ring_rst_n;
+
+  reset_rule u_reset_rule (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n_pin      (rst_n),
+    .ring_rst_n_pin (ring_rst_n),
+    .rst_n          (legal_rst_n),
+    .ring_rst_n     (legal_ring_rst_n)
+  );
+"""
+
+
+def add_reset_rule(path, top):
+    text = open(path).read()
+    header = re.search(r"^module " + top + r"\b.*?\n\);\n", text, re.S | re.M)
+    if header is None:
+        sys.exit(f"mutant: no port list of {top} in {path}")
+    body, count = re.subn(r"\((ring_)?rst_n\)", lambda match: f"(legal_{match.group(1) or ''}rst_n)",
+                          text[header.end():])
+    if count == 0:
+        sys.exit(f"mutant: {top} passes no reset pin on in {path}")
+    open(path, "w").write(text[:header.end()] + RESET_RULE_INSTANCE + body)
+    return count
+
+
 def design_files(level):
     design = json.load(open(DESIGN_FILES[level]))
     files = [name for pattern in design["files"] for name in sorted(glob.glob(pattern))]
@@ -172,6 +244,7 @@ def main():
     parser.add_argument("name", choices=sorted(MUTANTS) + ["list"])
     parser.add_argument("out", nargs="?")
     parser.add_argument("--golden", action="store_true", help="copy the unmutated sources only")
+    parser.add_argument("--reset-rule", action="store_true", help="hold every reset pulse to the interface's minimum")
     arguments = parser.parse_args()
 
     # list the mutants and their levels
@@ -210,6 +283,17 @@ def main():
         open(target, "w").write(text)
         changed += len(edits)
         print(f"mutant: {arguments.name}: {len(edits)} edits in {os.path.relpath(target, out)}")
+
+    # put the reset rule in front of the level's top
+    if arguments.reset_rule:
+        top_file = [name for name in order if re.search(r"^module " + top + r"\b", open(name).read(), re.M)]
+        if len(top_file) != 1:
+            sys.exit(f"mutant: {len(top_file)} files hold module {top}")
+        count = add_reset_rule(top_file[0], top)
+        rule_file = os.path.join(out, "reset_rule.sv")
+        open(rule_file, "w").write(RESET_RULE)
+        order.insert(0, rule_file)
+        print(f"mutant: reset rule in front of {top}, {count} reset connections")
 
     # list the files in read order
     with open(os.path.join(out, "files.txt"), "w") as listing:
