@@ -6,8 +6,7 @@ set -euo pipefail
 name=$1
 top=$2
 mutant_list=$3
-shift 3
-golden_files=("$@")
+golden_list=$4
 root=$(pwd)
 
 # Work in the real folder
@@ -33,9 +32,10 @@ cp "$work/synth/synth.v" "$work/in/net.v"
 grep -E '^Warning' "$work/synth.log" | sort | uniq -c | head -n 5 || true
 
 # Write the reference of the unmutated RTL
-echo "mutant-equiv: writing the reference of the unmutated RTL"
+mapfile -t golden_files < "$golden_list"
+echo "mutant-equiv: writing the reference of the unmutated RTL, ${#golden_files[@]} files"
 gatesyn ref --top "$top" "${library_flags[@]}" --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
-  "${golden_files[@]/#/$root/}" > "$work/ref.log" 2>&1 \
+  "${golden_files[@]}" > "$work/ref.log" 2>&1 \
   || { tail -n 20 "$work/ref.log"; echo "mutant-equiv: reference failed"; exit 1; }
 
 # Write the job
