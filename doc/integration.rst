@@ -362,7 +362,7 @@ The frozen design and the ECO build are closed. ``signoff/pending`` holds one to
 - The ECO lane's setup margin at sign-off is +1.6 ps and its hold margin +3.8 ps. Both are met, and both are thinner than the frozen lane's.
 - The block's global route left one M7 edge over capacity at the map-cache's south edge. It routed with no DRC marker, and no fix was tried.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
-- Seven mutants survive. Five were traced as equivalent at the ports, one differs only under a reset shorter than the interface allows, and one is out of reach of the block's pins, but none is proved formally (``runs/2026-12-23_bumps_survivors.rst``).
+- Seven mutants survive. The equivalence tool proved only the map-cache's reset bypass, with ``test_mode`` at 0. It found the ring node's capture mutant different under resets shorter than the interface allows, and gave no answer on the others. The top's spare-key mutant, out of reach of the block's pins, is killed by the lane bench (the record Proofs of the surviving mutants).
 - The flow's own repairs do not use sign-off's fast-corner parasitics, and the lane's hold margin is +5.9 ps at sign-off.
 - The hand-off views were not read back into a chip-level run. The block's timing views were not compared with a flat run of the block, and the supply pins on the M9 straps, which ``make handoff`` writes in place of the grid's edge pins, were not checked in a chip-level DRC or LVS.
 - The SDC files name the registers nearest the mean clock arrival as measured at SS on the flow's parasitics. Sign-off measures the same mean at every corner on its own parasitics and may name other registers, a few picoseconds apart.

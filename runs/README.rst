@@ -276,6 +276,16 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      -
      -
      - 2026-12-23_release_1.0.rst
+   * - b5b458d RTL
+     - surviving mutants of every level
+     - equivalence proofs on the RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24_survivor_proofs.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -286,3 +296,5 @@ A rebuild of every level from an empty build folder on commit 75e4f7f gave every
 The rows of commit 3432e5d come from the one ``make signoff`` run on a fresh clone (4 router threads a run), whose sign-off gave SIGNOFF PASS at every level. The placed rows were read from that run's layouts with ``flow/mode_timing.tcl``. The top's one overflow marker, on M7 at the map-cache's south edge, is explained in the record. The ECO row is the last of five trials of ``make eco-ovp_lane`` on the same frozen lane, in a scratch build, and is not signed off.
 
 The ECO row of commit 7d37311 is the final ECO layout, signed off with ``--record`` (its figures are in commit 8a90c8f) and again in the release run, which repeated it exactly. The release row is the one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS on all five configurations. It repeated every figure of the commit 3432e5d rows and of the commit 7d37311 row, which are not listed twice. Its sign-off figures are in the record.
+
+The survivor row holds no layout. It runs the equivalence proofs of the mutants that sign-off's release sample left, on the RTL of release 1.0 with the scripts of the later commits, and one lane bench run against the top's spare-key mutant.

@@ -98,7 +98,7 @@ Both builds are closed: the release run gave SIGNOFF PASS at every level of the 
 | margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, less than the frozen lane's +19.2 ps and +5.9 ps (open, thin). The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
 | the ECO top's placement and routing | held by a byte compare of its DEF, netlists and SPEF with the frozen top's (`make check-frozen-taiko_ovp_eco`), because sign-off refuses a frozen start layout equal to the final one; its sign-off's [frozen] table holds the netlist and ports. Open as a sign-off item, in `signoff/pending` as a tool row; covered by the project's check |
 | the ECO lane's utilization | not held to the placed 56% target of the outline check, which needs a placed stage that the ECO lane does not have; its outline, pins and placement are held by its [frozen] table, and its utilization is recorded beside the frozen one |
-| surviving mutants | 7 in the frozen build, 5 traced as equivalent at the ports, 1 only under a reset shorter than the interface allows, 1 out of reach of the top's pins (`runs/2026-12-23_bumps_survivors.rst`); the ECO lane's one survivor is the same ring-node condition as the frozen lane's; none is proved formally |
+| surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other: it found the ring-node mutants different under resets shorter than the interface allows, the ECO lane's also under a clock order that the interface excludes, and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane (the record Proofs of the surviving mutants) |
 | size | 136,470 cells at synthesis against the planned 125,000: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
 
 Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure.
@@ -115,6 +115,8 @@ Sign-off's own commands are the sign-off. The project's own checks in `checks/` 
 | `make margins` | the worst 20 setup and hold endpoints of each level, with the class of each path, after its sign-off |
 | `make picture` | the floorplan pictures in `doc/` |
 | `make eco-src`, `make eco-ovp_lane`, `make eco-taiko_ovp`, `make eco` | the late change's patched sources in `build/eco/src`; the ECO of the frozen routed lane, with its views and GDS, in `build/ovp_lane_eco`; the top reassembled with the ECO lane in `build/taiko_ovp_eco`; both |
+| `make mutants-prove`, `make mutant-equiv-NAME` | equivalence proofs of the surviving mutants against the unmutated RTL, with `make mutants-prove-bad` as the bad case; `MUTANT_RESET_RULE=1` holds every reset to the interface's minimum length (the tools README, Surviving mutants) |
+| `make check-mutant-kills` | bench runs that kill surviving mutants, each run on the mutant and on the unmutated RTL, with `make check-mutant-kills-bad` (the checks README, Surviving mutants) |
 | `make checks-eco` | the project's checks on the ECO build, and the ECO top's compare with the frozen top (`checks/README.rst`, The ECO build) |
 | `make handoff` | every level and the ECO built if needed, then the hand-off views of the lane, the ECO lane, the map-cache, the top and the ECO top in `build/handoff` (`doc/integration.rst`) |
 | `signoff run signoff/NAME.toml` | sign-off of one configuration: `ovp_lane`, `ovp_map_cache`, `taiko_ovp`, `ovp_lane_eco` or `taiko_ovp_eco` |
