@@ -171,7 +171,7 @@ The map-cache's run is the short-reset case of the earlier study. The lane's nee
 The top's spare key
 -------------------
 
-The spare key register is reached only when a lane's lookup request waits, which the top never lets happen. In the lane, the bench's ``tables`` run holds ``lookup_req_ready`` low while windows arrive back to back, and already kills the mutant. ``make check-mutant-kills`` runs ``tables`` on the unmutated lane (BENCH PASS) and on the lane with the spare key never loaded (BENCH FAIL), in 25 s for both. On the mutant::
+The spare key register is reached only when a lane's lookup request waits, which the top never lets happen. In the lane, the bench's ``tables`` run holds ``lookup_req_ready`` low while windows arrive back to back, and already kills the mutant. ``make check-mutant-kills`` runs ``tables`` on the unmutated lane (BENCH PASS) and on the lane with the spare key never loaded (BENCH FAIL), in 25 s for both with a cold simulator cache and 9 s on a repeat. The kill was seen in the simulator only, not in sign-off's own bench simulator, where the release run passed ``tables`` on the unmutated lane. On the mutant::
 
     ERROR t=30941000 edge 30941: window 1241: status 0 length 68 meta ceb931f7, expected status 0 length 128 meta 00000000 (lookup 1, key 1c5086aaca4e23e493b483eaa5733f4994d, 2 requests logged), first byte differing 0
     ERROR t=30963000 edge 30963: 2 lookup requests with no window that needed them
