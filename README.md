@@ -98,7 +98,7 @@ Both builds are closed: the release run gave SIGNOFF PASS at every level of the 
 | margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, less than the frozen lane's +19.2 ps and +5.9 ps (open, thin). The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
 | the ECO top's placement and routing | held by a byte compare of its DEF, netlists and SPEF with the frozen top's (`make check-frozen-taiko_ovp_eco`), because sign-off refuses a frozen start layout equal to the final one; its sign-off's [frozen] table holds the netlist and ports. Open as a sign-off item, in `signoff/pending` as a tool row; covered by the project's check |
 | the ECO lane's utilization | not held to the placed 56% target of the outline check, which needs a placed stage that the ECO lane does not have; its outline, pins and placement are held by its [frozen] table, and its utilization is recorded beside the frozen one |
-| surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other: it found the ring-node mutants different under resets shorter than the interface allows, the ECO lane's also under a clock order that the interface excludes, and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane (the record Proofs of the surviving mutants) |
+| surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other. It found the ring-node mutants different under resets shorter than the interface allows (the ECO lane's also under a clock order that the interface excludes), and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane (the record Proofs of the surviving mutants) |
 | size | 136,470 cells at synthesis against the planned 125,000: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
 
 Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure.
