@@ -44,8 +44,8 @@ Each proof was run as its own ``make mutant-equiv-NAME``, two at a time on four 
      -
      -
      - the same with the reset rule
-     - NOT PROVED: no answer, no run found in which the two differ
-     - 824 s
+     - NOT PROVED: no answer, no run found in which the two differ, also with a budget of 1,800 s
+     - 824 s, 1,424 s
    * - lane
      - ``ovp_lane_parser.sv:246`` (29)
      - bit 0 of the status that the branches below the unknown-instance test choose stuck at 1, so a window bound for its lookup carries status 1 instead of 0 until the lookup answers
@@ -65,8 +65,8 @@ Each proof was run as its own ``make mutant-equiv-NAME``, two at a time on four 
      -
      -
      - the same with the reset rule
-     - NOT PROVED: no answer, no run found in which the two differ
-     - 789 s
+     - NOT PROVED: no answer, no run found in which the two differ, also with a budget of 1,800 s
+     - 789 s, 1,526 s
    * -
      -
      -
@@ -182,7 +182,7 @@ Open
 ----
 
 - No survivor that was argued equivalent is proved. The one proof at the top's ports, of the reset bypass, holds with ``test_mode`` at 0, where the bypass is never taken. It shows that the mutant changes nothing else, and says nothing about test mode, which stays argued.
-- Every proof of a lane, the map-cache or the top that needs a relation between registers ended with no answer within 900 s (1,200 s for two of the top's). Longer budgets, more threads and hints for the search were not tried.
+- Every proof of a lane, the map-cache or the top that needs a relation between registers ended with no answer within 900 s (1,200 s for two of the top's). Only the ring node's proofs with the reset rule in the lane and the map-cache were repeated with 1,800 s, and they ended the same way. More threads and hints for the search were not tried.
 - The tool cannot bound the ratio of ``clk`` to ``ring_clk`` nor hold a reset pin after the power-up reset, so its differences for the ring node may come from clock orders or resets that the interface excludes. The reset rule covers the second. The first stays open for the ECO lane.
 - A difference at an SRAM pin was not followed to the ports, and none of the tool's runs was replayed in the simulator.
 - The ECO top's sample leaves the same four top mutants in the patched sources (numbers 8, 90, 98 and 104 of ``taiko_ovp_eco``). They were not run here.
