@@ -310,12 +310,31 @@ the top in func at SS: u_lane1/out_data\[5\] setup \+[0-9.]+ ps more optimistic)
 
 .PHONY: check-views-taiko_ovp check-views-bad
 
+# Bench runs that kill surviving mutants
+# Each pair names a mutant of checks/mutant_rtl.py and the run of its level's bench that must kill it.
+MUTANT_KILLS := lane_spare_key:tables
+
+check-mutant-kills:
+	@status=0; for pair in $(MUTANT_KILLS); do \
+	  name=$${pair%%:*}; test=$${pair#*:}; \
+	  echo "check: bench run $$test against mutant $$name"; \
+	  checks/mutant_bench.sh $$name $$test $(CHECK_OUT)/mutants/$$name || status=1; \
+	done; exit $$status
+
+check-mutant-kills-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: bench run tables against mutant lane_parser_status, which it does not kill"
+	$(call expect_failure,checks/mutant_bench.sh lane_parser_status tables $(CHECK_OUT)/bad/mutant,\
+	  $(CHECK_OUT)/bad/mutant.log,FAIL bench: \+test=tables passes on mutant lane_parser_status)
+
+.PHONY: check-mutant-kills check-mutant-kills-bad
+
 # Every check and every bad case
 CHECK_NAMES := scan reset clock slvt outline
 
 checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
-  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level))
+  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills
 
-checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup views,check-$(name)-bad)
+checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup views,check-$(name)-bad) check-mutant-kills-bad
 
 .PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)
