@@ -220,10 +220,8 @@ VIEW_SETS = $(foreach level,$(CHECK_LEVELS),$(notdir $(call view_set,$(level))))
 view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mode,$(2)).sdc \
   BLOCK_LIB=$(call view_set,$(1))/$(1)_$(call view_corner,$(2)).lib BLOCK_NETLIST=$(call view_set,$(1))/$(1).v
 # Run one session, print its progress lines, and stop on a failure
-# Arguments: the log, then the environment and script. The sessions run in the router's timer, because
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and in shift the hand-off
-# budgets count from registers behind such gates.
-view_session = $(2) $(PNR) $(3) > $(1) 2>&1 || { grep -E '^ *(views|FAIL|Error)' $(1); \
+# Arguments: the log, then the environment and script.
+view_session = $(2) $(CHECK_STA) $(3) > $(1) 2>&1 || { grep -E '^ *(views|FAIL|Error)' $(1); \
   echo "FAIL views: the session of $(1) failed"; exit 1; }; grep -E '^ *(views|FAIL)' $(1) | grep -v ' done in '
 
 # Write the hand-off sets that the runs read
