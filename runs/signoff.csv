@@ -47,31 +47,31 @@ ovp_map_cache,timed_endpoints,15481
 ovp_map_cache,wire_length_um,366514
 taiko_ovp,bench_latency_cycles,25
 taiko_ovp,bench_mpps,500
-taiko_ovp,cell_area_um2,4145.68
+taiko_ovp,cell_area_um2,3907.48
 taiko_ovp,core_area_um2,39242.8
 taiko_ovp,die_area_um2,103056
 taiko_ovp,excepted_endpoints,1286
 taiko_ovp,exceptions,10
-taiko_ovp,hold_slack_ns,0.014051
+taiko_ovp,hold_slack_ns,0.01073
 taiko_ovp,max_delays_ns,1
 taiko_ovp,period_ns,1
-taiko_ovp,power_mw,190.291
-taiko_ovp,setup_slack_ns,0.079148
+taiko_ovp,power_mw,189.862
+taiko_ovp,setup_slack_ns,0.112373
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25771
-taiko_ovp,wire_length_um,245341
+taiko_ovp,wire_length_um,235784
 taiko_ovp_eco,bench_latency_cycles,25
 taiko_ovp_eco,bench_mpps,500
-taiko_ovp_eco,cell_area_um2,4145.68
+taiko_ovp_eco,cell_area_um2,3907.48
 taiko_ovp_eco,core_area_um2,39242.8
 taiko_ovp_eco,die_area_um2,103056
 taiko_ovp_eco,excepted_endpoints,1286
 taiko_ovp_eco,exceptions,10
-taiko_ovp_eco,hold_slack_ns,0.014051
+taiko_ovp_eco,hold_slack_ns,0.01073
 taiko_ovp_eco,max_delays_ns,1
 taiko_ovp_eco,period_ns,1
-taiko_ovp_eco,power_mw,189.865
-taiko_ovp_eco,setup_slack_ns,0.079148
+taiko_ovp_eco,power_mw,189.438
+taiko_ovp_eco,setup_slack_ns,0.11064
 taiko_ovp_eco,synth_cells,17255
 taiko_ovp_eco,timed_endpoints,25771
-taiko_ovp_eco,wire_length_um,245341
+taiko_ovp_eco,wire_length_um,235784
