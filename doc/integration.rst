@@ -3,7 +3,7 @@ Taiko-OVP integration guide
 
 Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes at 1.0 GHz. You receive it as one hard block, ``taiko_ovp``, built on ASAP7 with four lanes (``ovp_lane``) and one map-cache (``ovp_map_cache``) hardened inside it, and you place it eight times on your die. What the block does at its ports and registers is specified in the Taiko-OVP interface, and how its figures were derived in the Taiko-OVP plan.
 
-The sign-off figures in this guide come from the release run of release 1.0 (commit b5b458d): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top (``runs/2026-12-23_release_1.0.rst``). The frozen levels came out identical to the earlier run of commit 3432e5d (``runs/2026-12-23_closure_overflow_margins.rst``). The figures are recorded in ``runs/signoff.csv``.
+The sign-off figures in this guide come from the release run of release 1.1 (commit e220895): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top (``runs/2026-12-24_release_1.1.rst``). The lane, the map-cache and the ECO lane came out byte-identical to release 1.0 (commit b5b458d), and the top was laid out again to clear its last global-route overflow (``runs/2026-12-24_top_overflow.rst``). The figures are recorded in ``runs/signoff.csv``.
 
 Hand-off views
 --------------
@@ -128,7 +128,7 @@ The bump plan is in ``signoff/taiko_ovp_bumps.toml``, which sign-off's drop anal
 
 You must put each instance's pads at these points, transformed by the instance's orientation.
 
-Sign-off gives the power at full rate below, at TT with the activity of each level's sustained bench run. The top's figure includes its partitions, whose own sign-off figures add up to 179.6 mW, so the top's own logic draws about 10.7 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
+Sign-off gives the power at full rate below, at TT with the activity of each level's sustained bench run. The top's figure includes its partitions, whose own sign-off figures add up to 179.6 mW, so the top's own logic draws about 10.3 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +137,8 @@ Sign-off gives the power at full rate below, at TT with the activity of each lev
      - power at full rate
      - static drop, against its share
    * - block (``taiko_ovp``)
-     - 190.3 mW, 1,522.3 mW for eight blocks
-     - 1.26% on ``VDD`` and 1.13% on ``VSS``, against 2.5%
+     - 189.9 mW, 1,518.9 mW for eight blocks
+     - 1.22% on ``VDD`` and 0.99% on ``VSS``, against 2.5%
    * - lane, each of four
      - 27.8 mW
      - 0.43%, against 0.5%
@@ -146,8 +146,8 @@ Sign-off gives the power at full rate below, at TT with the activity of each lev
      - 68.5 mW
      - 0.30%, against 0.5%
    * - ECO block (``taiko_ovp`` with the late change)
-     - 189.9 mW, 1,518.9 mW for eight blocks
-     - 1.25% on ``VDD`` and 1.12% on ``VSS``, against 2.5%
+     - 189.4 mW, 1,515.5 mW for eight blocks
+     - 1.22% on ``VDD`` and 0.99% on ``VSS``, against 2.5%
    * - ECO lane, each of four
      - 27.7 mW
      - 0.43%, against 0.5%
@@ -279,7 +279,7 @@ At the block's pins, in ``func``:
      -
      - held at 0
 
-In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, and ``scan_en`` and ``test_mode`` are held at 1. The block met every budget at sign-off with +79.1 ps of setup and +14.1 ps of hold slack.
+In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, and ``scan_en`` and ``test_mode`` are held at 1. The block met every budget at sign-off with +112.4 ps of setup and +10.7 ps of hold slack.
 
 Between the partitions inside the block, in ``func``:
 
@@ -318,7 +318,7 @@ Between the partitions inside the block, in ``func``:
 Estimated views
 ---------------
 
-The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view, and the constraints derate the SRAM cells' delays by 10% on each side (0.90 early, 1.10 late) to stand in for the slow and fast corners. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's 190.3 mW.
+The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view, and the constraints derate the SRAM cells' delays by 10% on each side (0.90 early, 1.10 late) to stand in for the slow and fast corners. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's 189.9 mW.
 
 The timing views are models of the routed layouts. They leave out path exceptions that are given with ``-through`` or ``-to``, so they may be tighter than the layout. For a flat run of the block, read the netlists and SPEF files of all three levels, each partition's once for each of its instances, with the block's own SDC.
 
@@ -351,19 +351,18 @@ The late change (the ECO) drops VXLAN-GPE windows that an instance does not perm
 
 A dropped window keeps its place in the lane's order and is removed at the egress head in one edge, after which ``out_valid`` is 0 for a cycle. The throughput and latency bounds hold for the windows that leave. The top counts a dropped window at its west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. A table written for the ECO build loads unchanged into the frozen design, and one written for the frozen design drops nothing in the ECO build. The whole behaviour is in the Taiko-OVP interface as patched for the ECO (``make eco-src``), under Dropped windows, Status codes and Register ring, and the cases that shaped it are rows E1 to E5 of the Taiko-OVP design review, under Late change.
 
-For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 569 cells to the lane, removes 76, sizes 618 frozen cells in place and moves 267, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_closure.rst``). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, against +19.2 ps and +5.9 ps for the frozen lane, and the ECO block meets setup by +79.1 ps and hold by +14.1 ps. Flat timing of the ECO block with every partition gives setup +20.4 ps (inside lane 2) and hold +4.2 ps (a scan link inside lane 0) at worst, against +66.1 ps and +7.5 ps for the frozen block (``make checks-eco``). The lane's setup margin is on its ``out_ready`` budget, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
+For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 569 cells to the lane, removes 76, sizes 618 frozen cells in place and moves 267, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_closure.rst``). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, against +19.2 ps and +5.9 ps for the frozen lane, and the ECO block meets setup by +110.6 ps and hold by +10.7 ps. Flat timing of the ECO block with every partition gives setup +20.4 ps (inside lane 2) and hold +4.2 ps (a scan link inside lane 0) at worst, against +66.1 ps and +7.5 ps for the frozen block (``make checks-eco``). The lane's setup margin is on its ``out_ready`` budget, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
 
 What was not checked
 --------------------
 
-The frozen design and the ECO build are closed. ``signoff/pending`` holds one tool row, for the ECO block's frozen layout check, which sign-off refuses (below). These items stay open or were not checked:
+Release 1.1 is signed off in the frozen and the ECO build. ``signoff/pending`` holds the tool row for the ECO block's frozen layout check and a row for each open item of the project's own checks. Before you accept the block, note these:
 
+- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Inside the block, the lane's, the ECO lane's and the map-cache's views stay within the tolerance at every partition pin. At the block's own pins, the view passes in ``func`` at SS and FF. In ``shift`` every view fails at its own pins, for two causes. The raw resets ``rst_n`` and ``ring_rst_n`` are bounded by 700 ps from the pin to each synchronizer, ignoring clock latency, and a view can give that only as a setup arc with the level's clock insertion taken off, so the views read them +56 to +327 ps optimistic where flat timing meets the bound. You must time those two pins flat or against the bound itself, never through the view's arc. In the lane and the map-cache the ``shift`` SDC counts the clock budgets from a register behind a clock gate, which OpenSTA leaves unclocked while the gate's test enable is held at 1, so 966 and 2,804 pin checks are timed by neither side. Both stand in ``signoff/pending``.
+- ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report, 1.7 ps from its setup.
+- The SDC files name, for each clock, the register nearest the mean clock arrival at SS and FF together. Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from the hand-off's figures, by up to 16 ps in the map-cache's feedthroughs at FF.
+- The ECO lane meets setup by +1.6 ps at sign-off. The router's timer, counting the ``out_ready`` budget from the register that the SDC names, reads -0.4 ps on one path into the egress head. Inside the block that path is bounded by the interface's 300 ps ``out_ready`` budget, which your timing does not change.
 - The ECO block's placement, routing and parasitics are held equal to the frozen block's by a byte compare of the files (``make check-frozen-taiko_ovp_eco``). Sign-off's frozen table of the ECO block holds its netlist and ports only, because sign-off refuses a start layout equal to the final one.
-- The ECO lane's setup margin at sign-off is +1.6 ps and its hold margin +3.8 ps. Both are met, and both are thinner than the frozen lane's.
-- The block's global route left one M7 edge over capacity at the map-cache's south edge. It routed with no DRC marker, and no fix was tried.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
-- Seven mutants survive. The equivalence tool proved only the map-cache's reset bypass, with ``test_mode`` at 0. It found the ring node's capture mutant different under resets shorter than the interface allows, and gave no answer on the others. The top's spare-key mutant, out of reach of the block's pins, is killed by the lane bench (the record Proofs of the surviving mutants).
-- The flow's own repairs do not use sign-off's fast-corner parasitics, and the lane's hold margin is +5.9 ps at sign-off.
-- Every hand-off folder agrees with itself: the abstract's size equals the die, each of the block's 1,342 signal ports (586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The views were not read back into a chip-level run, the timing views were not compared with a flat run of the block, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS.
-- The SDC files name the registers nearest the mean clock arrival as measured at SS on the flow's parasitics. Sign-off measures the same mean at each corner on its own parasitics and may name other registers. It named the same ones at the block's SS corner, and other ones at FF and in the partitions.
-- Timed in a fresh session with the hand-off netlist and SPEF, the SDC files do not meet the flow's figures in ``final.rpt`` within 2 ps, so ``make handoff`` fails its timing comparison at every level. Hold agrees with the flow within 0.1 ps at the lane, the ECO lane and the block. The setup figures differ on port paths, by 2.5 to 3.2 ps in the lanes and by 15.5 and 16.9 ps in the block, and the map-cache differs by 5 to 21 ps in all four figures. Most of it comes from the flow's own timing, which counts the budgets from registers chosen before the final parasitics were read. The fresh figures lie within 2 ps of sign-off's at SS at every level (the run record View consistency of the hand-off). The ECO lane meets setup by +0.2 ps in the fresh session, against +1.6 ps at sign-off.
+- Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.
+- The views were not read back into a chip-level run with eight blocks, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS. The top's own power is known only as the block's figure less its partitions'.

@@ -232,7 +232,7 @@ Every flop is a scan flop, and chains never mix clocks. Each level has one chain
 Power
 -----
 
-Partitions carry M1 and M2 rails and M5 and M6 straps, with power pins on M6. The M5 straps cross the macros' M4 supply pins. The top adds M7 straps over the partitions and an M8 and M9 mesh, fed from a flip-chip bump array at 50 um pitch or less for each rail, modelled as sources spread over the M9 straps under each bump pad. Each pad is centred over a crossing of its rail's M9 and M8 straps, so that its current goes straight down the via stack instead of along the thin M9. The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, since the drops of the two levels add. Each ``fakeram_256x64`` is counted at 3 mW and each ``fakeram_256x128`` at 5 mW at full rate.
+Partitions carry M1 and M2 rails and M5 and M6 straps, with power pins on M6. The M5 straps cross the macros' M4 supply pins. The top adds M7 straps over the partitions, in the same columns as the channels' M7 straps at a 5.4 um pitch, so that a top net crossing a partition on M7 finds the same free tracks in the channel beyond, and an M8 and M9 mesh, fed from a flip-chip bump array at 50 um pitch or less for each rail, modelled as sources spread over the M9 straps under each bump pad. Each pad is centred over a crossing of its rail's M9 and M8 straps, so that its current goes straight down the via stack instead of along the thin M9. The static drop of 3% per rail is shared as 2.5% for the top and 0.5% for each partition, since the drops of the two levels add. Each ``fakeram_256x64`` is counted at 3 mW and each ``fakeram_256x128`` at 5 mW at full rate.
 
 Threshold voltages
 ------------------

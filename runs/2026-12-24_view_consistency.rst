@@ -289,3 +289,17 @@ What was not checked
 - GDS pin shapes that have no LEF shape are not held to anything. The top's supply slivers at the die's edges stay in its GDS beside the new M9 pins.
 - The timing views are compared by their ports, not by their arcs against a flat run.
 - The ECO top has no final stage of its own and was compared with the frozen top's ``final.rpt``.
+
+Release 1.1
+-----------
+
+The timing half failed above because the flow's ``final.rpt`` counted its port budgets from registers chosen before extraction, and the hand-off SDC from registers chosen at SS alone. The final stage now reads the constraints again on the extracted tree and reports the ``func`` mode (``func_*`` lines), the hand-off SDC is written with SS and FF loaded and without the slow library's name on its driving cells, and the fresh session runs in the router's timer, the one that wrote ``final.rpt``. In the release 1.1 run (commit e220895, ``make handoff`` on its build) every set passed. Excerpt of its log, ``func`` at SS and FF::
+
+    slack ovp_lane: func SS setup: fresh +18.46 ps, sign-off +19.16 ps (-0.70), flow +18.5 ps (-0.04)
+    slack ovp_map_cache: func FF setup: fresh +116.46 ps, sign-off +132.58 ps (-16.12), flow +116.5 ps (-0.04)
+    slack taiko_ovp: func SS setup: fresh +106.72 ps, sign-off +112.37 ps (-5.65), flow +106.7 ps (+0.02)
+    slack ovp_lane_eco: func SS setup: fresh -0.37 ps, sign-off +1.62 ps (-1.99), flow -0.4 ps (+0.03)
+    slack taiko_ovp_eco: func SS setup: fresh +104.99 ps, sign-off +110.64 ps (-5.65), flow +106.7 ps (-1.71)
+    PASS slack taiko_ovp_eco: every flow figure within 2 ps
+
+The differences from sign-off lie on port paths. Sign-off times each corner in a session of its own and picks the reference register nearest the mean at that corner alone, and OpenSTA takes the late arrival of an output delay's reference register at capture, where the router's timer takes the early one (the map-cache's feedthroughs at FF, -16.1 ps). The ECO lane reads -0.4 ps in the router's timer on one ``out_ready`` path, against +1.6 ps at sign-off. The ECO top is compared with the frozen top's report and lies 1.7 ps from it. The views half gave the same result as above on the rebuilt top.

@@ -115,3 +115,38 @@ Not checked
 - The TT views were not compared, and no view was read back into a chip-level run with eight blocks.
 - The sign-off run's own parasitics and its OpenROAD session were not used: both sides read the final SPEF in OpenSTA, as ``check-flat`` does.
 - Whether sign-off's ``shift`` timing leaves the registers behind clock gates unclocked, as both timers do here, was not checked against sign-off's reports.
+
+Release 1.1
+-----------
+
+The check ran again in the release 1.1 run (commit e220895, ``make signoff`` on a fresh clone, ``runs/2026-12-24_release_1.1.rst``), on the rebuilt top and on hand-off SDC files written with both corners loaded and without the slow library's name on their driving cells. Excerpt of that run's log::
+
+    PASS views: ovp_lane inside the top in func at SS: 4492 pin checks within the tolerance, worst optimistic +10.1 ps (u_lane0/out_data[84] hold), worst pessimistic -21.2 ps (u_lane0/ring_out_node[2] setup)
+    PASS views: ovp_map_cache inside the top in func at SS: 2984 pin checks within the tolerance, worst optimistic +10.1 ps (u_map_cache/feedthrough_in_data[84] hold), worst pessimistic -17.6 ps (u_map_cache/ring_in_data[15] setup)
+    PASS views: taiko_ovp at the block pins in func at FF: 2674 pin checks within the tolerance, worst optimistic +4.4 ps (scan_out[4] hold), worst pessimistic -42.4 ps (rst_n setup)
+    FAIL views: ovp_lane at the block pins in shift at SS: 966 pin checks missing from the comparison
+    FAIL views: taiko_ovp at the block pins in shift at SS: rst_n setup +325.6 ps more optimistic than flat, over its tolerance of 17.5 ps (clock insertion in the view: ...)
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - inside the top, both modes, SS and FF
+     - own pins, ``func``
+     - own pins, ``shift``
+   * - lane, ECO lane
+     - pass (worst +10.1 ps, tolerance 8.0 to 22.6 ps)
+     - pass
+     - fail: 966 pin checks untimed; ``rst_n`` +208.4 and +220.4 ps, ``ring_rst_n`` +92.0 and +141.3 ps at SS
+   * - map-cache
+     - pass (worst +10.1 ps)
+     - pass
+     - fail: 2,804 pin checks untimed; ``ring_rst_n`` +194.5 ps, ``rst_n`` +176.9 ps at SS
+   * - ``taiko_ovp``, ECO build
+     -
+     - pass (worst +5.5 ps); release 1.0's +28.9 ps at FF is gone with the corrected SDC
+     - fail: ``rst_n`` +325.6 and +326.6 ps, ``ring_rst_n`` +259.7 and +297.7 ps at SS
+
+The block's ``func`` failure of release 1.0 came from the hand-off SDC, not the view: written with the slow corner alone, it drove the clock port with the slow library's cell at FF too. The remaining failures are the two causes above, both listed in ``signoff/pending``. A trial of the check in the router's timer, which clocks the gated registers in ``shift``, timed those 966 pin checks, but its block wrapper, which adds the reference register's arrival as OpenSTA measures it, then read the block's hold 66 ps optimistic at every output. The check stays in OpenSTA, and a wrapper for the router's timer was not written.
+
+The fix for the ``shift`` budgets would be a reference register that no clock gate feeds. The fix for the reset pins would be to give them to the parent as a bound of their own, outside the view. Neither was made, because either changes the hand-off views after the release's layouts were fixed.

@@ -286,6 +286,26 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      -
      -
      - 2026-12-24_survivor_proofs.rst
+   * - c04b9a7
+     - top
+     - final
+     - +106.7
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 3,907
+     - 2026-12-24_top_overflow.rst
+   * - e220895, release 1.1
+     - every level, frozen and ECO
+     - sign-off, ``--release``
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24_release_1.1.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -298,3 +318,5 @@ The rows of commit 3432e5d come from the one ``make signoff`` run on a fresh clo
 The ECO row of commit 7d37311 is the final ECO layout, signed off with ``--record`` (its figures are in commit 8a90c8f) and again in the release run, which repeated it exactly. The release row is the one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS on all five configurations. It repeated every figure of the commit 3432e5d rows and of the commit 7d37311 row, which are not listed twice. Its sign-off figures are in the record.
 
 The survivor row holds no layout. It runs the equivalence proofs of the mutants that sign-off's release sample left, on the RTL of release 1.0 with the scripts of the later commits, and one lane bench run against the top's spare-key mutant.
+
+The top's row of commit c04b9a7 is the one layout of the overflow fix, built with the make flow on the partitions of release 1.0, which came out byte-identical. Its first and repair route both have no overflow, and its sign-off gave +112.4 ps of setup and +10.7 ps of hold. The release 1.1 row is the one ``make signoff`` with the release bars on a fresh clone, which repeated that row and every partition's figure of release 1.0. Its final stage reports the budgets on the extracted tree (commit b3dd51e), so the lane's routed setup reads +18.5 ps and the map-cache's +29.9 ps there, on the same layouts as the rows of commit 3432e5d.
