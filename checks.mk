@@ -29,6 +29,20 @@ define expect_failure
 	@echo "check: the bad case was rejected"
 endef
 
+# Clock gate views for OpenSTA
+# The sessions of the flat and view checks read the kit's sequential cells from copies written here, with the
+# clock gates' rise arcs conditioned (checks/README.rst, Clock gates in shift).
+CLOCK_GATE_LIBS := $(abspath $(CHECK_OUT)/clock_gate_libs)
+CLOCK_GATE_VIEWS := $(CLOCK_GATE_LIBS)/written
+export CLOCK_GATE_LIBS
+
+$(CLOCK_GATE_VIEWS): checks/clock_gate_view.py
+	@mkdir -p $(@D)
+	@python3 checks/clock_gate_view.py --lib-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --corners $(CORNERS) \
+	  --out-dir $(CLOCK_GATE_LIBS) > $(CLOCK_GATE_LIBS)/view.log 2>&1 || { cat $(CLOCK_GATE_LIBS)/view.log; exit 1; }
+	@tail -n 1 $(CLOCK_GATE_LIBS)/view.log
+	@touch $@
+
 # Cell models for gate-level simulation
 # The kit has RVT models only, so LVT and SLVT copies are made by name, without the shared primitives. Each
 # flop's output gets 10 ps, so that a clock tree without delays cannot race the next flop of a chain.
@@ -161,7 +175,7 @@ check-outline-bad:
 # Flat timing of the top and its partitions in both modes at SS and FF
 FLAT_RUNS := func/SS func/FF shift/SS shift/FF
 
-check-flat:
+check-flat: $(CLOCK_GATE_VIEWS)
 	@mkdir -p $(CHECK_OUT)/taiko_ovp/flat
 	@echo "check: flat timing of taiko_ovp with its partitions' final netlists and parasitics"
 	@status=0; for run in $(FLAT_RUNS); do \
@@ -169,15 +183,33 @@ check-flat:
 	  BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$$mode CORNER=$$corner CHECK_SDC=constraints/taiko_ovp.sdc \
 	    CHECK_OUT=$(CHECK_OUT)/taiko_ovp/flat $(CHECK_STA) checks/flat_timing.tcl \
 	    > $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(flat|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log; \
+	  grep -E '^(flat|timed|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log; \
 	done; exit $$status
 
-check-flat-bad:
+check-flat-bad: $(CLOCK_GATE_VIEWS)
 	@mkdir -p $(CHECK_OUT)/bad
 	@echo "check: flat timing of tests/cases/flat_bad, which must fail"
 	$(call expect_failure,BUILD=tests/cases/flat_bad LEVEL=ovp_lane MODE=func CORNER=FF \
 	  CHECK_SDC=tests/cases/flat_bad.sdc CHECK_OUT=$(CHECK_OUT)/bad/flat $(CHECK_STA) checks/flat_timing.tcl,\
 	  $(CHECK_OUT)/bad/flat.log,FAIL flat: hold in func at FF)
+
+# Timing coverage on a register behind a clock gate and one on ring_clk
+# In shift the case must pass with the clock gate views, and fail with ring_clk left undefined or with the
+# kit's own view of the gate.
+TIMED_CASE = BUILD=tests/cases/timed_bad LEVEL=ovp_lane MODE=shift CORNER=SS CHECK_OUT=$(CHECK_OUT)/bad/timed
+
+check-timed-bad: $(CLOCK_GATE_VIEWS)
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: timing coverage of tests/cases/timed_bad in shift, which must pass"
+	@$(TIMED_CASE) CHECK_SDC=tests/cases/timed_shift.sdc $(CHECK_STA) checks/flat_timing.tcl > $(CHECK_OUT)/bad/timed_shift.log 2>&1 \
+	  || { grep -E '^(timed|FAIL|Error)' $(CHECK_OUT)/bad/timed_shift.log; echo "FAIL: the good case failed"; exit 1; }
+	@grep -E '^(timed|PASS timed)' $(CHECK_OUT)/bad/timed_shift.log
+	@echo "check: the same with ring_clk left undefined, which must fail"
+	$(call expect_failure,$(TIMED_CASE) CHECK_SDC=tests/cases/timed_no_ring_clk.sdc $(CHECK_STA) checks/flat_timing.tcl,\
+	  $(CHECK_OUT)/bad/timed_no_ring_clk.log,FAIL timed: .* such as u_ring/CLK)
+	@echo "check: the same with the kit's own view of the clock gate, which must fail"
+	$(call expect_failure,$(TIMED_CASE) CHECK_SDC=tests/cases/timed_shift.sdc CLOCK_GATE_LIBS=$(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  $(CHECK_STA) checks/flat_timing.tcl,$(CHECK_OUT)/bad/timed_kit_view.log,FAIL timed: .* such as u_gated/CLK)
 
 # Lookup links of the top through buffers and inverters alone
 check-lookup-taiko_ovp: STAGE = $(call latest_stage,taiko_ovp,final route cts place)
@@ -221,8 +253,8 @@ view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mod
   BLOCK_LIB=$(call view_set,$(1))/$(1)_$(call view_corner,$(2)).lib BLOCK_NETLIST=$(call view_set,$(1))/$(1).v
 # Run one session, print its progress lines, and stop on a failure
 # Arguments: the log, then the environment and script.
-view_session = $(2) $(CHECK_STA) $(3) > $(1) 2>&1 || { grep -E '^ *(views|FAIL|Error)' $(1); \
-  echo "FAIL views: the session of $(1) failed"; exit 1; }; grep -E '^ *(views|FAIL)' $(1) | grep -v ' done in '
+view_session = $(2) $(CHECK_STA) $(3) > $(1) 2>&1 || { grep -E '^ *(views|timed|FAIL|Error)' $(1); \
+  echo "FAIL views: the session of $(1) failed"; exit 1; }; grep -E '^ *(views|timed|PASS timed|FAIL)' $(1) | grep -v ' done in '
 
 # Write the hand-off sets that the runs read
 view-handoff: $(foreach set,$(VIEW_SETS),handoff-$(set))
@@ -230,7 +262,7 @@ view-handoff: $(foreach set,$(VIEW_SETS),handoff-$(set))
 .PHONY: view-handoff
 
 define view_top_run
-view-run-$(1): view-handoff $(if $(and $(VIEW_SERIAL),$(filter shift_%,$(1))),| view-run-$(subst shift_,func_,$(1)))
+view-run-$(1): view-handoff $(CLOCK_GATE_VIEWS) $(if $(and $(VIEW_SERIAL),$(filter shift_%,$(1))),| view-run-$(subst shift_,func_,$(1)))
 	@mkdir -p $(VIEW_TOP)/$(1)
 	@echo "check: views of the partitions in the top and of the top at its ports, $(call view_mode,$(1)) at $(call view_corner,$(1))"
 	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(VIEW_TOP)/$(1)/done ]; then echo "views: the run of $$$$(cat $(VIEW_TOP)/$(1)/done) is read again"; \
@@ -252,7 +284,7 @@ endef
 $(foreach run,$(VIEW_RUNS),$(eval $(call view_top_run,$(run))))
 
 define view_block_run
-view-block-$(1)-$(2): view-handoff
+view-block-$(1)-$(2): view-handoff $(CLOCK_GATE_VIEWS)
 	@mkdir -p $(CHECK_OUT)/$(1)/views/runs/$(2)
 	@echo "check: views of $(1) at its ports, $(call view_mode,$(2)) at $(call view_corner,$(2))"
 	@if [ -n "$(VIEW_REUSE)" ] && [ -f $(CHECK_OUT)/$(1)/views/runs/$(2)/done ]; then \
@@ -294,7 +326,7 @@ $(foreach level,$(VIEW_PARTITIONS),$(eval $(call view_partition_check,$(level)))
 # top's own gates, so its tolerance is the base one.
 VIEW_BAD := $(CHECK_OUT)/bad/views/func_SS
 
-check-views-bad: view-run-func_SS
+check-views-bad: view-run-func_SS $(CLOCK_GATE_VIEWS)
 	@mkdir -p $(VIEW_BAD)
 	@echo "check: the lane's view with one arc 20 ps faster (tests/cases/view_bad_arc.py), which must fail"
 	@python3 tests/cases/view_bad_arc.py $(CHECK_BUILD)/ovp_lane/abstract/ovp_lane_SS.lib $(VIEW_BAD)/ovp_lane_SS.lib \
@@ -333,6 +365,6 @@ CHECK_NAMES := scan reset clock slvt outline
 checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
   check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills
 
-checks-bad: $(foreach name,$(CHECK_NAMES) flat lookup views,check-$(name)-bad) check-mutant-kills-bad
+checks-bad: $(foreach name,$(CHECK_NAMES) flat timed lookup views,check-$(name)-bad) check-mutant-kills-bad
 
-.PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat lookup,check-$(name)-bad)
+.PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat timed lookup,check-$(name)-bad)

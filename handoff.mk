@@ -164,8 +164,8 @@ handoff-check-$(1): $$(handoff_files_$(1)) $(foreach set,$(handoff_partition_set
 	  VIEW_DIR=$(HANDOFF)/$(1) CELL=$(call handoff_cell,$(1)) SCENES="$(HANDOFF_SCENES)" \
 	    PARTITION_VIEWS="$(foreach set,$(handoff_partition_sets_$(1)),$(HANDOFF)/$(set)/$(call handoff_cell,$(set)))" \
 	    RESULT=$(HANDOFF_CHECKS)/$(1)/timing.txt taskset -c $(LAYOUT_CPUS) $(PNR) checks/handoff_timing.tcl \
-	    > $(HANDOFF_CHECKS)/$(1)/timing.log 2>&1; \
-	  grep -E '^(FAIL|Error)' $(HANDOFF_CHECKS)/$(1)/timing.log; \
+	    > $(HANDOFF_CHECKS)/$(1)/timing.log 2>&1 || status=1; \
+	  grep -E '^(timed|PASS timed|FAIL|Error)' $(HANDOFF_CHECKS)/$(1)/timing.log; \
 	  python3 checks/handoff_slack.py --set $(1) --result $(HANDOFF_CHECKS)/$(1)/timing.txt \
 	    --log $(HANDOFF_CHECKS)/$(1)/timing.log --final-report $(call handoff_final_report,$(1)) \
 	    --signoff-report build/signoff/$(1)/report.json --scenes $(HANDOFF_SCENES) \

@@ -24,15 +24,8 @@ if {![file exists $sdc_file]} {
 }
 
 # Read the cells and macros of the corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
-  }
-}
-foreach macro {fakeram_256x64 fakeram_256x128} {
-  read_liberty $lib_dir/$macro.lib
-}
+source [file dirname [info script]]/timed.tcl
+read_kit_cells $corner
 
 # Link the partitions' netlists under the top
 foreach name [concat $partitions [list $level]] {
@@ -96,6 +89,10 @@ set_propagated_clock [all_clocks]
 # reference than the one they were budgeted on.
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
+
+# Check that every register is clocked and every endpoint timed
+set port_reason "the top's ports are timed at sign-off and, under the hand-off budgets, by the view check"
+incr failures [timed_check "$level in $mode at $corner" $report_dir/${mode}_${corner}_timed [list [all_outputs] $port_reason] $port_reason]
 
 # Report and judge setup and hold
 foreach {check min_max} {setup max hold min} {

@@ -97,3 +97,14 @@ foreach scene $scenes {
 }
 close $stream
 puts "timing: wrote $result"
+
+# Check in each mode that every register is clocked and every endpoint timed
+source [file dirname [info script]]/timed.tcl
+set failures 0
+foreach mode $modes {
+  set_mode $mode
+  incr failures [timed_check "$cell hand-off in $mode" [file rootname $result]_${mode}_timed]
+}
+if {$failures > 0} {
+  exit 1
+}

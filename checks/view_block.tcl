@@ -39,6 +39,7 @@ if {$side eq "flat"} {
   }
   read_sdc $sdc_file
   view_no_crpr
+  set timed_failures [timed_check "$cell flat in $mode at $corner" $run_dir/block_flat_timed]
   view_block_side $cell $run_dir
 } else {
   # The view in a wrapper of the block's ports
@@ -55,6 +56,7 @@ if {$side eq "flat"} {
   link_design ${cell}_wrapper
   view_read_wrapper_sdc $sdc_file $offsets_file
   view_no_crpr
+  set timed_failures [timed_check "$cell wrapper in $mode at $corner" $run_dir/block_wrapper_timed]
   set rows [view_port_rows $cell]
   view_write_rows $run_dir/block_wrapper_ports.csv $rows
   puts [format "views: %d ports of %s in the wrapper, worst setup %.1f ps and hold %.1f ps without reconvergence credit" [expr {[llength $rows] / 2}] \
@@ -69,3 +71,6 @@ if {$side eq "wrapper" && [file exists $run_dir/block_flat_ports.csv]} {
   puts "views: $count full paths in $run_dir/deep_wrapper"
 }
 puts "views: done in [expr {[clock seconds] - $started}] s"
+if {$timed_failures > 0} {
+  exit 1
+}

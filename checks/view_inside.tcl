@@ -83,6 +83,10 @@ set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 view_no_crpr
 
+# Check that every register is clocked and every endpoint timed
+set port_reason "the top's ports are timed at sign-off and, under the hand-off budgets, by the view check"
+set timed_failures [timed_check "$level $side in $mode at $corner" $run_dir/${side}_timed [list [all_outputs] $port_reason] $port_reason]
+
 # Worst paths through every partition pin
 set rows [view_partition_rows $partitions]
 view_write_rows $run_dir/${side}_pins.csv $rows
@@ -113,6 +117,10 @@ if {$side eq "flat" && [info exists ::env(BLOCK_SDC)] && $::env(BLOCK_SDC) ne ""
   unset_path_exceptions -from [all_inputs -no_clocks]
   unset_path_exceptions -to [all_outputs]
   view_apply_budgets $::env(BLOCK_SDC)
+  incr timed_failures [timed_check "$level ports in $mode at $corner" $run_dir/block_flat_timed]
   view_block_side $level $run_dir
 }
 puts "views: done in [expr {[clock seconds] - $started}] s"
+if {$timed_failures > 0} {
+  exit 1
+}

@@ -8,16 +8,9 @@
 set view_dir [file dirname [file normalize [info script]]]
 
 # Read the kit's cells and the SRAM models of one corner
+source $view_dir/timed.tcl
 proc view_read_cells {corner} {
-  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*] 0]
-    }
-  }
-  foreach macro {fakeram_256x64 fakeram_256x128} {
-    read_liberty $lib_dir/$macro.lib
-  }
+  read_kit_cells $corner
 }
 
 # Time without reconvergence credit
@@ -595,7 +588,7 @@ proc view_block_side {cell run_dir} {
     puts "FAIL views: the wrapper session of $cell failed, see $log"
     exit 1
   }
-  foreach line [split [exec grep -E {^(views|FAIL|Error)} $log] "\n"] {
+  foreach line [split [exec grep -E {^(views|timed|PASS|FAIL|Error)} $log] "\n"] {
     puts "  $line"
   }
   set count [view_deep_reports $run_dir/deep_ports.txt "" $run_dir/deep_block_flat]

@@ -19,3 +19,9 @@ foreach line [list "mode $mode" \
   puts $stream $line
 }
 close $stream
+
+# Check that every register is clocked and every endpoint timed
+source $::env(FLOW_DIR)/../checks/timed.tcl
+if {[timed_check "$level placed in $mode" $stage_dir/timed_$mode] > 0} {
+  exit 1
+}
