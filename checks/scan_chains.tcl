@@ -136,7 +136,9 @@ foreach bterm [$block getBTerms] {
 }
 
 # Write the bench's view of the design
-# Inputs other than the shift controls are held at 0, which shift mode ignores.
+# The resets are held inactive, as the tester holds them while it shifts. Other inputs than the shift
+# controls are held at 0, which shift mode ignores.
+set held_inactive {rst_n ring_rst_n}
 set driven {clk ring_clk scan_en test_mode scan_in scan_out}
 set stream [open $out_dir/scan_chains.svh w]
 puts $stream "localparam int CHAIN_COUNT = [llength $chains];"
@@ -151,7 +153,8 @@ dict for {name width} $widths {
   set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
   if {$name ni $driven} {
     if {[dict get $directions $name] eq "INPUT"} {
-      puts $stream "logic ${range}$name = '0;"
+      set level [expr {$name in $held_inactive ? "'1" : "'0"}]
+      puts $stream "logic ${range}$name = $level;"
     } else {
       puts $stream "wire ${range}$name;"
     }

@@ -42,6 +42,10 @@ if {$sdc_mode eq "func"} {
   # Scan shift: chains selected, clock gates open and reset synchronizers bypassed.
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+
+  # The tester holds both resets inactive while it shifts, so the raw pins, which the bypass takes to every
+  # flop, carry no transition in this mode.
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 }
 
 # Drive and load the ports
@@ -113,9 +117,9 @@ if {$sdc_mode eq "flow"} {
 
 # Raw resets
 # rst_n and ring_rst_n are asynchronous and reach only two-flop synchronizers (and, in test mode, their bypass).
-# Bound them without clock latency, and drop hold, which has no meaning for them. In test mode the raw pins
-# bypass the synchronizers and reach every flop, so the partition takes 700 ps of the one-period bound and
-# leaves 300 ps for the top's wires to it.
+# Bound them without clock latency, and drop hold, which has no meaning for them. With test_mode free, as in
+# the flow, the raw pins bypass the synchronizers and reach every flop, so the partition takes 700 ps of the
+# one-period bound and leaves 300 ps for the top's wires to it. Shift holds them at 1.
 set_max_delay 700 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

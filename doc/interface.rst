@@ -500,7 +500,7 @@ Scan
      - ``scan_in[10]``, ``scan_in[11]``
      - ``clk``, ``ring_clk``
 
-Each partition has ``scan_in[1:0]`` and ``scan_out[1:0]``, chain 0 on ``clk`` and chain 1 on ``ring_clk``. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled and the reset synchronizers are bypassed. The RTL ties ``scan_out`` low, and the chains are stitched after placement. ASAP7's scan flop has only an inverted output, so a chain may invert a bit at each flop.
+Each partition has ``scan_in[1:0]`` and ``scan_out[1:0]``, chain 0 on ``clk`` and chain 1 on ``ring_clk``. In shift mode ``scan_en`` and ``test_mode`` are 1, every clock gate is enabled and the reset synchronizers are bypassed. The tester holds ``rst_n`` and ``ring_rst_n`` at 1 while it shifts, because the bypass takes the raw pins to every flop. The RTL ties ``scan_out`` low, and the chains are stitched after placement. ASAP7's scan flop has only an inverted output, so a chain may invert a bit at each flop.
 
 Partition ports
 ---------------

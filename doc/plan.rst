@@ -108,6 +108,8 @@ The minimum lengths follow from the handshake that each reset clears:
 
 After ``rst_n`` each lane and the map-cache clear their tables in 256 cycles, so the block takes windows again about 260 cycles after the release.
 
+In ``test_mode`` the bypass takes the raw pins to every flop. The tester holds both resets at 1 while it shifts, so the ``shift`` constraints hold them by case analysis, and ``check-scan`` shifts every chain with them at 1. With ``test_mode`` free, as in the layout flow, each partition takes 700 ps of the one-period bound on the raw pins and the top takes the rest. No sign-off mode times a reset pulse through the bypass, because the specification gives no capture mode in which the tester would apply one.
+
 Floorplan
 ---------
 
