@@ -36,7 +36,7 @@ stage_inputs_power = build/$(1)/pins/pins.odb
 stage_inputs_place = build/$(1)/power/power.odb flow/scan_stitch.tcl flow/check_constraints.tcl
 stage_inputs_cts = build/$(1)/place/place.odb flow/corners.tcl
 stage_inputs_route = build/$(1)/cts/cts.odb flow/corners.tcl
-stage_inputs_final = build/$(1)/route/route.odb flow/corners.tcl
+stage_inputs_final = build/$(1)/route/route.odb flow/corners.tcl flow/reference.tcl
 stage_script_scan = flow/scan_swap.tcl
 stage_script_final = flow/finish.tcl
 stage_script = $(or $(stage_script_$(1)),flow/$(1).tcl)
@@ -287,7 +287,7 @@ $(eval $(call eco_step,chains,build/ovp_lane/final/final.odb flow/eco_chains.tcl
   frozen scan links,flow/eco_chains.tcl))
 $(eval $(call eco_step,eco,$(ECO_DIR)/synth/synth.v $(ECO_DIR)/chains/chains.txt flow/eco_netlist.tcl,\
   $(ECO_DIR)/eco/target.v,target netlist,flow/eco_netlist.tcl))
-$(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl $(ECO_HOOKS),\
+$(eval $(call eco_step,final,build/ovp_lane/final/final.odb $(ECO_DIR)/eco/target.v flow/eco.tcl flow/corners.tcl flow/reference.tcl $(ECO_HOOKS),\
   $(ECO_DIR)/final/final.odb,layout,flow/eco.tcl))
 
 $(ECO_DIR)/final/changed_cells.txt: $(ECO_DIR)/final/final.odb ;

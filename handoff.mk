@@ -103,7 +103,7 @@ endif
 # Constraints of each mode
 $(foreach mode,$(HANDOFF_MODES),
 $$(handoff_stem_$(1))_$(mode).sdc: $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) \
-  flow/handoff_sdc.tcl flow/platform.tcl flow/corners.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+  flow/handoff_sdc.tcl flow/reference.tcl flow/platform.tcl flow/corners.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
 	$$(check_router)
 	@mkdir -p $$(handoff_dir_$(1))
 	@echo "handoff: $(1) constraints of $(mode)"

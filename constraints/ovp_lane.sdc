@@ -63,6 +63,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Move the references of the hand-off to ungated registers
+# The sessions that write the hand-off constraints, or report the figures that they must give again, define
+# ungated_reference (flow/reference.tcl, the plan, Port budgets). Layout, synthesis and sign-off do not.
+if {[info commands ungated_reference] ne ""} {
+  set core [ungated_reference $core]
+  set ring [ungated_reference $ring]
+}
+
 # Ingress from the top staging: 300 ps inside the lane
 set ingress_inputs [get_ports {in_valid in_last in_data[*]}]
 set_input_delay {*}$core -max 700 $ingress_inputs

@@ -61,6 +61,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# Move the references of the hand-off to ungated registers
+# The sessions that write the hand-off constraints, or report the figures that they must give again, define
+# ungated_reference (flow/reference.tcl, the plan, Port budgets). Layout, synthesis and sign-off do not.
+if {[info commands ungated_reference] ne ""} {
+  set core [ungated_reference $core]
+  set ring [ungated_reference $ring]
+}
+
 # Lookup links from the four lanes: 300 ps inside the map-cache
 set lookup_inputs [get_ports {lookup_req_valid[*] lookup_req_key[*]}]
 set lookup_outputs [get_ports {lookup_req_ready[*] lookup_rsp_*}]

@@ -60,7 +60,8 @@ proc report_paths {prefix} {
 # Report a finished layout
 # The port budgets count from the mean register clock arrival that the loaded parasitics give, so the
 # constraints are read again once the extracted ones are in. The func mode's figures follow the flow's own,
-# as the timing that the hand-off views must give again.
+# as the timing that the hand-off views must give again, and count from the same ungated references as the
+# hand-off constraints. The reference hook is removed again, so that no later read moves a budget.
 proc report_finished {name} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
@@ -68,7 +69,9 @@ proc report_finished {name} {
   report_stage $name 1
   report_corners $name
   set ::env(SDC_MODE) func
+  source $::env(FLOW_DIR)/reference.tcl
   read_sdc $::env(SDC)
+  rename ungated_reference {}
   set_propagated_clock [all_clocks]
   report_corners $name func_
   unset ::env(SDC_MODE)
