@@ -279,7 +279,7 @@ At the block's pins, in ``func``:
      -
      - held at 0
 
-In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, and ``scan_en`` and ``test_mode`` are held at 1. The block met every budget at sign-off with +112.4 ps of setup and +10.7 ps of hold slack.
+In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and ``ring_rst_n`` are held at 1 (inactive). The block met every budget at sign-off with +112.4 ps of setup and +10.7 ps of hold slack.
 
 Between the partitions inside the block, in ``func``:
 
@@ -356,12 +356,14 @@ For you, the ECO block is the same hard block with the same abstract. Of its ``m
 What was not checked
 --------------------
 
-Release 1.1 is signed off in the frozen and the ECO build. ``signoff/pending`` holds the tool row for the ECO block's frozen layout check and a row for each open item of the project's own checks. Before you accept the block, note these:
+Release 1.1 is signed off in the frozen and the ECO build. The items below also give what changed after it, which the work build of the later commits shows and no release run has repeated yet (``runs/2026-12-24_shift_timing.rst``). ``signoff/pending`` holds the tool row for the ECO block's frozen layout check and a row for each open item of the project's own checks. Before you accept the block, note these:
 
-- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Inside the block, the lane's, the ECO lane's and the map-cache's views stay within the tolerance at every partition pin. At the block's own pins, the view passes in ``func`` at SS and FF. In ``shift`` every view fails at its own pins, for two causes. The raw resets ``rst_n`` and ``ring_rst_n`` are bounded by 700 ps from the pin to each synchronizer, ignoring clock latency, and a view can give that only as a setup arc with the level's clock insertion taken off, so the views read them +56 to +327 ps optimistic where flat timing meets the bound. You must time those two pins flat or against the bound itself, never through the view's arc. In the lane and the map-cache the ``shift`` SDC counts the clock budgets from a register behind a clock gate, which OpenSTA leaves unclocked while the gate's test enable is held at 1, so 966 and 2,804 pin checks are timed by neither side. Both stand in ``signoff/pending``.
+- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). In the work build after release 1.1 every view passes at every partition pin inside the block and at its own pins in both modes. In release 1.1 itself the views failed at their own pins in ``shift``, for the two causes of the next items.
+- In ``shift`` the tester must hold ``rst_n`` and ``ring_rst_n`` at 1, as the interface specification states under Scan, and the ``shift`` constraints hold them by case analysis. The views give the raw resets only as setup arcs of their latency-free ``func`` bound, with the clock insertion taken off, so never time a reset pulse through a view. The path from the raw pins through the test bypass is timed in no mode.
+- OpenSTA passes no rising edge through the kit's ``ICGx1`` while its test enable is held at 1, so with the kit's Liberty it leaves every register behind a clock gate unclocked in ``shift``. The project's OpenSTA sessions read a copy of the kit's sequential Liberty with the gate's rise arc conditioned as the cell works (the checks README, Clock gates in shift), and each session fails on a register that no clock reaches. The hand-off SDC counts every budget from a register that no clock gate feeds, so your timer keeps every budget with either view, but paths that start or end at a gated register stay untimed in ``shift`` with the kit's view (262 port checks of the lane).
 - ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report, 1.7 ps from its setup.
-- The SDC files name, for each clock, the register nearest the mean clock arrival at SS and FF together. Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from the hand-off's figures, by up to 16 ps in the map-cache's feedthroughs at FF.
-- The ECO lane meets setup by +1.6 ps at sign-off. The router's timer, counting the ``out_ready`` budget from the register that the SDC names, reads -0.4 ps on one path into the egress head. Inside the block that path is bounded by the interface's 300 ps ``out_ready`` budget, which your timing does not change.
+- The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from the hand-off's figures, by up to 16 ps in the map-cache's feedthroughs at FF in release 1.1.
+- The ECO lane meets setup by +1.6 ps at sign-off. In release 1.1 the router's timer, counting the ``out_ready`` budget from the gated register that the SDC named, read -0.4 ps on one path into the egress head. From the ungated reference it reads +2.3 ps (work build).
 - The ECO block's placement, routing and parasitics are held equal to the frozen block's by a byte compare of the files (``make check-frozen-taiko_ovp_eco``). Sign-off's frozen table of the ECO block holds its netlist and ports only, because sign-off refuses a start layout equal to the final one.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.

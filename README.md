@@ -28,6 +28,17 @@ Release 1.1 takes the block through its hand-off acceptance. Against release 1.0
 
 The partitions and the ECO lane are unchanged: their databases came out byte-identical to release 1.0's, and their sign-off figures of release 1.0 still hold (`runs/2026-12-23_release_1.0.rst`).
 
+## After release 1.1
+
+The commits after release 1.1 close the hand-off's `shift` timing. They change no RTL, outline, pin or macro and no command of the layout stages. Only the final stage's report counts its `func` figures from the new references. The figures of this section come from the work build of commit 5036ba7, on the layouts of release 1.1, and no release run has repeated them yet (`runs/2026-12-24_shift_timing.rst`).
+
+- Every project session that times the design now fails on a register or SRAM clock pin that no rising clock edge reaches and on an untimed endpoint, or names it with its reason. OpenSTA passes no rising edge through the kit's clock gate while its test enable is held at 1, so the release 1.1 run timed only 15,546 of the top's 48,938 register clock pins in `shift`. The OpenSTA sessions now read a copy of the kit's sequential Liberty, written into the build folder, with the gate's rise arc conditioned as the cell works. All 48,938 are timed in both modes, and 49,094 in the ECO build (the checks README, Clock gates in shift).
+- The tester holds `rst_n` and `ring_rst_n` at 1 while it shifts (the interface, Scan), and the `shift` constraints hold them by case analysis.
+- The hand-off SDC and the final report's `func` figures count every budget from a register that no clock gate feeds (the plan, Port budgets). The ECO lane's `out_ready` path reads +2.3 ps in the router's timer, where it read -0.4 ps.
+- `check-views-LEVEL` passes at every level's pins in both modes, in the frozen and the ECO build.
+
+Sign-off of the new `shift` constraints was run on the lane alone so far.
+
 ## Targets and results
 
 The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF. The figures are those of the release 1.1 run, and the placed timing was read from its layouts after it ended.
@@ -37,7 +48,7 @@ The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the pla
 | sign-off (`signoff run signoff/LEVEL.toml`) | SIGNOFF PASS | PASS | PASS | PASS | `make signoff` |
 | die area | 15,212, 23,675 and 103,056 um2 at most | 15,211.8 um2 | 23,674.1 um2 | 103,055.6 um2 | sign-off `goals` |
 | setup and hold at sign-off, extracted, every mode and corner | met | +19.2 ps, +5.9 ps | +31.9 ps, +8.9 ps | +112.4 ps, +10.7 ps | sign-off `slack` |
-| flat timing, top with every partition, `func` and `shift` at SS and FF | met | | | setup +66.1 ps, hold +7.5 ps at worst | `make check-flat` |
+| flat timing, top with every partition, `func` and `shift` at SS and FF | met, every register clocked | | | setup +66.1 ps, hold +7.5 ps at worst. The release 1.1 run timed only 15,546 of the 48,938 register clock pins in `shift`; after it, all 48,938 in both modes, with the same worst figures (work build) | `make check-flat` |
 | static IR drop | 0.5%, 0.5%, 2.5% | 0.43% | 0.30% | 1.22% (VDD), 0.99% (VSS) | sign-off `ir` |
 | power at full rate, TT, with the sustained run's activity | recorded; SRAMs at 3 mW and 5 mW each | 27.8 mW | 68.5 mW | 189.9 mW with its partitions | sign-off `power` |
 | core clock, routed, flow's mode, budgets on the extracted tree | 1.0 GHz | +18.5 ps | +29.9 ps | +106.7 ps | `final.rpt` |
@@ -69,7 +80,7 @@ The change lives in `eco/` as patches of the interface specification, the refere
 |---|---|---|---|---|---|
 | sign-off, same limits, with a [frozen] table | SIGNOFF PASS | PASS | PASS | PASS | `signoff run signoff/LEVEL_eco.toml --release` |
 | setup and hold at sign-off, extracted, every mode and corner | met | +1.6 ps, +3.8 ps | +19.2 ps, +5.9 ps | +110.6 ps, +10.7 ps, against +112.4 ps and +10.7 ps for the frozen top | sign-off `slack` |
-| flat timing, top with every partition, `func` and `shift` at SS and FF | met | | | setup +20.4 ps, hold +4.2 ps at worst | `make checks-eco` (`check-flat`) |
+| flat timing, top with every partition, `func` and `shift` at SS and FF | met, every register clocked | | | setup +20.4 ps, hold +4.2 ps at worst; all 49,094 register clock pins timed in both modes after release 1.1 (work build) | `make checks-eco` (`check-flat`) |
 | setup and hold, routed, flow's estimate, budgets on the extracted tree | met | -0.4 ps, +4.2 ps: setup missed by the flow's own timer on one `out_ready` path, met at sign-off | +18.5 ps, +7.5 ps | | `final.rpt` |
 | frozen lane layout: ports, pins, pin order, outline, placement | unchanged but for the listed cells | 0 changes, 343 cells listed with their class | | netlist and ports unchanged; DEF, netlist and SPEF equal to the frozen top's | sign-off `frozen`; `make check-frozen-taiko_ovp_eco` |
 | cells added, removed, resized, moved; nets rerouted | recorded | 569, 76, 618, 267; 2,193 | | | sign-off `frozen` figures |
@@ -89,7 +100,7 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are signed off: the release 1.1 run gave SIGNOFF PASS at every level of the frozen and the ECO builds. The project's checks passed and rejected their bad cases, but for the timing-view check, which fails on the raw reset pins and on the `shift` budgets of the hand-off SDC (below). `signoff/pending` holds the tool row for the ECO top's frozen layout and one row for each open item of the project's own checks. The closed and open items:
+Both builds are signed off: the release 1.1 run gave SIGNOFF PASS at every level of the frozen and the ECO builds. In that run the project's checks passed and rejected their bad cases, but for the timing-view check, which failed on the raw reset pins and on the `shift` budgets of the hand-off SDC. Both are closed in the work build after it (above), and release 1.2, which must repeat the sign-offs with the new `shift` constraints from a fresh clone, has not been run. `signoff/pending` holds the tool row for the ECO top's frozen layout and the untimed reset bypass. The closed and open items:
 
 | item | state |
 |---|---|
@@ -102,10 +113,10 @@ Both builds are signed off: the release 1.1 run gave SIGNOFF PASS at every level
 | the late change (ECO) | closed: patches in `eco/`, one scripted layout stage on the frozen routed lane, the ECO lane and the ECO top signed off with their [frozen] tables and the ECO's own goals, the ECO lane's final netlist proved equal to the patched RTL by sign-off and by the equivalence tool (`tools/README.rst`) |
 | the top's global-route overflow | closed: 0 at both routes, with the partitions' M7 straps in the channels' columns and the channel blockages past the map-cache's ends (`runs/2026-12-24_top_overflow.rst`) |
 | hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top. Every folder is read back (the checks README, Hand-off views): the views agree in die, ports and pins in all five, with the top's M9 supply pins now in its GDS, and the SDC timed afresh in the router's timer gives every set's `func` figures of `final.rpt` within 2 ps at SS and FF (0.05 ps at most, 1.71 ps for the ECO top against the frozen top's report); both bad cases rejected. Sign-off's figures differ on port paths by up to 16.1 ps, because it picks each corner's reference register alone (the record View consistency of the hand-off) |
-| timing views against flat timing (`check-views-LEVEL`) | run in `make checks` and `make checks-eco` on all five views, with the bad case rejected. Inside the block every partition pin of the lane, the ECO lane and the map-cache is within its tolerance in both modes at SS and FF. At the levels' own pins every view passes in `func`, and fails in `shift`: the raw reset pins read +56 to +327 ps optimistic, since a view can give their latency-free 700 ps bound only as a setup arc with the clock insertion taken off, and in the lane and the map-cache 966 and 2,804 pin checks are timed by neither side, because the hand-off SDC counts the `shift` budgets from a register behind a clock gate that OpenSTA leaves unclocked. Open, in `signoff/pending` (the record Timing views against flat timing) |
+| timing views against flat timing (`check-views-LEVEL`) | closed in the work build after release 1.1: every view passes at every partition pin inside the block and at its own pins in both modes at SS and FF, in the frozen and the ECO build (`runs/2026-12-24_shift_timing.rst`), with the bad case rejected. The release 1.1 run failed in `shift` at the levels' own pins, on the raw reset pins and on budgets counted from gated registers |
 | surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other. It found the ring-node mutants different under resets shorter than the interface allows (the ECO lane's also under a clock order that the interface excludes), and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane, and `make check-mutant-kills` shows it (the record Proofs of the surviving mutants). Open: six not proved |
 | CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit e220895 with an empty HOME passed all 8 items in 1,249 s, beside the release run on a loaded machine, over the 20-minute aim; release 1.0's runs took 914 and 922 s (`runs/2026-12-24_release_1.1.rst`) |
-| margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, and the flow's own timer reads its setup at -0.4 ps on one `out_ready` path, because it counts that budget from another reference register (open, thin). The top's hold margin fell from +14.1 to +10.7 ps with the fix of its overflow. The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
+| margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off. The flow's own timer read its setup at -0.4 ps on one `out_ready` path in release 1.1, counting that budget from a gated reference register, and reads +2.3 ps from the ungated one (work build). The top's hold margin fell from +14.1 to +10.7 ps with the fix of its overflow. The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
 | the ECO top's placement and routing | held by a byte compare of its DEF, netlists and SPEF with the frozen top's (`make check-frozen-taiko_ovp_eco`), because sign-off refuses a frozen start layout equal to the final one (tried again in this release, with the same message); its sign-off's [frozen] table holds the netlist and ports. Open as a sign-off item, in `signoff/pending` as a tool row; covered by the project's check |
 | the ECO lane's utilization | not held to the placed 56% target of the outline check, which needs a placed stage that the ECO lane does not have; its outline, pins and placement are held by its [frozen] table, and its utilization is recorded beside the frozen one |
 | size | 136,470 cells at synthesis against the planned 125,000: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
