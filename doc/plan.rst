@@ -209,7 +209,7 @@ Budgets are delays outside each partition, counted from the mean clock arrival a
 
 At the top, ingress inputs have 400 ps of input delay and egress outputs 450 ps of output delay on ``clk``. Ring ports have 4.5 ns on ``ring_clk``, and scan ports 4.5 ns in ``shift``.
 
-If your timer stops the clock at a clock gate whose test enable is held, as OpenSTA does at every ICGx1 in ``shift``, it times no budget that counts from a register behind that gate. The hand-off constraints therefore count each clock's budgets from the clock pin of a register that no clock gate feeds, the one whose larger gap to the mean arrival at SS and at FF is the smallest, with the mean still taken over all of the clock's registers, gated ones included. Each mode's constraints log gives that register and its gap at each corner. The ungated registers have a narrower spread between early and late arrival than the gated ones, so a timer that launches a port path at the late arrival or captures it at the early one sees its budget move further than that gap from where a gated reference put it, by up to 3.2 ps in the lane and the map-cache.
+If your timer stops the clock at a clock gate whose test enable is held, as OpenSTA does at every ICGx1 in ``shift``, it times no budget that counts from a register behind that gate. The hand-off constraints therefore count each clock's budgets from the clock pin of a register that no clock gate feeds, the one whose larger gap to the mean arrival at SS and at FF is the smallest, with the mean still taken over all of the clock's registers, gated ones included. The final stage's ``func`` figures, which the hand-off must give again, count from the same register. Each mode's constraints log (``build/handoff/SET/sdc_MODE.log``) gives that register and its gap at each corner. The ungated registers have a narrower spread between early and late arrival than the gated ones, so a timer that launches a port path at the late arrival or captures it at the early one sees its budget move further than that gap from where a gated reference put it, by up to 3.2 ps in the lane and the map-cache.
 
 Timing views
 ------------
