@@ -20,7 +20,7 @@ The OpenSTA sessions of the project (``check-flat``, both sides of ``check-views
      - in the netlist
    * - frozen
      - ``func``
-     -
+     - not run
      - 48,938
      - 48,938
    * - frozen
@@ -30,12 +30,12 @@ The OpenSTA sessions of the project (``check-flat``, both sides of ``check-views
      - 48,938
    * - ECO
      - ``func``
-     -
+     - not run
      - 49,094
      - 49,094
    * - ECO
      - ``shift``
-     -
+     - not run
      - 49,094
      - 49,094
 
@@ -158,4 +158,6 @@ Timing views
 Not run
 -------
 
-The release run of these commits, and the sign-off of the map-cache, the top and the ECO build with the new ``shift`` constraints, have not been made. ``signoff run --record`` of the lane was made on the work build.
+``signoff run --record`` on the work build gave SIGNOFF PASS on the lane (28 checks) and the map-cache (28 checks) with the new constraints, with setup, hold, power and area as in release 1.1. Their exception figures moved: 11 exceptions in each, and 1,634 excepted endpoints in the lane (4,362 before) and 2,152 in the map-cache (4,646), because the held resets take the bypass's endpoints out of ``shift``. A first run of the lane failed ``exceptions`` only because the constraints were edited while it ran, so that it read two versions of the file, and it was run again.
+
+The release run of these commits, and the sign-off of the top, the ECO lane and the ECO top with the new ``shift`` constraints, have not been made.

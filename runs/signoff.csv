@@ -3,15 +3,15 @@ ovp_lane,bench_mpps,125
 ovp_lane,cell_area_um2,6457.57
 ovp_lane,core_area_um2,14946.5
 ovp_lane,die_area_um2,15211.8
-ovp_lane,excepted_endpoints,4362
-ovp_lane,exceptions,10
+ovp_lane,excepted_endpoints,1634
+ovp_lane,exceptions,11
 ovp_lane,hold_slack_ns,0.005864
 ovp_lane,max_delays_ns,1.7
 ovp_lane,period_ns,1
 ovp_lane,power_mw,27.7892
 ovp_lane,setup_slack_ns,0.019163
 ovp_lane,synth_cells,27449
-ovp_lane,timed_endpoints,41936
+ovp_lane,timed_endpoints,41931
 ovp_lane,wire_length_um,330186
 ovp_lane_eco,bench_drop_stream_mpps,125
 ovp_lane_eco,bench_drops_counted,70002
@@ -35,15 +35,15 @@ ovp_map_cache,bench_mpps,500
 ovp_map_cache,cell_area_um2,2356.87
 ovp_map_cache,core_area_um2,23340.2
 ovp_map_cache,die_area_um2,23674.1
-ovp_map_cache,excepted_endpoints,4646
-ovp_map_cache,exceptions,10
+ovp_map_cache,excepted_endpoints,2152
+ovp_map_cache,exceptions,11
 ovp_map_cache,hold_slack_ns,0.008908
 ovp_map_cache,max_delays_ns,1.7
 ovp_map_cache,period_ns,1
 ovp_map_cache,power_mw,68.4595
 ovp_map_cache,setup_slack_ns,0.031896
 ovp_map_cache,synth_cells,9786
-ovp_map_cache,timed_endpoints,15481
+ovp_map_cache,timed_endpoints,15476
 ovp_map_cache,wire_length_um,366514
 taiko_ovp,bench_latency_cycles,25
 taiko_ovp,bench_mpps,500

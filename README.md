@@ -37,7 +37,7 @@ The commits after release 1.1 close the hand-off's `shift` timing. They change n
 - The hand-off SDC and the final report's `func` figures count every budget from a register that no clock gate feeds (the plan, Port budgets). The ECO lane's `out_ready` path reads +2.3 ps in the router's timer, where it read -0.4 ps.
 - `check-views-LEVEL` passes at every level's pins in both modes, in the frozen and the ECO build.
 
-Sign-off of the new `shift` constraints was run on the lane alone so far.
+`signoff run --record` with the new `shift` constraints gave SIGNOFF PASS on the lane and the map-cache, with the same slack, power and area as release 1.1. Their records moved in the exception counts alone, since the held resets take the bypass's endpoints out of `shift` (excepted endpoints 4,362 to 1,634 in the lane, 4,646 to 2,152 in the map-cache). The top, the ECO lane and the ECO top have not been signed off on them yet. `.ci/run` on a fresh clone of commit 395ac2c with an empty HOME passed all 8 items in about 19.5 minutes, beside the two sign-offs.
 
 ## Targets and results
 
