@@ -19,15 +19,15 @@ ovp_lane_eco,bench_mpps,125
 ovp_lane_eco,cell_area_um2,6513.47
 ovp_lane_eco,core_area_um2,14946.5
 ovp_lane_eco,die_area_um2,15211.8
-ovp_lane_eco,excepted_endpoints,4438
-ovp_lane_eco,exceptions,10
+ovp_lane_eco,excepted_endpoints,1634
+ovp_lane_eco,exceptions,11
 ovp_lane_eco,hold_slack_ns,0.003762
 ovp_lane_eco,max_delays_ns,1.7
 ovp_lane_eco,period_ns,1
 ovp_lane_eco,power_mw,27.6869
 ovp_lane_eco,setup_slack_ns,0.001624
 ovp_lane_eco,synth_cells,27834
-ovp_lane_eco,timed_endpoints,42094
+ovp_lane_eco,timed_endpoints,42089
 ovp_lane_eco,wire_length_um,335790
 ovp_map_cache,bench_cycles,25402
 ovp_map_cache,bench_lookup_latency_cycles,8
@@ -50,28 +50,28 @@ taiko_ovp,bench_mpps,500
 taiko_ovp,cell_area_um2,3907.48
 taiko_ovp,core_area_um2,39242.8
 taiko_ovp,die_area_um2,103056
-taiko_ovp,excepted_endpoints,1286
-taiko_ovp,exceptions,10
+taiko_ovp,excepted_endpoints,234
+taiko_ovp,exceptions,11
 taiko_ovp,hold_slack_ns,0.01073
 taiko_ovp,max_delays_ns,1
 taiko_ovp,period_ns,1
 taiko_ovp,power_mw,189.862
 taiko_ovp,setup_slack_ns,0.112373
 taiko_ovp,synth_cells,17255
-taiko_ovp,timed_endpoints,25771
+taiko_ovp,timed_endpoints,25753
 taiko_ovp,wire_length_um,235784
 taiko_ovp_eco,bench_latency_cycles,25
 taiko_ovp_eco,bench_mpps,500
 taiko_ovp_eco,cell_area_um2,3907.48
 taiko_ovp_eco,core_area_um2,39242.8
 taiko_ovp_eco,die_area_um2,103056
-taiko_ovp_eco,excepted_endpoints,1286
-taiko_ovp_eco,exceptions,10
+taiko_ovp_eco,excepted_endpoints,234
+taiko_ovp_eco,exceptions,11
 taiko_ovp_eco,hold_slack_ns,0.01073
 taiko_ovp_eco,max_delays_ns,1
 taiko_ovp_eco,period_ns,1
 taiko_ovp_eco,power_mw,189.438
 taiko_ovp_eco,setup_slack_ns,0.11064
 taiko_ovp_eco,synth_cells,17255
-taiko_ovp_eco,timed_endpoints,25771
+taiko_ovp_eco,timed_endpoints,25753
 taiko_ovp_eco,wire_length_um,235784
