@@ -363,6 +363,19 @@ $(TOP_ECO_DIR)/final/final.gds: $(TOP_ECO_DIR)/final/final.def flow/stream.py $(
 
 eco-taiko_ovp: $(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_FILES)) $(TOP_ECO_DIR)/final/final.gds $(ECO_ROOT)/links
 
+# Start database of the ECO top's frozen table
+# Sign-off's frozen check compares the ECO top's layout with the frozen top's, written from its final DEF with
+# the frozen partitions' abstracts by OpenROAD, in the schema that sign-off reads (flow/frozen_start.tcl).
+$(TOP_ECO_DIR)/frozen/start.odb: build/taiko_ovp/final/final.def flow/frozen_start.tcl \
+  build/ovp_lane/abstract/ovp_lane.lef build/ovp_map_cache/abstract/ovp_map_cache.lef
+	@mkdir -p $(@D)
+	@echo "frozen start: taiko_ovp ECO"
+	@START_DEF=$< START_DB=$@.new PARTITION_LEFS="build/ovp_lane/abstract/ovp_lane.lef build/ovp_map_cache/abstract/ovp_map_cache.lef" \
+	  openroad -exit -no_init -no_splash flow/frozen_start.tcl > $(@D)/start.log 2>&1 \
+	  || { tail -n 20 $(@D)/start.log; echo "frozen start: taiko_ovp ECO failed"; exit 1; }
+	@mv $@.new $@
+	@grep '^frozen start:' $(@D)/start.log
+
 eco: eco-ovp_lane eco-taiko_ovp
 
 .PHONY: eco eco-taiko_ovp
@@ -373,7 +386,7 @@ eco: eco-ovp_lane eco-taiko_ovp
 signoff-ovp_lane_eco: eco-ovp_lane signoff/ovp_lane_eco_frozen.toml $(call signoff_after,signoff-taiko_ovp)
 	signoff run signoff/ovp_lane_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-taiko_ovp_eco: eco-taiko_ovp signoff-ovp_lane_eco signoff-ovp_map_cache
+signoff-taiko_ovp_eco: eco-taiko_ovp $(TOP_ECO_DIR)/frozen/start.odb signoff-ovp_lane_eco signoff-ovp_map_cache
 	signoff run signoff/taiko_ovp_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 # Project checks of the ECO build

@@ -364,7 +364,6 @@ Release 1.1 is signed off in the frozen and the ECO build. The items below also 
 - ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report, 1.7 ps from its setup.
 - The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from the hand-off's figures, by up to 16 ps in the map-cache's feedthroughs at FF in release 1.1.
 - The ECO lane meets setup by +1.6 ps at sign-off. In release 1.1 the router's timer, counting the ``out_ready`` budget from the gated register that the SDC named, read -0.4 ps on one path into the egress head. From the ungated reference it reads +2.3 ps (work build).
-- The ECO block's placement, routing and parasitics are held equal to the frozen block's by a byte compare of the files (``make check-frozen-taiko_ovp_eco``). Sign-off's frozen table of the ECO block holds its netlist and ports only, because sign-off refuses a start layout equal to the final one.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.
 - The views were not read back into a chip-level run with eight blocks, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS. The top's own power is known only as the block's figure less its partitions'.

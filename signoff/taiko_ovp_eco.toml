@@ -97,9 +97,11 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and chains are stitched after global placement; the RTL ties scan_out low"
 
 # the top itself is the frozen top: only the lane's views and GDS change
-# The start is the frozen top's netlist, because sign-off takes a start layout equal to the final one for an
-# error. Placement, routing and pins are held by make check-frozen-taiko_ovp_eco, which compares the files.
+# The start is the frozen top's layout, written by make from its final DEF into a database that sign-off reads
+# (flow/frozen_start.tcl). Ports, netlist, clock tree, placement, every layer's wires and vias, pins and
+# outline are held. make check-frozen-taiko_ovp_eco also compares the copied files byte for byte.
 [frozen]
-start = "build/taiko_ovp/final/final.v"
-keep = ["ports", "netlist"]
+start = "build/taiko_ovp_eco/frozen/start.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the ECO top reassembles the frozen top's netlist, placement, routing and pins with the ECO lane's abstract and GDS"
