@@ -3,7 +3,7 @@ Taiko-OVP integration guide
 
 Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes at 1.0 GHz. You receive it as one hard block, ``taiko_ovp``, built on ASAP7 with four lanes (``ovp_lane``) and one map-cache (``ovp_map_cache``) hardened inside it, and you place it eight times on your die. What the block does at its ports and registers is specified in the Taiko-OVP interface, and how its figures were derived in the Taiko-OVP plan.
 
-The sign-off figures in this guide come from the release run of release 1.1 (commit e220895): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top (``runs/2026-12-24_release_1.1.rst``). The lane, the map-cache and the ECO lane came out byte-identical to release 1.0 (commit b5b458d), and the top was laid out again to clear its last global-route overflow (``runs/2026-12-24_top_overflow.rst``). The figures are recorded in ``runs/signoff.csv``.
+The sign-off figures in this guide come from the release run of release 1.2 (commit ac5d485): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top, followed by ``make handoff`` (``runs/2026-12-24_release_1.2.rst``). Every level's layout came out byte-identical to release 1.1 (commit e220895), whose top was laid out again to clear its last global-route overflow (``runs/2026-12-24_top_overflow.rst``). Release 1.2 changes the ``shift`` constraints and the hand-off's reference registers, not the layouts. The figures are recorded in ``runs/signoff.csv``.
 
 Hand-off views
 --------------
@@ -356,14 +356,14 @@ For you, the ECO block is the same hard block with the same abstract. Of its ``m
 What was not checked
 --------------------
 
-Release 1.1 is signed off in the frozen and the ECO build. The items below also give what changed after it, which the work build of the later commits shows and no release run has repeated yet (``runs/2026-12-24_shift_timing.rst``). ``signoff/pending`` holds the tool row for the ECO block's frozen layout check and a row for each open item of the project's own checks. Before you accept the block, note these:
+Release 1.2 is signed off in the frozen and the ECO build, and ``make handoff`` read every folder back in the same run. ``signoff/pending`` holds one row, the untimed reset bypass. Before you accept the block, note these:
 
-- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). In the work build after release 1.1 every view passes at every partition pin inside the block and at its own pins in both modes. In release 1.1 itself the views failed at their own pins in ``shift``, for the two causes of the next items.
+- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Every view passes at every partition pin inside the block and at its own pins in both modes. In release 1.1 the views failed at their own pins in ``shift``, for the two causes of the next items, which release 1.2 closes.
 - In ``shift`` the tester must hold ``rst_n`` and ``ring_rst_n`` at 1, as the interface specification states under Scan, and the ``shift`` constraints hold them by case analysis. The views give the raw resets only as setup arcs of their latency-free ``func`` bound, with the clock insertion taken off, so never time a reset pulse through a view. The path from the raw pins through the test bypass is timed in no mode.
 - OpenSTA passes no rising edge through the kit's ``ICGx1`` while its test enable is held at 1, so with the kit's Liberty it leaves every register behind a clock gate unclocked in ``shift``. The project's OpenSTA sessions read a copy of the kit's sequential Liberty with the gate's rise arc conditioned as the cell works (the checks README, Clock gates in shift), and each session fails on a register that no clock reaches. The hand-off SDC counts every budget from a register that no clock gate feeds, so your timer keeps every budget with either view, but paths that start or end at a gated register stay untimed in ``shift`` with the kit's view (262 port checks of the lane).
 - ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report, 1.7 ps from its setup.
-- The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from the hand-off's figures, by up to 16 ps in the map-cache's feedthroughs at FF in release 1.1.
-- The ECO lane meets setup by +1.6 ps at sign-off. In release 1.1 the router's timer, counting the ``out_ready`` budget from the gated register that the SDC named, read -0.4 ps on one path into the egress head. From the ungated reference it reads +2.3 ps (work build).
+- The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from sign-off's figures, by up to 14.8 ps in the map-cache's feedthroughs at FF in release 1.2 (16.1 ps in release 1.1).
+- The ECO lane meets setup by +1.6 ps at sign-off. In release 1.1 the router's timer, counting the ``out_ready`` budget from the gated register that the SDC named, read -0.4 ps on one path into the egress head. From the ungated reference of release 1.2's SDC it reads +2.3 ps. The lane's own layout constraints still count that budget from the gated register, so the flow's own mode in ``final.rpt`` reads -0.4 ps there.
 - The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
 - Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.
 - The views were not read back into a chip-level run with eight blocks, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS. The top's own power is known only as the block's figure less its partitions'.
