@@ -151,6 +151,11 @@ Every bad case was rejected, the new timing-coverage cases included (``check-tim
 
 In release 1.1 the lane's and the map-cache's own pins in ``shift`` left 966 and 2,804 pin checks uncompared, and the resets read up to 325.6 ps optimistic. Here every pin is compared, the ``shift`` count being the ``func`` count less the two held resets.
 
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 15d4a32, which adds only this record and the documents to the release commit, passed all 8 items in 911 s with an empty HOME on an idle machine.
+
 Pending rows
 ------------
 
