@@ -1,0 +1,51 @@
+# Taiko-OVP map-cache partition, 1.1 GHz grade: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                  # ceiling: twice the map-cache's estimate of 19,000 cells
+
+[limits]
+ir_drop_pct = 0.5              # the partition's share of the 3% static drop per rail; the top has 2.5
+
+[routing]
+top_layer = "M6"               # partitions use M1 to M6 only
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 5.5 # full-rate power of each way macro: 5 mW at 1.0 GHz, scaled to 1.1 GHz
+
+[timing]
+max_delay_ns = 0.909           # longest bound on a crossing or an asynchronous input: one core period
+
+# core clock: 1.1 GHz in function, 100 MHz in scan shift
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# register ring clock: 100 MHz, asynchronous to clk, in both modes
+[[timing.clock]]
+name = ["ring_clk"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# four lanes' lookups with ring writes at the ring's full rate, at 0.909 ns ('FIGURE mpps N')
+[[goal]]
+figure = "bench_mpps"
+min = 550
+
+# a lane's request pin to its response pin, worst lookup of the workload ('FIGURE lookup_latency_cycles N')
+[[goal]]
+figure = "bench_lookup_latency_cycles"
+max = 9
+
+# the released map-cache outline: die 175.014 x 135.270 um (23,674.1 um2); it does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 23675
