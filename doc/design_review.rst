@@ -130,7 +130,7 @@ Second reading
 Late change
 -----------
 
-The ECO's rows are covered by the lane and top benches as patched in ``eco/bench.patch`` and run on the patched sources under ``signoff/ovp_lane_eco.toml`` and ``signoff/taiko_ovp_eco.toml``. Every lane run also follows each dropped window to the edge at which the interface removes it, and fails if ``out_valid`` is 1 in the next cycle or if a fifth window is taken while four are in flight.
+The ECO's rows are covered by the lane and top benches as patched in ``eco/bench_lane.patch`` and ``eco/bench_top.patch`` and run on the patched sources under ``signoff/ovp_lane_eco.toml`` and ``signoff/taiko_ovp_eco.toml``. Every lane run also follows each dropped window to the edge at which the interface removes it, and fails if ``out_valid`` is 1 in the next cycle or if a fifth window is taken while four are in flight.
 
 .. list-table::
    :header-rows: 1
