@@ -457,7 +457,35 @@ Meeting requests
 Resets
 ------
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock that it uses, so every reset takes effect, and lifts, 3 or 4 edges after its pin changes. In ``test_mode`` the synchronizers are bypassed. The minimum assertion is 40 ``clk`` cycles for ``rst_n`` and 6 ``ring_clk`` cycles for ``ring_rst_n``. The derivation is in the Taiko-OVP plan, under Resets.
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock that it uses, so every reset takes effect, and lifts, at the 3rd edge of that clock after its pin changes, or at the 4th when the pin changes within the first flop's setup and hold window at the 1st edge. In ``test_mode`` the synchronizers are bypassed.
+
+Clock ranges. The statements of this section that count edges of one clock against the other's hold at every ``clk`` period *T* from 0.909 to 1.0 ns, with ``ring_clk`` at any period *R* from 10.0 ns, the period at which the ring is timed, to 11.5 ns. Their derivations, in the Taiko-OVP plan under Resets, take each synchronizer at its slowest: the *n*-th edge after a change as late as *n* periods after it.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset's length is counted from its pin's fall to its rise. Each minimum is the longer of the two terms in its row, and a bench or a reset controller computes it at the periods that it runs at.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum assertion
+     - what it clears
+     - at *T* = 1.0 ns, *R* = 10 ns
+     - at *T* = 0.909 ns, *R* = 10 ns
+   * - ``rst_n``
+     - 40 ``clk`` cycles, and 3\ *R* + 2\ *T*
+     - every table request that the ring side raises before it sees ``rst_n`` reaches the ``clk`` side before the ``clk`` side leaves reset
+     - 40 cycles, 40 ns (3\ *R* + 2\ *T* is 32.0 ns)
+     - 40 cycles, 36.4 ns (3\ *R* + 2\ *T* is 31.8 ns)
+   * - ``ring_rst_n``
+     - 6 ``ring_clk`` cycles, and 4\ *R* + 2\ *T*
+     - the ring registers are flushed, and the ``clk`` side sees the ring side's handshake at rest before it leaves its view of the reset
+     - 6 cycles, 60 ns (4\ *R* + 2\ *T* is 42 ns)
+     - 6 cycles, 60 ns (4\ *R* + 2\ *T* is 41.8 ns)
+
+Over the clock ranges above, 40 ``clk`` cycles are the longer term for ``rst_n`` and 6 ``ring_clk`` cycles for ``ring_rst_n``, so the minimums of the 1.0 ns block, 40 and 6 cycles, hold unchanged at every ``clk`` period from 0.909 to 1.0 ns. With ``ring_clk`` slower than 11.5 ns, ``rst_n`` must be held for 3\ *R* + 2\ *T*.
 
 ``rst_n``
 ~~~~~~~~~
@@ -466,17 +494,23 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock 
 * After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0.
 * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
 * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
-* On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the ``ring_clk`` edge at which it rises. A command written at the 1st to 4th edge after the rise may end aborted or wait for the clear and end done, depending on the synchronizer. Ring words are still served, and register reads return the ring side's copies.
-* A command that ``rst_n`` cuts while it crosses ends aborted, and its entry then reads either cleared or new.
+* On the ring side, the ring words are still served, and register reads return the ring side's copies. Table commands end by when they are written, counting ``ring_clk`` edges:
+
+  - A command written from the 4th edge after ``rst_n`` falls to the last edge before it rises ends aborted and changes nothing. At the minimum length this interval can be empty.
+  - A command in flight when ``rst_n`` falls, or written at the 1st to 3rd edge after it falls, ends done or aborted. Either way it never reaches the table after the ``clk`` side leaves reset, so once the clear has ended its entry reads cleared.
+  - A command written at the 1st to 4th edge after ``rst_n`` rises either ends aborted and changes nothing, or waits for the clear and ends done. Which one depends on the synchronizer, and the entry read after the clear tells which: it reads cleared after an aborted command, and the new entry after a done one.
+  - A command written from the 5th edge after ``rst_n`` rises waits for the clear and ends done.
+
+* A command never ends on an earlier command's acknowledge. When a command ends aborted before the ``clk`` side has acknowledged its request, the ``clk`` side acknowledges it without running it, and the next command stays busy until that acknowledge has returned, then runs and ends on its own.
 
 ``ring_rst_n``
 ~~~~~~~~~~~~~~
 
-* From the 4th ``ring_clk`` edge after ``ring_rst_n`` falls until the 4th after it rises, ``ring_out_valid`` is 0 and ring input words are lost. The master waits at least four ``ring_clk`` cycles after releasing it before it sends.
-* The ring side's STAGE, COMMAND, STATUS and READ registers return to 0. A command in flight is dropped, and the ``clk`` side returns its half of the handshake to idle, so the next command starts cleanly.
+* From the 4th ``ring_clk`` edge after ``ring_rst_n`` falls until the 4th after it rises, ``ring_out_valid`` is 0 and ring input words are lost. The master waits at least four ``ring_clk`` cycles after releasing it before it sends, and a word that it sends then is served.
+* The ring side's STAGE, COMMAND, STATUS and READ registers return to 0. A command in flight is dropped, and its entry reads either old or new. The ``clk`` side returns its half of the handshake to idle before the ring side leaves reset, so the next command starts cleanly.
 * Tables, settings, counters and traffic on ``clk`` are unaffected.
 
-Both resets together behave as each does alone. At power-up both must be asserted, because the handshake state of each node is defined only by its own clock domain's reset.
+Both resets together behave as each does alone. At power-up both must be asserted, each for at least its minimum length, because the handshake state of each node is defined only by its own clock domain's reset.
 
 Scan
 ----

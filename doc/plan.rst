@@ -99,12 +99,21 @@ Crossings between the clocks are of three kinds: the two-flop synchronizers of t
 Resets
 ------
 
-Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock. A reset therefore takes effect, and lifts, at the 3rd edge after its pin changes, or the 4th if the first flop goes metastable. Functional flops use synchronous resets, because ASAP7's scan flops have no reset pin.
+Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock. A reset therefore takes effect, and lifts, at the 3rd edge after its pin changes, or the 4th if the first flop resolves late. Functional flops use synchronous resets, because ASAP7's scan flops have no reset pin.
 
-The minimum lengths follow from the handshake that each reset clears:
+The minimum lengths below are derived with *T* the ``clk`` period, from 0.909 to 1.0 ns, and *R* the ``ring_clk`` period, from 10.0 to 11.5 ns. Each synchronizer is taken at its worst in the direction that hurts: a view takes effect as late as the 4th edge, *n* periods after the change for the *n*-th edge, and lifts as early as the 3rd, just over two periods after the change. A flop resolves late only when its input changes at its edge, so a real 4th edge comes barely three periods after the change, and the derivations keep that period as margin.
 
-* ``rst_n``, 40 ``clk`` cycles. A command in flight holds a request toggle on the ring side and an acknowledge toggle on the ``clk`` side, and both must return to 0 together. The ring side sees ``rst_n`` through its own synchronizer, which needs three ``ring_clk`` edges, plus one for metastability: 4 x 10 ns = 40 ns. With a shorter pulse the ``clk`` side can leave reset before the ring side has seen it, and a request toggled in that gap would be taken as a new command.
-* ``ring_rst_n``, 6 ``ring_clk`` cycles. The ring side resets from the 4th edge after the fall at the latest and lifts from the 3rd edge after the rise at the earliest, so a 6-cycle pulse holds the ring idle for at least 5 edges, which flushes all six ring registers' outputs and lets the ``clk`` side (which sees the pulse for 60 cycles) return its half of the handshake to idle.
+``rst_n``: 40 ``clk`` cycles, and 3\ *R* + 2\ *T*. Each node's ring side raises a command's request only while its own view of ``rst_n`` shows the core running, and ends a busy command as aborted once its view shows the reset. The ``clk`` side, while in reset, copies every request that reaches it into its acknowledge without running the command, and marks the result aborted. A command can therefore go wrong in one way only: its request reaches the ``clk`` side after the ``clk`` side has left reset, so the command runs after the table clear, while the ring side has already ended it as aborted, and the master reloads a table that the command then overwrites. The length rules this out:
+
+* The ring side's view takes effect by the 4th ``ring_clk`` edge after the fall, so the ring side raises its last request at the 3rd edge at the latest, at most 3\ *R* after the fall.
+* That request reaches the ``clk`` side's logic at the 3rd or 4th ``clk`` edge after it toggles, at most 4\ *T* later.
+* The ``clk`` side leaves reset at the 3rd ``clk`` edge after the rise at the earliest, more than 2\ *T* after it.
+
+The last request thus arrives in reset when 3\ *R* + 4\ *T* is no more than the length plus 2\ *T*, that is for a length of at least 3\ *R* + 2\ *T*. With the benches' ring clock (10.03 ns), that is 31.9 ns at *T* = 0.909 ns and 32.1 ns at 1.0 ns, against 36.4 ns and 40 ns for 40 cycles. Forty cycles meet it for every *R* up to 38\ *T*/3, which is 11.5 ns at 0.909 ns and 12.7 ns at 1.0 ns. A request raised later than the 3rd edge cannot occur, because from the 4th edge the ring side sees the reset, and a command written then ends aborted on the next ``ring_clk`` edge without raising one.
+
+The 1.0 GHz block took its 40 cycles from a stricter rule, that the ring side sees ``rst_n`` before the ``clk`` side leaves it (a length of at least 4\ *R* - 2\ *T*, 38.1 ns at 1.0 ns). The handshake does not need that overlap, because the ``clk`` side answers every request that reaches it in reset. The overlap no longer holds at 0.909 ns with these worst-case synchronizers (38.3 ns against 36.4 ns), and that was taken as a fault in the review of the grade. The cases that it raised were run at 0.909 ns with the minimum length and are recorded in the design review.
+
+``ring_rst_n``: 6 ``ring_clk`` cycles, and 4\ *R* + 2\ *T*. The ring side resets from the 4th edge after the fall at the latest and lifts from the 3rd edge after the rise at the earliest, so a 6-cycle pulse holds the ring idle for at least 5 edges, which flushes all six ring registers. The ring side's request returns to 0 by 4\ *R* after the fall, reaches the ``clk`` side within 4\ *T*, and is copied into the acknowledge while the ``clk`` side's own view of ``ring_rst_n`` holds its half of the handshake idle. That view lifts more than 2\ *T* after the rise, which needs a length of at least 4\ *R* + 2\ *T*, 42 ns. Six cycles exceed it at any *T* below *R*. The acknowledge then reaches the ring side's synchronizer within 4\ *R*, before the master's first command, which it sends at least four cycles after the release.
 
 After ``rst_n`` each lane and the map-cache clear their tables in 256 cycles, so the block takes windows again about 260 cycles after the release.
 
@@ -253,3 +262,14 @@ The RTL change is a few gates beside the parser's status decision, one drop flag
 The ECO script opens the frozen lane's routed database and takes it to the resynthesized patched netlist. The outline, every pin and the macros stay in place. New cells are placed with every frozen cell locked, frozen cells may be sized in place and moved to fit, and only the changed nets are routed again. A second repair on the routed layout takes on the failing paths alone. The landing buffer's slot flags, whose ``out_ready`` cone the drop term lengthens and whose outputs have over 500 ps to spare, each get a clock buffer of their own. Every frozen cell that is replaced, removed or moved is listed with its reason in the ECO sign-off's frozen table. The fixed outline does not grow, so the lane's utilization rises by the change's area, from 62.4% to about 62.7% with taps, the tree and repairs. This figure is reported beside the frozen one and is not a target of its own.
 
 The top is reassembled with the ECO lane's abstract and GDS. The map-cache and the top's own netlist, placement and pins stay as they are. Both ECO configurations (``signoff/ovp_lane_eco.toml`` and ``signoff/taiko_ovp_eco.toml``) are held to the frozen design's limits.
+
+The 1.1 GHz grade
+-----------------
+
+A grade of the block at a 0.909 ns ``clk`` is planned as a drop-in for the released one: the same function (the RTL with the late change), outlines, top pins and ``ring_clk``. Each lane must then carry 137.5 Mpps and the block 550 Mpps. The grade is not built yet. Its configurations, ``signoff/ovp_lane_fast.toml``, ``signoff/ovp_map_cache_fast.toml`` and ``signoff/taiko_ovp_fast.toml``, include its limits and for now hold the design and the benches, which run at 0.909 ns.
+
+The resets' minimum lengths, and every statement of the interface that counts edges of one clock against the other's, hold at every ``clk`` period from 0.909 to 1.0 ns (`Resets`_). The benches compute each reset's length at the period that they run at.
+
+The 9-cycle lookup bound is counted at each lane's pins. The map-cache's worst lookup is 8 cycles at its own pins, so at most one register-slice cycle may be placed on the lookup link, counted inside the 9, and none then inside the lane (`Data flow and latency`_). The top's bench measures the bound at every lane's pins (``FIGURE lane_lookup_latency_cycles``), and the grade's limits hold it to 9.
+
+The benches report throughput from counted ``clk`` edges times the nominal period, so a 0.909 ns clock that a simulator rounds to 1 ps does not move the figure.

@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index a064e14..0f79113 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -3,6 +3,8 @@ Taiko-OVP interface
+@@ -3,6 +3,8 @@
  
  Taiko-OVP takes 128-byte header windows from four ingress lanes, recognizes VXLAN-GPE and LISP-GPE overlays, looks up the inner destination in a map-cache, and sends each window on rewritten or unchanged. This document gives what you see at the ports and registers of every level, and is complete enough to verify the design from. The floorplan, clocking derivations and budgets are in the Taiko-OVP plan.
  
@@ -11,7 +10,7 @@ index a064e14..0f79113 100644
  Conventions
  -----------
  
-@@ -107,16 +109,29 @@ Each lane keeps four windows in flight. With the map-cache answering within its
+@@ -107,16 +109,29 @@
  Egress
  ------
  
@@ -43,7 +42,7 @@ index a064e14..0f79113 100644
  
  .. list-table::
     :header-rows: 1
-@@ -160,7 +175,7 @@ The lane parses the outer header as follows. Any other case gives status 1 (not
+@@ -160,7 +175,7 @@
     * - overlay header
       - 8 bytes after the UDP header. Flags byte with I (bit 3, 0x08) and P (bit 2, 0x04) both 1, next protocol in byte 3, instance ID in bytes 4 to 6.
  
@@ -52,7 +51,7 @@ index a064e14..0f79113 100644
  
  Instance table
  --------------
-@@ -182,11 +197,15 @@ The instance ID selects a set by folding its three bytes: ``index = id[23:16] ^
+@@ -182,11 +197,15 @@
       - permitted next protocols: bit 24 IPv4 (1), bit 25 IPv6 (2), bit 26 Ethernet (3)
     * - 23:16
       - flags, stored for software and not used by the lane
@@ -69,7 +68,7 @@ index a064e14..0f79113 100644
  Inner extraction and key
  ------------------------
  
-@@ -288,6 +307,14 @@ A window takes the first status that applies, in this order.
+@@ -288,6 +307,14 @@
  
  Code 7 is not used.
  
@@ -84,7 +83,7 @@ index a064e14..0f79113 100644
  Map-cache
  ---------
  
-@@ -408,7 +435,7 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
+@@ -408,7 +435,7 @@
       - registers
     * - lane
       - 0 instance way 0, 1 instance way 1 (64 bits, STAGE0 and STAGE1), 2 template (128 bits, STAGE0 to STAGE3)
@@ -93,7 +92,7 @@ index a064e14..0f79113 100644
     * - map-cache
       - 0 to 3, way 0 to 3 (256 bits, STAGE0 to STAGE7)
       - 16 lookups, 17 hits (read)
-@@ -418,7 +445,9 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
+@@ -418,7 +445,9 @@
  
  The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode.
  
@@ -104,7 +103,7 @@ index a064e14..0f79113 100644
  
  A command that names an unknown opcode, table or register, or writes a read-only register, ends with done and error set and changes nothing.
  
-@@ -442,7 +471,21 @@ Meeting requests
+@@ -442,7 +471,21 @@
     * - a table write and a lookup on one entry
       - Accesses are served one a cycle. A lookup served before the write returns the whole old entry, and one served after it the whole new entry. A lane's instance or template read in the same cycle as a write takes precedence and sees the old entry.
     * - a lane's window parsed while an overlay port register changes
@@ -127,7 +126,7 @@ index a064e14..0f79113 100644
     * - two lanes with one key
       - Both are answered from the same entry, in a free order.
     * - a table command during the table clear
-@@ -462,8 +505,8 @@ Each level synchronizes ``rst_n`` and ``ring_rst_n`` in two flops on each clock
+@@ -490,8 +533,8 @@
  ``rst_n``
  ~~~~~~~~~
  
@@ -137,4 +136,4 @@ index a064e14..0f79113 100644
 +* After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0, lane register 23 included.
  * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
  * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
- * On the ring side, table commands end as aborted from the 4th ``ring_clk`` edge after ``rst_n`` falls until the ``ring_clk`` edge at which it rises. A command written at the 1st to 4th edge after the rise may end aborted or wait for the clear and end done, depending on the synchronizer. Ring words are still served, and register reads return the ring side's copies.
+ * On the ring side, the ring words are still served, and register reads return the ring side's copies. Table commands end by when they are written, counting ``ring_clk`` edges:
