@@ -12,9 +12,9 @@ CI_JOBS_ovp_lane := 6
 CI_JOBS_ovp_map_cache := 2
 CI_JOBS_taiko_ovp := 4
 
-ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) $(foreach level,$(CI_ECO_LEVELS),ci-bench-$(level)) ci-layout \
-  ci-equiv ci-early
-	@echo "ci: 8 passed, 0 failed"
+ci: $(foreach level,$(CI_LEVELS),ci-bench-$(level)) $(foreach level,$(CI_ECO_LEVELS) $(CI_FAST_LEVELS),ci-bench-$(level)) \
+  ci-layout ci-equiv ci-early ci-lane-lookup
+	@echo "ci: 12 passed, 0 failed"
 
 # Run a level's benches and mutants under sign-off
 define ci_bench
@@ -30,6 +30,7 @@ endef
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_bench,$(level))))
 
 # ECO configurations: the lock, the design and the patched benches, on the sources that make eco-src writes
+# The grade's configurations below use the same rule.
 CI_JOBS_ovp_lane_eco := 2
 CI_JOBS_taiko_ovp_eco := 2
 
@@ -45,10 +46,22 @@ endef
 
 $(foreach level,$(CI_ECO_LEVELS),$(eval $(call ci_eco_bench,$(level))))
 
+# The 1.1 GHz grade: the lock, the design and the benches at 0.909 ns, the lane and the top on the patched sources
+CI_FAST_LEVELS := ovp_lane_fast ovp_map_cache_fast taiko_ovp_fast
+CI_JOBS_ovp_lane_fast := 2
+CI_JOBS_ovp_map_cache_fast := 2
+CI_JOBS_taiko_ovp_fast := 2
+
+$(foreach level,$(CI_FAST_LEVELS),$(eval $(call ci_eco_bench,$(level))))
+
 $(foreach level,$(CI_LEVELS),ci-bench-$(level)): | $(CI_OUT)
 
 $(CI_OUT):
 	@mkdir -p $@
+
+# Hold the lookup latency at every lane's pins to its bound, which the top's bench cannot observe
+ci-lane-lookup: | $(CI_OUT)
+	@$(MAKE) --no-print-directory check-lane-lookup check-lane-lookup-bad
 
 # Place the lane and hold it to its floorplan and scan targets
 # The check must also reject the bad lane in tests/cases, or it proves nothing.
@@ -75,4 +88,4 @@ ci-early: place-ovp_lane place-ovp_map_cache synth-taiko_ovp | $(CI_OUT)
 	@signoff run signoff/ovp_map_cache.toml --early build/ovp_map_cache/place/place.def --out $(CI_OUT)/early-ovp_map_cache
 	@signoff run signoff/taiko_ovp.toml --early build/taiko_ovp/synth/synth.v -D views=abstract_place --out $(CI_OUT)/early-taiko_ovp
 
-.PHONY: ci ci-layout ci-equiv ci-early
+.PHONY: ci ci-layout ci-equiv ci-early ci-lane-lookup
