@@ -359,12 +359,67 @@ check-mutant-kills-bad:
 
 .PHONY: check-mutant-kills check-mutant-kills-bad
 
+# Lookup latency at the lane pins
+# The top's bench may not observe the lanes' pins, so this check runs its workload with a monitor bound onto every
+# lane's lookup pins (checks/lane_lookup_monitor.sv) and holds the worst latency to the 9-cycle bound: the frozen
+# top at 1.0 ns, and the top with the late change, which is the grade's function, at 1.0 and 0.909 ns. The bad
+# case puts two register slices on every lookup response.
+LANE_LOOKUP_RUNS := taiko_ovp:design.json:1.0 taiko_ovp_eco:designs/taiko_ovp_eco.json:1.0 \
+  taiko_ovp_fast:designs/taiko_ovp_fast.json:0.909
+
+check-lane-lookup: eco-src
+	@status=0; for run in $(LANE_LOOKUP_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; design=$${rest%%:*}; period=$${rest#*:}; \
+	  echo "check: lookup latency at the lane pins of $$name at $$period ns"; \
+	  checks/lane_lookup.sh $$design $(CHECK_OUT)/lane_lookup/$$name $$period || status=1; \
+	done; exit $$status
+
+check-lane-lookup-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: the top with two slices on every lookup response (tests/cases/lookup_slices_bad.py), which must fail"
+	@python3 tests/cases/lookup_slices_bad.py design.json $(CHECK_OUT)/bad/lookup_slices
+	$(call expect_failure,checks/lane_lookup.sh $(CHECK_OUT)/bad/lookup_slices/design.json \
+	  $(CHECK_OUT)/bad/lane_lookup 1.0,$(CHECK_OUT)/bad/lane_lookup.log,FAIL lane_lookup: lookup latency of 10 cycles)
+
+.PHONY: check-lane-lookup check-lane-lookup-bad
+
+# Reset runs over core periods
+# Every reset run of each bench, frozen and patched, at core periods from 0.90 to 1.01 ns, with each reset at the
+# minimum length that the interface gives at that period. The bad case runs the map-cache's crossing sweep with
+# rst_n shorter than its minimum, where a command can end aborted and still write its entry after the clear.
+RESET_SWEEP_PERIODS := 0.90 0.909 0.91 0.92 0.93 0.94 0.95 0.96 0.97 0.98 0.99 1.00 1.01
+RESET_SWEEP_DESIGNS := ovp_lane:designs/ovp_lane.json ovp_map_cache:designs/ovp_map_cache.json taiko_ovp:design.json \
+  ovp_lane_eco:designs/ovp_lane_eco.json taiko_ovp_eco:designs/taiko_ovp_eco.json
+SWEEP_JOBS ?= 4
+RESET_BAD_CYCLES := 16
+export SWEEP_JOBS
+
+reset-sweep: eco-src
+	@mkdir -p $(CHECK_OUT)/reset_sweep
+	@status=0; for pair in $(RESET_SWEEP_DESIGNS); do \
+	  name=$${pair%%:*}; design=$${pair#*:}; \
+	  echo "check: reset runs of $$name at $(words $(RESET_SWEEP_PERIODS)) core periods"; \
+	  checks/reset_sweep.sh $$design $(CHECK_OUT)/reset_sweep/$$name $(RESET_SWEEP_PERIODS) \
+	    > $(CHECK_OUT)/reset_sweep/$$name.log 2>&1 || status=1; \
+	  tail -n 1 $(CHECK_OUT)/reset_sweep/$$name.log; \
+	done; exit $$status
+
+reset-sweep-bad:
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: the map-cache's crossing run with rst_n for $(RESET_BAD_CYCLES) cycles at 0.909 ns, which must fail"
+	$(call expect_failure,SWEEP_RUNS=reset_crossing SWEEP_PLUSARGS=+rst_n_cycles=$(RESET_BAD_CYCLES) \
+	  checks/reset_sweep.sh designs/ovp_map_cache.json $(CHECK_OUT)/bad/reset_sweep 0.909,\
+	  $(CHECK_OUT)/bad/reset_sweep.log,FAIL sweep: 1 of 1 reset runs failed)
+
+.PHONY: reset-sweep reset-sweep-bad
+
 # Every check and every bad case
 CHECK_NAMES := scan reset clock slvt outline
 
 checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
-  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills
+  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills check-lane-lookup
 
-checks-bad: $(foreach name,$(CHECK_NAMES) flat timed lookup views,check-$(name)-bad) check-mutant-kills-bad
+checks-bad: $(foreach name,$(CHECK_NAMES) flat timed lookup views,check-$(name)-bad) check-mutant-kills-bad \
+  check-lane-lookup-bad
 
 .PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat timed lookup,check-$(name)-bad)
