@@ -49,6 +49,7 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=reset_crossing",
+      "+test=reset_ring_crossing",
       "+test=counter_wrap"
     ]
   },

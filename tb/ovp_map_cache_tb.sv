@@ -64,12 +64,14 @@ module ovp_map_cache_tb;
   typedef struct {
     ring_word_t word;
     bit         raw;
+    longint     taken_edge;
   } ring_send_t;
 
   typedef struct {
     bit          returned;
     bit          ack;
     logic [31:0] data;
+    longint      taken_edge;
   } ring_result_t;
 
   // clocks and resets
@@ -198,6 +200,7 @@ module ovp_map_cache_tb;
   longint ring_fall_edge = 0;
   longint ring_rise_edge = -1;
   longint first_ready_edge = -1;
+  bit [3:0] first_ready_accepted = '0;
   longint core_fall_ring_edge = 0;
   longint core_rise_ring_edge = -1;
   bit     clear_seen = 0;
@@ -556,6 +559,7 @@ module ovp_map_cache_tb;
     if (core_rise_edge >= core_fall_edge && !clear_seen && at_edge > core_rise_edge + 4) begin
       if (lookup_req_ready === 4'hF) begin
         first_ready_edge = at_edge;
+        first_ready_accepted = accepted;
         clear_seen = 1;
       end else if (at_edge > core_rise_edge + 264) begin
         fail($sformatf("lookup_req_ready is %b at edge %0d after rst_n rose", lookup_req_ready,
@@ -675,6 +679,7 @@ module ovp_map_cache_tb;
   ring_result_t ring_results [$];
   ring_send_t   ring_previous;
   bit           ring_previous_sent = 0;
+  int           ring_withdrawn = 0;
   int           raw_checked = 0;
   int           raw_lost = 0;
 
@@ -694,7 +699,9 @@ module ovp_map_cache_tb;
                         && ring_out_address === sent.address;
       result.ack = result.returned && ring_out_ack === 1'b1;
       result.data = ring_out_data;
+      result.taken_edge = ring_previous.taken_edge;
       ring_results.push_back(result);
+      answer_withdrawn();
     end else if (ring_previous_sent && raw_expect(sent, answer, check_data)) begin
       if (ring_quiet(ring_edge)) begin
         raw_lost++;
@@ -720,6 +727,7 @@ module ovp_map_cache_tb;
     ring_previous_sent = 0;
     if (ring_queue.size() > 0) begin
       ring_previous = ring_queue.pop_front();
+      ring_previous.taken_edge = ring_edge + 1;
       ring_previous_sent = 1;
       ring_word = ring_previous.word;
     end else begin
@@ -728,7 +736,7 @@ module ovp_map_cache_tb;
   end
 
   function automatic int ring_pending();
-    return ring_queue.size() + ring_results.size() + (ring_previous_sent && !ring_previous.raw ? 1 : 0);
+    return ring_queue.size() + ring_results.size() + ring_withdrawn + (ring_previous_sent && !ring_previous.raw ? 1 : 0);
   endfunction
 
   // Forget every word in flight, after a ring reset.
@@ -736,6 +744,25 @@ module ovp_map_cache_tb;
     ring_queue.delete();
     ring_results.delete();
     ring_previous_sent = 0;
+    ring_withdrawn = 0;
+  endfunction
+
+  // Answer the withdrawn words as lost only after the word in flight, to keep the results in order.
+  function automatic void ring_withdraw();
+    foreach (ring_queue[i])
+      if (!ring_queue[i].raw)
+        ring_withdrawn++;
+    ring_queue.delete();
+    if (!(ring_previous_sent && !ring_previous.raw))
+      answer_withdrawn();
+  endfunction
+
+  function automatic void answer_withdrawn();
+    ring_result_t lost;
+    lost = '{returned: 0, ack: 0, data: '0, taken_edge: -1};
+    repeat (ring_withdrawn)
+      ring_results.push_back(lost);
+    ring_withdrawn = 0;
   endfunction
 
   task automatic ring_post(bit write, logic [7:0] address, logic [31:0] data);
@@ -747,12 +774,16 @@ module ovp_map_cache_tb;
 
   task automatic ring_collect(output bit returned, output bit ack, output logic [31:0] data);
     ring_result_t result;
-    while (ring_results.size() == 0)
-      @(posedge ring_clk);
-    result = ring_results.pop_front();
+    ring_take(result);
     returned = result.returned;
     ack = result.ack;
     data = result.data;
+  endtask
+
+  task automatic ring_take(output ring_result_t result);
+    while (ring_results.size() == 0)
+      @(posedge ring_clk);
+    result = ring_results.pop_front();
   endtask
 
   task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data, output bit ack,
@@ -1000,39 +1031,79 @@ module ovp_map_cache_tb;
 
   // apply resets
 
+  // compute reset minimums at the run's periods
+  int rst_min_cycles;
+  int ring_min_cycles;
+  int rst_cycles;
+  int ring_cycles;
+
+  function automatic int cycles_covering(int cycles, real length, real period);
+    int covering;
+    covering = int'($ceil(length / period - 1.0e-6));
+    return covering > cycles ? covering : cycles;
+  endfunction
+
+  task automatic set_reset_lengths();
+    rst_min_cycles = cycles_covering(40, 3.0 * ring_period + 2.0 * clk_period, clk_period);
+    ring_min_cycles = cycles_covering(6, 4.0 * ring_period + 2.0 * clk_period, ring_period);
+    rst_cycles = rst_min_cycles;
+    ring_cycles = ring_min_cycles;
+    void'($value$plusargs("rst_n_cycles=%d", rst_cycles));
+    void'($value$plusargs("ring_rst_n_cycles=%d", ring_cycles));
+    note($sformatf("reset minimums at T = %0.3f ns, R = %0.2f ns: rst_n %0d clk cycles (%0.2f ns), ring_rst_n %0d ring_clk cycles (%0.2f ns)",
+                   clk_period, ring_period, rst_min_cycles, rst_min_cycles * clk_period, ring_min_cycles,
+                   ring_min_cycles * ring_period));
+    if (rst_cycles != rst_min_cycles || ring_cycles != ring_min_cycles)
+      note($sformatf("reset pulses set to rst_n %0d clk cycles, ring_rst_n %0d ring_clk cycles", rst_cycles,
+                     ring_cycles));
+  endtask
+
+  function automatic void core_reset_pin(logic level);
+    rst_n = level;
+    if (level === 1'b0) begin
+      core_fall_edge = edge_count;
+      core_fall_ring_edge = ring_edge;
+      core_rise_edge = -1;
+      clear_seen = 0;
+    end else begin
+      core_rise_edge = edge_count;
+      core_rise_ring_edge = ring_edge;
+    end
+  endfunction
+
+  function automatic void ring_reset_pin(logic level);
+    ring_rst_n = level;
+    if (level === 1'b0) begin
+      ring_fall_edge = ring_edge;
+      ring_rise_edge = -1;
+    end else begin
+      ring_rise_edge = ring_edge;
+    end
+  endfunction
+
   task automatic pulse_core_reset(int cycles);
     @(posedge clk);
     #(clk_period * 0.3);
-    rst_n = 1'b0;
-    core_fall_edge = edge_count;
-    core_fall_ring_edge = ring_edge;
-    core_rise_edge = -1;
-    clear_seen = 0;
+    core_reset_pin(1'b0);
     repeat (cycles)
       @(posedge clk);
     #(clk_period * 0.3);
-    rst_n = 1'b1;
-    core_rise_edge = edge_count;
-    core_rise_ring_edge = ring_edge;
+    core_reset_pin(1'b1);
   endtask
 
   task automatic pulse_ring_reset(int cycles);
     @(posedge ring_clk);
     #(ring_period * 0.3);
-    ring_rst_n = 1'b0;
-    ring_fall_edge = ring_edge;
-    ring_rise_edge = -1;
+    ring_reset_pin(1'b0);
     repeat (cycles)
       @(posedge ring_clk);
     #(ring_period * 0.3);
-    ring_rst_n = 1'b1;
-    ring_rise_edge = ring_edge;
+    ring_reset_pin(1'b1);
   endtask
 
-  // Wait out the ring reset's release before sending again.
+  // Return at the 4th edge after ring_rst_n rises, so that the next word posted is taken at the 5th.
   task automatic wait_ring_ready();
-    wait (ring_rise_edge >= ring_fall_edge && ring_edge >= ring_rise_edge + 5);
-    @(posedge ring_clk);
+    wait (ring_rise_edge >= ring_fall_edge && ring_edge >= ring_rise_edge + 4);
     ring_flush();
   endtask
 
@@ -1044,25 +1115,20 @@ module ovp_map_cache_tb;
                      first_ready_edge - core_rise_edge));
   endtask
 
-  task automatic power_on(int core_cycles, int ring_cycles);
+  // release both resets at their minimums
+  task automatic power_on();
     fork
       begin
-        repeat (core_cycles)
-          @(posedge clk);
-        #(clk_period * 0.3);
-        rst_n = 1'b1;
-        core_rise_edge = edge_count;
-        core_rise_ring_edge = ring_edge;
+        #(clk_period * real'(rst_cycles));
+        core_reset_pin(1'b1);
       end
       begin
-        repeat (ring_cycles)
-          @(posedge ring_clk);
-        #(ring_period * 0.3);
-        ring_rst_n = 1'b1;
-        ring_rise_edge = ring_edge;
+        #(ring_period * real'(ring_cycles));
+        ring_reset_pin(1'b1);
       end
     join
     wait_ring_ready();
+    expect_read(ADDRESS_INFO, INFO_VALUE, "first ring word after power-up");
     wait_clear();
     lookup_checks = 1;
     note($sformatf("out of reset, lookup_req_ready rose at edge %0d after rst_n",
@@ -1643,7 +1709,7 @@ module ovp_map_cache_tb;
     drain_lookups();
     for (int i = 0; i < 8; i++)
       expect_write(ADDRESS_STAGE + 8'(i), staged[i], 1'b1, "STAGE before a command in the clear");
-    pulse_core_reset(40);
+    pulse_core_reset(rst_cycles);
     wait (ring_edge >= core_rise_ring_edge + 5);
     flush_lookups();
     void'(open_write(3, 200, word));
@@ -1809,6 +1875,287 @@ module ovp_map_cache_tb;
     check_counters_exact("after streaming");
   endtask
 
+  // commands across resets
+
+  localparam int ENTRY_CLEARED = 0;
+  localparam int ENTRY_NEW = 1;
+  localparam int ENTRY_OLD = 2;
+  localparam int ENTRY_OTHER = 3;
+
+  typedef struct {
+    bit         taken;
+    longint     command_edge;
+    bit         ended;
+    logic [3:0] status;
+    longint     end_edge;
+    bit         first_busy;
+    bit         lost;
+  } followed_t;
+
+  function automatic string entry_name(int state);
+    case (state)
+      ENTRY_CLEARED: return "cleared";
+      ENTRY_NEW: return "new";
+      ENTRY_OLD: return "old";
+      default: return "other";
+    endcase
+  endfunction
+
+  function automatic int entry_state(logic [255:0] seen, logic [255:0] word, logic [255:0] old_word, bit has_old);
+    if (seen === word)
+      return ENTRY_NEW;
+    if (has_old && seen === old_word)
+      return ENTRY_OLD;
+    if (seen === '0)
+      return ENTRY_CLEARED;
+    return ENTRY_OTHER;
+  endfunction
+
+  function automatic string status_name(followed_t command);
+    if (command.command_edge < 0)
+      return "never sent";
+    if (!command.taken)
+      return "COMMAND lost";
+    if (!command.ended)
+      return string'(command.lost ? "dropped" : "busy");
+    case (command.status)
+      STATUS_DONE: return "done";
+      STATUS_ABORTED: return "aborted";
+      default: return $sformatf("%h", command.status);
+    endcase
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // follow a command to its end
+  task automatic follow_command(output followed_t command, input int read_limit);
+    ring_result_t result;
+    int           in_flight;
+    int           reads;
+    command = '{taken: 0, command_edge: -1, ended: 0, status: 4'h0, end_edge: -1, first_busy: 0, lost: 0};
+    ring_take(result);
+    command.command_edge = result.taken_edge;
+    command.taken = result.returned && result.ack;
+    if (!command.taken) begin
+      command.lost = 1;
+      return;
+    end
+    repeat (2)
+      ring_post(1'b0, ADDRESS_STATUS, 32'h0);
+    in_flight = 2;
+    reads = 0;
+    while (in_flight > 0) begin
+      ring_take(result);
+      in_flight--;
+
+      // resend a withdrawn read
+      if (result.taken_edge < 0) begin
+        if (!command.ended && !command.lost) begin
+          ring_post(1'b0, ADDRESS_STATUS, 32'h0);
+          in_flight++;
+        end
+        continue;
+      end
+      if (!(result.returned && result.ack)) begin
+        command.lost = 1;
+        continue;
+      end
+      if (command.ended) begin
+        if (result.data[3:0] !== command.status)
+          fail($sformatf("STATUS changed from %h to %h after the command ended", command.status,
+                         result.data[3:0]));
+        continue;
+      end
+
+      reads++;
+      command.status = result.data[3:0];
+      if (reads == 1)
+        command.first_busy = result.data[0] === 1'b1;
+      if (result.data[0] === 1'b0) begin
+        command.ended = 1;
+        command.end_edge = result.taken_edge;
+      end else begin
+        if (result.data[3:0] !== STATUS_BUSY)
+          fail($sformatf("STATUS %h while a command is busy", result.data[3:0]));
+        if (reads >= read_limit) begin
+          fail($sformatf("command taken at ring edge %0d still busy after %0d STATUS reads",
+                         command.command_edge, reads));
+          command.lost = 1;
+        end else if (!command.lost) begin
+          ring_post(1'b0, ADDRESS_STATUS, 32'h0);
+          in_flight++;
+        end
+      end
+    end
+  endtask
+
+  // judge a command by the rst_n rules
+  function automatic bit core_rule(followed_t command, int state, output string rule);
+    longint after_fall;
+    longint after_rise;
+    bit     done;
+    bit     aborted;
+    after_fall = command.command_edge - core_fall_ring_edge;
+    after_rise = command.command_edge - core_rise_ring_edge;
+    done = command.ended && command.status === STATUS_DONE;
+    aborted = command.ended && command.status === STATUS_ABORTED;
+    if (!command.taken) begin
+      rule = "COMMAND never taken: entry cleared";
+      return command.command_edge < 0 && state == ENTRY_CLEARED;
+    end
+    if (after_rise >= 5) begin
+      rule = "written from the 5th edge after the rise: done, entry new";
+      return done && state == ENTRY_NEW;
+    end
+    if (after_rise >= 1) begin
+      rule = "written at the 1st to 4th edge after the rise: aborted with the entry cleared, or done with it new";
+      return aborted && state == ENTRY_CLEARED || done && state == ENTRY_NEW;
+    end
+    if (after_fall >= 4) begin
+      rule = "written from the 4th edge after the fall to the rise: aborted, entry cleared";
+      return aborted && state == ENTRY_CLEARED;
+    end
+    if (command.ended && command.end_edge <= core_fall_ring_edge) begin
+      rule = "ended before the fall: done, entry cleared";
+      return done && state == ENTRY_CLEARED;
+    end
+    rule = "in flight at the fall or written at the 1st to 3rd edge after it: done or aborted, entry cleared";
+    return (done || aborted) && state == ENTRY_CLEARED;
+  endfunction
+
+  // judge a command by the ring_rst_n rule
+  function automatic bit ring_rule(followed_t command, int state, output string rule);
+    if (command.ended) begin
+      rule = "ended before ring_rst_n acted: done, entry new";
+      return command.status === STATUS_DONE && state == ENTRY_NEW;
+    end
+    if (command.command_edge < 0) begin
+      rule = "COMMAND never sent: entry old";
+      return state == ENTRY_OLD;
+    end
+    rule = "dropped by ring_rst_n: entry old or new";
+    return state == ENTRY_OLD || state == ENTRY_NEW;
+  endfunction
+
+  // stage a whole entry
+  task automatic stage_entry(logic [255:0] word, string what);
+    bit          returned;
+    bit          ack;
+    logic [31:0] value;
+    while (ring_pending() != 0)
+      @(posedge ring_clk);
+    for (int i = 0; i < 8; i++)
+      ring_post(1'b1, ADDRESS_STAGE + 8'(i), word[32*i +: 32]);
+    for (int i = 0; i < 8; i++) begin
+      ring_collect(returned, ack, value);
+      if (!ack)
+        fail($sformatf("%s: STAGE%0d write came back with returned %0b ack %0b", what, i, returned, ack));
+    end
+  endtask
+
+  // read an entry back after a reset
+  task automatic read_back(int way, int set, string what, output logic [255:0] seen);
+    logic [3:0] status;
+    read_entry(way, set, seen, status);
+    if (status !== STATUS_DONE)
+      fail($sformatf("%s: read entry way %0d set %02h ended with STATUS %h", what, way, set, status));
+  endtask
+
+  // background table commands
+
+  bit           background_on = 0;
+  bit           background_running = 0;
+  bit           background_lossy = 0;
+  followed_t    background_last;
+  int           background_way;
+  int           background_set;
+  int           background_record;
+  logic [255:0] background_old;
+  logic [255:0] background_new;
+  int           background_commands = 0;
+
+  task automatic background_loop();
+    ring_result_t result;
+    int           index;
+    background_running = 1;
+    while (background_on) begin
+      index = $urandom_range(pool_keys.size() - 1);
+      background_way = pool_ways[index];
+      background_set = set_index(pool_keys[index]);
+      background_old = model.read_entry(background_way, background_set);
+      background_new = entry_word(1'b1, pool_keys[index], ~background_old[114:107], ~background_old[106:83]);
+      background_record = open_write(background_way, background_set, background_new);
+      background_commands++;
+
+      ring_post(1'b0, ADDRESS_INFO, 32'h0);
+      for (int i = 0; i < 8; i++)
+        ring_post(1'b1, ADDRESS_STAGE + 8'(i), background_new[32*i +: 32]);
+      ring_post(1'b1, ADDRESS_COMMAND,
+                {16'h0, 8'(background_set), 4'(background_way), OPCODE_WRITE_ENTRY});
+      for (int i = 0; i < 9; i++) begin
+        ring_take(result);
+        if (result.taken_edge < 0 || background_lossy && !(result.returned && result.ack))
+          continue;
+        if (!result.returned || !result.ack)
+          fail($sformatf("%s word during traffic came back with returned %0b ack %0b",
+                         i == 0 ? string'("INFO") : string'("STAGE"), result.returned, result.ack));
+        else if (i == 0 && result.data !== INFO_VALUE)
+          fail($sformatf("INFO during traffic: read %08h, expected %08h", result.data, INFO_VALUE));
+      end
+      follow_command(background_last, 80);
+      if (!background_lossy && background_last.command_edge >= 0 && background_last.lost)
+        fail("a table command during rst_n lost its COMMAND or STATUS words");
+      if (background_last.ended && background_last.status === STATUS_DONE)
+        close_write(background_record);
+    end
+    background_running = 0;
+  endtask
+
+  task automatic start_background(bit lossy);
+    background_lossy = lossy;
+    background_on = 1;
+    fork
+      background_loop();
+    join_none
+  endtask
+
+  // stop the background commands at a reset's fall
+  task automatic cut_background();
+    background_on = 0;
+    ring_withdraw();
+  endtask
+
+  // check the command that a reset cut
+  task automatic check_background(bit core, bit ring, string what);
+    logic [255:0] seen;
+    int           state;
+    string        rule;
+    bit           ok;
+    wait (!background_running);
+    read_back(background_way, background_set, what, seen);
+    state = entry_state(seen, background_new, background_old, !core);
+    if (core) begin
+      if (ring) begin
+        rule = "both resets: entry cleared";
+        ok = state == ENTRY_CLEARED;
+      end else begin
+        ok = core_rule(background_last, state, rule);
+      end
+      model.write_entry(background_way, background_set, seen);
+    end else begin
+      ok = ring_rule(background_last, state, rule);
+      settle_write(background_record, seen);
+    end
+    note($sformatf("%s: %0d background commands, the last taken at ring edge %0d, STATUS %s, entry %s", what,
+                   background_commands, background_last.command_edge, status_name(background_last),
+                   entry_name(state)));
+    if (!ok)
+      fail($sformatf("%s: way %0d set %02h reads %064h (%s) after a command with STATUS %s, rule: %s", what,
+                     background_way, background_set, seen, entry_name(state), status_name(background_last), rule));
+  endtask
+
   // rst_n alone
 
   bit ring_reads = 0;
@@ -1846,23 +2193,63 @@ module ovp_map_cache_tb;
     end
   endtask
 
+  // Post COMMAND as rst_n rises. It goes out at the next falling edge of ring_clk, so it is taken at the 1st
+  // or the 2nd edge after the rise.
+  task automatic command_after_rise(realtime lead_time, logic [31:0] command_word, output followed_t command);
+    int lead;
+    lead = int'($ceil(real'(rst_cycles) * clk_period / ring_period)) + 2;
+    while (ring_pending() != 0)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(ring_period * real'(lead) - lead_time - clk_period * real'(rst_cycles));
+    core_reset_pin(1'b0);
+    #(clk_period * real'(rst_cycles));
+    core_reset_pin(1'b1);
+    ring_post(1'b1, ADDRESS_COMMAND, command_word);
+    follow_command(command, 60);
+  endtask
+
   task automatic test_reset_core();
     logic [3:0]   status;
     logic [255:0] word;
+    logic [255:0] seen;
     logic [255:0] unused;
+    followed_t    command;
+    int           aborted_count;
+    int           done_count;
+    int           trials;
+    real          phase;
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       load_pool(16, 4);
-      note($sformatf("rst_n for 40 cycles in mid-traffic, round %0d", round));
-      set_traffic(round);
-      start_ring_reads();
+      note($sformatf("rst_n for %0d cycles in mid-traffic, round %0d", rst_cycles, round));
+      set_traffic(round % 3);
+      if (round == 0)
+        start_ring_reads();
+      else
+        start_background(0);
       wait_cycles(100 + $urandom_range(300));
-      pulse_core_reset(40);
+      fork
+        pulse_core_reset(rst_cycles);
+        begin
+          wait (rst_n === 1'b0);
+          if (round != 0)
+            cut_background();
+        end
+      join
       wait_clear();
-      note($sformatf("clear ended, lookup_req_ready rose at edge %0d after rst_n rose",
-                     first_ready_edge - core_rise_edge));
-      wait_cycles(200);
-      stop_ring_reads();
+      note($sformatf("clear ended, lookup_req_ready rose at edge %0d after rst_n rose, lanes %b accepted there",
+                     first_ready_edge - core_rise_edge, first_ready_accepted));
+      if (first_ready_accepted !== 4'hF)
+        fail($sformatf("lanes %b presented at the first edge after the clear were not all accepted there",
+                       first_ready_accepted));
+      if (round == 0) begin
+        wait_cycles(200);
+        stop_ring_reads();
+      end else begin
+        wait (ring_edge >= core_rise_ring_edge + 5);
+        check_background(1, 0, "command cut by rst_n in traffic");
+      end
       set_traffic(1);
       load_pool(8, 4);
       wait_cycles(100);
@@ -1872,7 +2259,7 @@ module ovp_map_cache_tb;
 
     note("a table command started during the clear");
     window_mode = 1;
-    pulse_core_reset(40);
+    pulse_core_reset(rst_cycles);
     wait (ring_edge >= core_rise_ring_edge + 5);
     busy_poll_limit = 60;
     word = entry_word(1'b1, random_key(), 8'h3C, 24'hC3C3C3);
@@ -1888,11 +2275,12 @@ module ovp_map_cache_tb;
     check_entry(1, set_index(entry_key(word)), "entry written during the clear");
     drain_lookups();
 
+    // A command in flight when rst_n falls may end done or aborted, and either way its entry reads cleared.
     note("a table command waiting for the clear when rst_n falls again");
     word = entry_word(1'b1, random_key(), 8'h5C, 24'hC5C5C5);
     for (int i = 0; i < 8; i++)
       expect_write(ADDRESS_STAGE + 8'(i), word[32*i +: 32], 1'b1, "STAGE before a command in the clear");
-    pulse_core_reset(40);
+    pulse_core_reset(rst_cycles);
     wait (ring_edge >= core_rise_ring_edge + 5);
     busy_poll_limit = 200;
     expect_busy_first = 0;
@@ -1901,28 +2289,56 @@ module ovp_map_cache_tb;
       begin
         repeat (8)
           @(posedge ring_clk);
-        pulse_core_reset(40);
+        pulse_core_reset(rst_cycles);
       end
     join
-    if (status !== STATUS_ABORTED)
+    if (status !== STATUS_ABORTED && status !== STATUS_DONE)
       fail($sformatf("a command waiting in the clear ended with STATUS %h when rst_n fell again", status));
     wait_clear();
     wait (ring_edge >= core_rise_ring_edge + 5);
-    check_entry(3, 8'h66, "entry named by a command aborted in the clear");
-
-    note("a table command in the first ring cycle after rst_n rises");
-    for (int i = 0; i < 8; i++)
-      expect_write(ADDRESS_STAGE + 8'(i), ~word[32*i +: 32], 1'b1, "STAGE before rst_n");
-    pulse_core_reset(40);
-    table_command(OPCODE_WRITE_ENTRY, 4'd0, 8'h67, ~word, 0, 0, status, unused);
-    if (status !== STATUS_ABORTED)
-      fail($sformatf("a command taken %0d ring edges after rst_n rose ended with STATUS %h, expected aborted",
-                     ring_edge - core_rise_ring_edge, status));
+    check_entry(3, 8'h66, "entry named by a command cut in the clear");
     busy_poll_limit = 8;
     expect_busy_first = 1;
-    wait_clear();
-    wait (ring_edge >= core_rise_ring_edge + 5);
-    check_entry(0, 8'h67, "entry named by a command aborted after rst_n rose");
+
+    note("a table command in the first ring cycle after rst_n rises, the rise swept over a ring cycle");
+    stage_entry(~word, "STAGE before rst_n");
+    aborted_count = 0;
+    done_count = 0;
+    trials = 16;
+    phase = real'($urandom_range(1, 999)) / 1000.0;
+    for (int trial = 0; trial < trials; trial++) begin
+      realtime lead_time;
+      int      way;
+      int      set;
+      int      state;
+      bit      ok;
+      string   rule;
+      way = trial % 4;
+      set = 8'h67 + trial;
+      lead_time = ring_period * (real'(trial) + phase) / real'(trials);
+      command_after_rise(lead_time, {16'h0, 8'(set), 4'(way), OPCODE_WRITE_ENTRY}, command);
+      wait_clear();
+      wait (ring_edge >= core_rise_ring_edge + 5);
+      read_back(way, set, "entry named by a command in the first ring cycle", seen);
+      state = entry_state(seen, ~word, '0, 0);
+      ok = core_rule(command, state, rule);
+      if (command.command_edge - core_rise_ring_edge < 1 || command.command_edge - core_rise_ring_edge > 2)
+        fail($sformatf("COMMAND taken at ring edge %0d after rst_n rose, not in the first ring cycle",
+                       command.command_edge - core_rise_ring_edge));
+      if (command.ended && command.status === STATUS_ABORTED)
+        aborted_count++;
+      if (command.ended && command.status === STATUS_DONE)
+        done_count++;
+      if (!ok)
+        fail($sformatf("a command taken %0d ring edges after rst_n rose ended with STATUS %s, and way %0d set %02h reads %s (%064h), rule: %s",
+                       command.command_edge - core_rise_ring_edge, status_name(command), way, set,
+                       entry_name(state), seen, rule));
+      model.write_entry(way, set, seen);
+    end
+    note($sformatf("first ring cycle after rst_n: %0d aborted, %0d done", aborted_count, done_count));
+    if (aborted_count == 0 || done_count == 0)
+      fail($sformatf("%0d rises gave no %s command in the first ring cycle after rst_n, so that case went untested",
+                     trials, aborted_count == 0 ? string'("aborted") : string'("done")));
 
     note("a table command while rst_n is held");
     set_traffic(2);
@@ -1962,13 +2378,28 @@ module ovp_map_cache_tb;
       expect_write(ADDRESS_STAGE + 8'(i), $urandom() | 32'h1, 1'b1, "STAGE before ring_rst_n");
   endtask
 
+  // read INFO and every register that ring_rst_n clears
   task automatic expect_ring_registers_cleared(string what);
-    expect_read(ADDRESS_INFO, INFO_VALUE, what);
-    expect_read(ADDRESS_COMMAND, 32'h0, what);
-    expect_read(ADDRESS_STATUS, 32'h0, what);
+    logic [7:0]  addresses [$];
+    bit          returned;
+    bit          ack;
+    logic [31:0] value;
+    logic [31:0] expected;
+    addresses = '{ADDRESS_INFO, ADDRESS_COMMAND, ADDRESS_STATUS};
     for (int i = 0; i < 8; i++) begin
-      expect_read(ADDRESS_STAGE + 8'(i), 32'h0, what);
-      expect_read(ADDRESS_READ + 8'(i), 32'h0, what);
+      addresses.push_back(ADDRESS_STAGE + 8'(i));
+      addresses.push_back(ADDRESS_READ + 8'(i));
+    end
+    while (ring_pending() != 0)
+      @(posedge ring_clk);
+    foreach (addresses[i])
+      ring_post(1'b0, addresses[i], 32'h0);
+    foreach (addresses[i]) begin
+      ring_collect(returned, ack, value);
+      expected = addresses[i] == ADDRESS_INFO ? INFO_VALUE : 32'h0;
+      if (!ack || value !== expected)
+        fail($sformatf("%s: read of %02h gave ack %0b data %08h, expected %08h", what, addresses[i], ack, value,
+                       expected));
     end
   endtask
 
@@ -1978,23 +2409,58 @@ module ovp_map_cache_tb;
       post_raw(random_raw_word());
     repeat (offset)
       @(posedge ring_clk);
-    pulse_ring_reset(6);
+    pulse_ring_reset(ring_cycles);
     wait_ring_idle();
+    wait_ring_ready();
+  endtask
+
+  // cut background commands with ring_rst_n or both resets
+  task automatic reset_background(bit core, int stagger);
+    start_background(1);
+    repeat (20 + $urandom_range(40))
+      @(posedge ring_clk);
+    fork
+      begin
+        if (stagger > 0)
+          repeat (stagger)
+            @(posedge ring_clk);
+        pulse_ring_reset(ring_cycles);
+      end
+      begin
+        if (core) begin
+          if (stagger < 0)
+            repeat (-stagger)
+              @(posedge ring_clk);
+          pulse_core_reset(rst_cycles);
+        end
+      end
+      begin
+        wait (ring_rst_n === 1'b0 || rst_n === 1'b0 && core);
+        cut_background();
+      end
+    join
+    wait (!background_running);
     wait_ring_ready();
   endtask
 
   task automatic test_reset_ring();
     load_pool(16, 6);
-    for (int round = 0; round < 4; round++) begin
-      note($sformatf("ring_rst_n for 6 cycles in mid-traffic, round %0d", round));
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("ring_rst_n for %0d cycles in mid-traffic, round %0d", ring_cycles, round));
       set_traffic(round % 3);
       prime_ring_registers();
-      raw_lost = 0;
-      ring_reset_in_stream(4 + $urandom_range(10));
-      note($sformatf("%0d raw words lost in the reset, %0d checked", raw_lost, raw_checked));
-      if (raw_lost < 5)
-        fail($sformatf("only %0d words lost across ring_rst_n, expected at least 5", raw_lost));
-      expect_ring_registers_cleared("ring registers after ring_rst_n");
+      if (round < 4) begin
+        raw_lost = 0;
+        ring_reset_in_stream(4 + $urandom_range(10));
+        note($sformatf("%0d raw words lost in the reset, %0d checked", raw_lost, raw_checked));
+        if (raw_lost < 5)
+          fail($sformatf("only %0d words lost across ring_rst_n, expected at least 5", raw_lost));
+        expect_ring_registers_cleared("ring registers after ring_rst_n");
+      end else begin
+        reset_background(0, 0);
+        expect_ring_registers_cleared("ring registers after ring_rst_n");
+        check_background(0, 1, "command cut by ring_rst_n in traffic");
+      end
       check_counters("counters after ring_rst_n");
       add_pool_entry();
       check_pool("tables after ring_rst_n");
@@ -2007,34 +2473,41 @@ module ovp_map_cache_tb;
     load_pool(12, 4);
     for (int round = 0; round < 6; round++) begin
       int stagger;
-      stagger = round == 0 ? 0 : int'($urandom_range(6)) - 3;
+      stagger = round == 0 || round == 3 ? 0 : int'($urandom_range(6)) - 3;
       note($sformatf("both resets at their minimum lengths, ring_rst_n %0d ring cycles after rst_n", stagger));
       set_traffic(round % 3);
       prime_ring_registers();
-      wait_ring_idle();
-      for (int i = 0; i < 40; i++)
-        post_raw(random_raw_word());
-      repeat (4)
-        @(posedge ring_clk);
-      fork
-        begin
-          if (stagger > 0)
-            repeat (stagger)
-              @(posedge ring_clk);
-          pulse_ring_reset(6);
-        end
-        begin
-          if (stagger < 0)
-            repeat (-stagger)
-              @(posedge ring_clk);
-          pulse_core_reset(40);
-        end
-      join
-      wait_ring_idle();
-      wait_ring_ready();
-      expect_ring_registers_cleared("ring registers after both resets");
+      if (round < 3) begin
+        wait_ring_idle();
+        for (int i = 0; i < 40; i++)
+          post_raw(random_raw_word());
+        repeat (4)
+          @(posedge ring_clk);
+        fork
+          begin
+            if (stagger > 0)
+              repeat (stagger)
+                @(posedge ring_clk);
+            pulse_ring_reset(ring_cycles);
+          end
+          begin
+            if (stagger < 0)
+              repeat (-stagger)
+                @(posedge ring_clk);
+            pulse_core_reset(rst_cycles);
+          end
+        join
+        wait_ring_idle();
+        wait_ring_ready();
+        expect_ring_registers_cleared("ring registers after both resets");
+      end else begin
+        reset_background(1, stagger);
+        expect_ring_registers_cleared("ring registers after both resets");
+      end
       wait_clear();
       wait (ring_edge >= core_rise_ring_edge + 5);
+      if (round >= 3)
+        check_background(1, 1, "command cut by both resets in traffic");
       load_pool(12, 4);
       check_pool("tables after both resets");
       wait_cycles(100);
@@ -2045,119 +2518,260 @@ module ovp_map_cache_tb;
 
   // resets across a command's crossing
 
-  // Stage an entry and start its write, returning the ring edge that takes the COMMAND word.
-  task automatic start_write(int way, int set, logic [255:0] word, output longint command_edge);
-    for (int i = 0; i < 8; i++)
-      expect_write(ADDRESS_STAGE + 8'(i), word[32*i +: 32], 1'b1, "STAGE before a crossing");
-    @(posedge ring_clk);
-    #(ring_period * 0.1);
-    command_edge = ring_edge + 1;
-    ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(set), 4'(way), OPCODE_WRITE_ENTRY});
+  // sweep rst_n's fall across a table write
+  task automatic core_crossing_sweep();
+    int           first_step;
+    int           last_step;
+    int           lead;
+    int           way;
+    int           set;
+    int           next_way;
+    int           next_set;
+    int           state;
+    int           next_state;
+    bit           fell;
+    bit           ok;
+    string        rule;
+    string        line;
+    logic [255:0] word;
+    logic [255:0] seen;
+    logic [255:0] next_seen;
+    realtime      command_time;
+    realtime      fall_time;
+    longint       planned_edge;
+    followed_t    command;
+    followed_t    next_command;
+    int           tally [string];
+
+    first_step = -(rst_cycles + int'($ceil(ring_period / clk_period)) + 1);
+    last_step = int'($ceil(4.5 * ring_period / clk_period));
+    lead = int'($ceil(real'(-first_step) * clk_period / ring_period)) + 1;
+    note($sformatf("rst_n of %0d clk cycles falling %0d to %0d clk cycles from the edge that takes COMMAND",
+                   rst_cycles, first_step, last_step));
+    for (int step = first_step; step <= last_step; step++) begin
+      way = (step - first_step) % 4;
+      set = (2 * (step - first_step)) % 256;
+      next_way = (way + 1) % 4;
+      next_set = set + 1;
+      word = entry_word(1'b1, key_for_set(random_key(), 8'(set)), 8'($urandom()), 24'($urandom()));
+      stage_entry(word, "STAGE before a crossing");
+
+      fell = 0;
+      @(posedge ring_clk);
+      command_time = $realtime + ring_period * real'(lead);
+      fork
+        begin
+          #(ring_period * real'(lead) + clk_period * real'(step));
+          fall_time = $realtime;
+          core_reset_pin(1'b0);
+          fell = 1;
+          #(clk_period * real'(rst_cycles));
+          core_reset_pin(1'b1);
+        end
+        begin
+          repeat (lead - 1)
+            @(posedge ring_clk);
+          #(ring_period * 0.1);
+          planned_edge = ring_edge + 1;
+          ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(set), 4'(way), OPCODE_WRITE_ENTRY});
+          follow_command(command, 60);
+
+          // start the next command at the 5th edge after the rise
+          wait (fell && core_rise_edge >= core_fall_edge && ring_edge >= core_rise_ring_edge + 4);
+          ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(next_set), 4'(next_way), OPCODE_WRITE_ENTRY});
+          follow_command(next_command, 60);
+        end
+      join
+      wait_clear();
+      wait (ring_edge >= core_rise_ring_edge + 5);
+      read_back(way, set, "entry after rst_n in a crossing", seen);
+      read_back(next_way, next_set, "entry of the command after rst_n", next_seen);
+      model.write_entry(way, set, seen);
+      model.write_entry(next_way, next_set, next_seen);
+      state = entry_state(seen, word, '0, 0);
+      next_state = entry_state(next_seen, word, '0, 0);
+
+      ok = core_rule(command, state, rule);
+      line = $sformatf("rst_n fell %0.2f ns from the COMMAND edge: COMMAND at edge %s from the fall, %s from the rise; STATUS %s; entry %s; next STATUS %s, entry %s",
+                       fall_time - command_time, signed_text(command.command_edge - core_fall_ring_edge),
+                       signed_text(command.command_edge - core_rise_ring_edge), status_name(command),
+                       entry_name(state), status_name(next_command),
+                       next_state == ENTRY_NEW ? string'("written") : string'("not written"));
+      note(line);
+      if (command.command_edge != planned_edge)
+        fail($sformatf("COMMAND taken at ring edge %0d, not at the sweep's edge", command.command_edge));
+      if (!ok)
+        fail($sformatf("command crossed by rst_n breaks the rule (%s): %s", rule, line));
+      if (!next_command.ended || next_command.status !== STATUS_DONE || !next_command.first_busy
+          || next_state != ENTRY_NEW)
+        fail($sformatf("command after a crossing did not end on its own result (busy first %0b): %s",
+                       next_command.first_busy, line));
+      tally[$sformatf("%s, rule: %s", status_name(command), rule)]++;
+    end
+    foreach (tally[key])
+      note($sformatf("rst_n sweep: %0d steps %s", tally[key], key));
+  endtask
+
+  // sweep ring_rst_n's fall, alone or with rst_n, across a write or a read
+  task automatic ring_crossing_sweep(bit core, bit read);
+    int           first_step;
+    int           last_step;
+    int           lead;
+    int           way;
+    int           set;
+    int           next_way;
+    int           next_set;
+    int           record;
+    int           next_record;
+    int           state;
+    int           next_state;
+    bit           ok;
+    string        rule;
+    string        line;
+    string        label;
+    logic [255:0] word;
+    logic [255:0] old_word;
+    logic [255:0] next_word;
+    logic [255:0] seen;
+    logic [255:0] next_seen;
+    realtime      command_time;
+    realtime      fall_time;
+    longint       planned_edge;
+    followed_t    command;
+    followed_t    next_command;
+    int           tally [string];
+
+    label = core ? string'("both resets") : string'("ring_rst_n");
+    if (read)
+      label = {label, " across a read"};
+    first_step = -int'($ceil(1.5 * ring_period / clk_period));
+    last_step = int'($ceil(3.5 * ring_period / clk_period));
+    lead = 3;
+    note($sformatf("%s falling %0d to %0d clk cycles from the edge that takes COMMAND", label, first_step,
+                   last_step));
+    for (int step = first_step; step <= last_step; step++) begin
+      way = (step - first_step) % 4;
+      set = 128 + (2 * (step - first_step)) % 128;
+      next_way = (way + 2) % 4;
+      next_set = set + 1;
+      if (read) begin
+        way = next_way;
+        set = next_set;
+        next_set = set - 1;
+      end
+      old_word = model.read_entry(way, set);
+      if (read) begin
+        word = old_word;
+      end else begin
+        word = entry_word(1'b1, key_for_set(random_key(), 8'(set)), 8'($urandom()), 24'($urandom()));
+        record = open_write(way, set, word);
+        stage_entry(word, "STAGE before a crossing");
+      end
+
+      @(posedge ring_clk);
+      command_time = $realtime + ring_period * real'(lead);
+      fork
+        begin
+          #(ring_period * real'(lead) + clk_period * real'(step));
+          fall_time = $realtime;
+          ring_reset_pin(1'b0);
+          if (core)
+            core_reset_pin(1'b0);
+          fork
+            begin
+              #(ring_period * real'(ring_cycles));
+              ring_reset_pin(1'b1);
+            end
+            begin
+              if (core) begin
+                #(clk_period * real'(rst_cycles));
+                core_reset_pin(1'b1);
+              end
+            end
+          join
+        end
+        begin
+          repeat (lead - 1)
+            @(posedge ring_clk);
+          #(ring_period * 0.1);
+          planned_edge = ring_edge + 1;
+          ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(set), 4'(way), read ? OPCODE_READ_ENTRY : OPCODE_WRITE_ENTRY});
+          follow_command(command, 60);
+        end
+      join
+      if (command.command_edge != planned_edge)
+        fail($sformatf("COMMAND taken at ring edge %0d, not at the sweep's edge", command.command_edge));
+
+      // send in the first cycle allowed
+      wait_ring_ready();
+      expect_ring_registers_cleared($sformatf("ring registers after %s in a crossing", label));
+
+      // Settle the cut write before the next one opens, since the scoreboard takes writes to end in order.
+      if (!core) begin
+        read_back(way, set, $sformatf("entry after %s in a crossing", label), seen);
+        if (!read)
+          settle_write(record, seen);
+      end
+
+      // start the next command during any clear
+      next_word = entry_word(1'b1, key_for_set(random_key(), 8'(next_set)), 8'($urandom()), 24'($urandom()));
+      next_record = open_write(next_way, next_set, next_word);
+      stage_entry(next_word, "STAGE after a crossing");
+      ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(next_set), 4'(next_way), OPCODE_WRITE_ENTRY});
+      follow_command(next_command, 60);
+      close_write(next_record);
+      if (core) begin
+        wait_clear();
+        wait (ring_edge >= core_rise_ring_edge + 5);
+        read_back(way, set, $sformatf("entry after %s in a crossing", label), seen);
+      end
+      read_back(next_way, next_set, $sformatf("entry of the command after %s", label), next_seen);
+      state = entry_state(seen, word, old_word, !core);
+      next_state = entry_state(next_seen, next_word, '0, 0);
+      if (core) begin
+        rule = "both resets: entry cleared";
+        ok = state == ENTRY_CLEARED;
+        model.write_entry(way, set, seen);
+        model.write_entry(next_way, next_set, next_seen);
+      end else if (read) begin
+        rule = "a read changes nothing: entry old";
+        ok = seen === old_word;
+        state = ok ? ENTRY_OLD : ENTRY_OTHER;
+      end else begin
+        ok = ring_rule(command, state, rule);
+      end
+
+      line = $sformatf("%s fell %0.2f ns from the COMMAND edge: COMMAND at edge %s from the fall, %s from the rise; STATUS %s; entry %s; next STATUS %s, entry %s",
+                       label, fall_time - command_time, signed_text(command.command_edge - ring_fall_edge),
+                       signed_text(command.command_edge - ring_rise_edge), status_name(command), entry_name(state),
+                       status_name(next_command), next_state == ENTRY_NEW ? string'("written") : string'("not written"));
+      note(line);
+      if (!ok)
+        fail($sformatf("command crossed by %s breaks the rule (%s): %s", label, rule, line));
+      if (!next_command.ended || next_command.status !== STATUS_DONE || !next_command.first_busy
+          || next_state != ENTRY_NEW)
+        fail($sformatf("command after a crossing did not end on its own result (busy first %0b): %s",
+                       next_command.first_busy, line));
+      tally[$sformatf("%s, rule: %s", status_name(command), rule)]++;
+    end
+    foreach (tally[key])
+      note($sformatf("%s sweep: %0d steps %s", label, tally[key], key));
   endtask
 
   task automatic test_reset_crossing();
-    logic [255:0] word;
-    logic [255:0] old_word;
-    logic [255:0] seen;
-    logic [3:0]   status;
-    logic [3:0]   command_status;
-    bit           late_busy;
-    int           aborted_count;
-    longint       command_edge;
-    int           record;
-    bit           returned;
-    bit           ack;
-    logic [31:0]  value;
-    int           set;
-    int           way;
-
     load_pool(8, 4);
     set_traffic(0);
+    core_crossing_sweep();
+    drain_lookups();
+    check_counters_exact("after the crossings");
+  endtask
 
-    for (int offset = 0; offset < 7; offset++) begin
-      note($sformatf("ring_rst_n %0d ring cycles after COMMAND", offset));
-      way = $urandom_range(3);
-      set = set_index(pool_keys[offset % pool_keys.size()]);
-      old_word = model.read_entry(way, set);
-      word = entry_word(1'b1, pool_keys[offset % pool_keys.size()], ~old_word[114:107], ~old_word[106:83]);
-      record = open_write(way, set, word);
-      start_write(way, set, word, command_edge);
-      wait (ring_edge >= command_edge + offset - 1);
-      pulse_ring_reset(6);
-      wait_ring_ready();
-      expect_ring_registers_cleared("ring registers after ring_rst_n in a crossing");
-      read_entry(way, set, seen, status);
-      if (status !== STATUS_DONE)
-        fail($sformatf("first read entry after ring_rst_n ended with STATUS %h", status));
-      if (seen !== word && seen !== old_word)
-        fail($sformatf("entry after ring_rst_n in a crossing is %064h, neither old nor new", seen));
-      settle_write(record, seen);
-      write_entry(way, set, entry_word(1'b1, pool_keys[offset % pool_keys.size()], 8'($urandom()),
-                                       24'($urandom())));
-      check_entry(way, set, "next command after ring_rst_n in a crossing");
-      lookup_all_lanes(pool_keys[offset % pool_keys.size()]);
-    end
-
-    aborted_count = 0;
-    for (int offset = -40; offset <= 44; offset += 3) begin
-      realtime command_time;
-      realtime fall_time;
-      way = $urandom_range(3);
-      set = $urandom_range(255);
-      word = entry_word(1'b1, key_for_set(random_key(), 8'(set)), 8'($urandom()), 24'($urandom()));
-      for (int i = 0; i < 8; i++)
-        expect_write(ADDRESS_STAGE + 8'(i), word[32*i +: 32], 1'b1, "STAGE before a crossing");
-
-      // Post COMMAND five ring cycles on, and let rst_n fall near the edge that takes it.
-      @(posedge ring_clk);
-      #(ring_period * 0.1);
-      command_time = $realtime + ring_period * 5.9;
-      fork
-        begin
-          #(ring_period * 5.0);
-          ring_post(1'b1, ADDRESS_COMMAND, {16'h0, 8'(set), 4'(way), OPCODE_WRITE_ENTRY});
-        end
-        begin
-          #(ring_period * 5.9 + clk_period * real'(offset) - clk_period);
-          fall_time = $realtime;
-          pulse_core_reset(40);
-        end
-        begin
-          ring_collect(returned, ack, value);
-          if (!ack && core_rise_edge > core_fall_edge)
-            fail("COMMAND write near rst_n was not acknowledged");
-          command_status = ack ? STATUS_BUSY : STATUS_ABORTED;
-          late_busy = 0;
-          for (int polls = 0; polls < 80 && command_status[0] !== 1'b0; polls++) begin
-            ring_read(ADDRESS_STATUS, value, ack);
-            command_status = value[3:0];
-            if (command_status[0] === 1'b1 && core_rise_edge < core_fall_edge
-                && ring_edge >= core_fall_ring_edge + 6)
-              late_busy = 1;
-          end
-        end
-      join
-      note($sformatf("rst_n fell %0.1f ns from the COMMAND edge, STATUS %h", fall_time - command_time,
-                     command_status));
-      if (command_status !== STATUS_DONE && command_status !== STATUS_ABORTED)
-        fail($sformatf("command crossed by rst_n ended with STATUS %h", command_status));
-      if (late_busy && command_status !== STATUS_ABORTED)
-        fail($sformatf("command still busy in rst_n ended with STATUS %h, expected aborted", command_status));
-      if (late_busy)
-        aborted_count++;
-      wait_clear();
-      wait (ring_edge >= core_rise_ring_edge + 5);
-      read_entry(way, set, seen, status);
-      if (status !== STATUS_DONE)
-        fail($sformatf("first read entry after rst_n ended with STATUS %h", status));
-      if (seen !== '0 && (seen !== word || command_status !== STATUS_DONE))
-        fail($sformatf("entry after rst_n in a crossing is %064h, command STATUS %h", seen, command_status));
-      model.write_entry(way, set, seen);
-      add_pool_entry();
-      check_entry(pool_ways[pool_ways.size() - 1], set_index(pool_keys[pool_keys.size() - 1]),
-                  "next command after rst_n in a crossing");
-    end
-    note($sformatf("%0d commands were still busy when rst_n acted", aborted_count));
+  task automatic test_reset_ring_crossing();
+    load_pool(8, 4);
+    set_traffic(0);
+    ring_crossing_sweep(0, 0);
+    ring_crossing_sweep(0, 1);
+    ring_crossing_sweep(1, 0);
     drain_lookups();
     check_counters_exact("after the crossings");
   endtask
@@ -2169,9 +2783,11 @@ module ovp_map_cache_tb;
     int watchdog_us;
     model = new();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
+    set_reset_lengths();
 
     watchdog_us = test_name == "counter_wrap" ? 1500 : 300;
     fork
@@ -2182,7 +2798,7 @@ module ovp_map_cache_tb;
       end
     join_none
 
-    power_on(40 + $urandom_range(20), 6 + $urandom_range(3));
+    power_on();
     feedthrough_checks = 1;
 
     case (test_name)
@@ -2196,6 +2812,7 @@ module ovp_map_cache_tb;
       "reset_ring": test_reset_ring();
       "reset_both": test_reset_both();
       "reset_crossing": test_reset_crossing();
+      "reset_ring_crossing": test_reset_ring_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
