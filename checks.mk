@@ -409,7 +409,7 @@ reset-sweep-bad:
 	@echo "check: the map-cache's crossing run with rst_n for $(RESET_BAD_CYCLES) cycles at 0.909 ns, which must fail"
 	$(call expect_failure,SWEEP_RUNS=reset_crossing SWEEP_PLUSARGS=+rst_n_cycles=$(RESET_BAD_CYCLES) \
 	  checks/reset_sweep.sh designs/ovp_map_cache.json $(CHECK_OUT)/bad/reset_sweep 0.909,\
-	  $(CHECK_OUT)/bad/reset_sweep.log,FAIL sweep: 1 of 1 reset runs failed)
+	  $(CHECK_OUT)/bad/reset_sweep.log,command crossed by rst_n breaks the rule .*STATUS aborted; entry new)
 
 .PHONY: reset-sweep reset-sweep-bad
 
@@ -420,6 +420,6 @@ checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(na
   check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills check-lane-lookup
 
 checks-bad: $(foreach name,$(CHECK_NAMES) flat timed lookup views,check-$(name)-bad) check-mutant-kills-bad \
-  check-lane-lookup-bad
+  check-lane-lookup-bad reset-sweep-bad
 
 .PHONY: checks checks-bad check-flat check-lookup-taiko_ovp $(foreach name,$(CHECK_NAMES) flat timed lookup,check-$(name)-bad)

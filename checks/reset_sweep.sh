@@ -66,7 +66,7 @@ while IFS='|' read -r period run log; do
     reason=""
   else
     verdict=FAIL
-    reason=$(grep -m 1 -E 'ERROR|error|BENCH FAIL' "$log" | cut -c1-160)
+    reason=$(grep -m 1 -E 'ERROR|error|BENCH FAIL' "$log" | cut -c1-400)
     [ -n "$reason" ] || reason="ended with code $status and no verdict"
     failed=$((failed + 1))
   fi
