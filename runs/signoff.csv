@@ -29,7 +29,7 @@ ovp_lane_eco,setup_slack_ns,0.001624
 ovp_lane_eco,synth_cells,27834
 ovp_lane_eco,timed_endpoints,42089
 ovp_lane_eco,wire_length_um,335790
-ovp_map_cache,bench_cycles,25402
+ovp_map_cache,bench_cycles,25322
 ovp_map_cache,bench_lookup_latency_cycles,8
 ovp_map_cache,bench_mpps,500
 ovp_map_cache,cell_area_um2,2356.87
