@@ -1,7 +1,7 @@
 diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
 --- a/tb/taiko_ovp_tb.sv
 +++ b/tb/taiko_ovp_tb.sv
-@@ -206,16 +206,41 @@
+@@ -223,16 +223,41 @@
    class expected_window;
      int serial;
      longint first_beat_cycle;
@@ -44,7 +44,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    endclass
  
    // A window may meet a table change in flight, so it is checked against the
-@@ -247,6 +272,7 @@
+@@ -264,6 +289,7 @@
    int last_beats [LANES];
    bit ready_after_clear [LANES];
    int sent_windows [LANES];
@@ -52,7 +52,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    int status_windows [LANES][8];
    int lookups = 0;
    int hits = 0;
-@@ -298,6 +324,7 @@
+@@ -318,6 +344,7 @@
        last_beats[l] = 0;
        ready_after_clear[l] = 0;
        sent_windows[l] = 0;
@@ -60,7 +60,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
        for (int s = 0; s < 8; s++)
          status_windows[l][s] = 0;
        beats_during_clear[l] = 0;
-@@ -332,6 +359,7 @@
+@@ -352,6 +379,7 @@
      item = new();
      item.serial = window_serial++;
      item.first_beat_cycle = first_beat_cycle;
@@ -68,7 +68,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      item.window = window;
      item.add(model_result(committed, lane_index, window));
      if (pending != null)
-@@ -343,6 +371,8 @@
+@@ -363,6 +391,8 @@
  
    function automatic bit result_matches(lane_result_t result, window_t window, int beats,
                                          logic [31:0] meta, logic [7:0] length, logic [2:0] status);
@@ -77,7 +77,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      if (result.status !== status || result.out_length !== length || result.out_meta !== meta)
        return 0;
      for (int b = 0; b < beats; b++)
-@@ -368,6 +398,28 @@
+@@ -388,6 +418,28 @@
                       window_byte(leaving[lane_index], first_byte), window_byte(result.out_window, first_byte)));
    endfunction
  
@@ -106,7 +106,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    // compare a whole window that has left
    function automatic void finish_window(int lane_index);
      expected_window item;
-@@ -379,6 +431,10 @@
+@@ -399,6 +451,10 @@
        return;
      end
      item = expected[lane_index].pop_front();
@@ -117,7 +117,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      match = -1;
      foreach (item.candidates[i])
        if (match < 0 && result_matches(item.candidates[i], leaving[lane_index], 8, leaving_meta[lane_index],
-@@ -534,6 +590,7 @@
+@@ -554,6 +610,7 @@
      // latency to the first presentation of beat 0
      if (checking && out_valid[l] === 1'b1 && leaving_beats[l] == 0 && !presented[l]) begin
        presented[l] = 1;
@@ -125,7 +125,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
        if (expected[l].size() > 0) begin
          int latency;
          latency = int'(cycle - expected[l][0].first_beat_cycle);
-@@ -622,6 +679,8 @@
+@@ -656,6 +713,8 @@
        if (checking && out_valid[l] === 1'b1 && out_ready[l] === 1'b1)
          egress_beat_now[l] = leaving_beats[l];
        monitor_egress(l);
@@ -134,7 +134,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      end
  
      if (rst_n === 1'b0 && reset_low_edges == 4)
-@@ -936,6 +995,7 @@
+@@ -989,6 +1048,7 @@
      logic [11:0] vrf;
      logic [2:0] permitted;
      bit valid;
@@ -142,7 +142,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    } instance_t;
  
    typedef struct {
-@@ -987,7 +1047,7 @@
+@@ -1040,7 +1100,7 @@
  
    function automatic void add_instance(logic [23:0] id, int way, logic [11:0] vrf, logic [2:0] permitted,
                                         bit valid);
@@ -151,7 +151,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    endfunction
  
    function automatic void add_route(logic [11:0] vrf, logic [7:0] protocol, logic [127:0] destination, int way,
-@@ -1059,7 +1119,7 @@
+@@ -1112,7 +1172,7 @@
          commands.push_back(entry_command(lane_node(l), instances[i].way, fold_instance(instances[i].id),
                                           {192'h0, pack_instance_entry(instances[i].valid, instances[i].id,
                                                                        instances[i].vrf, instances[i].permitted,
@@ -160,7 +160,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
        foreach (template_indexes[t])
          commands.push_back(entry_command(lane_node(l), 2, template_indexes[t],
                                           {128'h0, template_for(l, template_indexes[t], template_indexes[t] != 8'd3)}));
-@@ -1079,14 +1139,22 @@
+@@ -1132,14 +1192,22 @@
      KIND_BEYOND,
      KIND_NOT_OVERLAY,
      KIND_LONGEST,
@@ -186,7 +186,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    endfunction
  
    function automatic traffic_kind_t pick_kind();
-@@ -1179,6 +1247,25 @@
+@@ -1232,6 +1300,25 @@
            packet.next_protocol = choice == 2 ? 8'd4 : 8'($urandom_range(5, 255));
          end
        end
@@ -212,7 +212,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
        KIND_BEYOND: begin
          packet.vlan_tags = $urandom_range(1, 2);
          packet.ipv6_outer = 0;
-@@ -1343,6 +1430,8 @@
+@@ -1476,6 +1563,8 @@
        return index < 20 ? last_beats[index - 16] : sent_windows[index - 20];
      if (node == MAP_CACHE_NODE)
        return index == 16 ? lookups : hits;
@@ -221,7 +221,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      return status_windows[node - 1][index - 16];
    endfunction
  
-@@ -1351,14 +1440,17 @@
+@@ -1484,14 +1573,17 @@
      command_t round [$];
      logic [3:0] statuses [$];
      logic [255:0] results [$];
@@ -242,7 +242,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
        if (index < 18)
          round.push_back(make_command(MAP_CACHE_NODE, READ_REGISTER, 4'd0, 8'(index), '0));
        run_commands(round, statuses, results);
-@@ -1369,10 +1461,28 @@
+@@ -1502,10 +1594,28 @@
            fail($sformatf("node %0d counter %0d reads %0d, expected %0d", round[c].node, index, results[c][31:0],
                           expected_counter(round[c].node, index)));
          total++;
@@ -273,9 +273,9 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1801,11 +1911,13 @@
+@@ -1934,11 +2044,13 @@
      watchdog_ns = 40000;
-     start_run(RESET_CYCLES + 7, RING_RESET_CYCLES + 1);
+     start_run();
      check_ring_basics();
 +    mark_drop_instances();
      load_tables();
@@ -288,7 +288,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      set_mix(40, 10, 10, 10, 8, 12, 8, 2);
      early_last_percent = 5;
      extra_beat_percent = 5;
-@@ -1830,6 +1942,42 @@
+@@ -1963,6 +2075,42 @@
      if (longest_rewritten == 0)
        fail("no window with the longest outer header was rewritten");
      note($sformatf("%0d windows with the longest outer header rewritten", longest_rewritten));
@@ -307,7 +307,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
 +    windows_per_lane = 200;
 +    void'($value$plusargs("windows=%d", windows_per_lane));
 +    watchdog_ns = 40000;
-+    start_run(RESET_CYCLES, RING_RESET_CYCLES);
++    start_run();
 +    mark_drop_instances();
 +    load_tables();
 +
@@ -331,7 +331,7 @@ diff --git a/tb/taiko_ovp_tb.sv b/tb/taiko_ovp_tb.sv
      note($sformatf("statuses seen: %0d %0d %0d %0d %0d %0d %0d", run_status_seen[0], run_status_seen[1],
                     run_status_seen[2], run_status_seen[3], run_status_seen[4], run_status_seen[5], run_status_seen[6]));
    endtask
-@@ -2556,6 +2704,7 @@
+@@ -3306,6 +3454,7 @@
          case (test_name)
            "workload": test_workload();
            "traffic": test_traffic();

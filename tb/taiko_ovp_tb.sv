@@ -10,8 +10,6 @@ module taiko_ovp_tb;
   localparam int LANES = 4;
   localparam logic [2:0] TOP_NODE = 3'd0;
   localparam logic [2:0] MAP_CACHE_NODE = 3'd5;
-  localparam int RESET_CYCLES = 40;
-  localparam int RING_RESET_CYCLES = 6;
   localparam int LATENCY_BOUND = 32;
   localparam int TABLE_CLEAR_CYCLES = 256;
 
@@ -35,13 +33,32 @@ module taiko_ovp_tb;
     return 3'(lane_index + 1);
   endfunction
 
+  // place of each node on the ring, counted from ring_in
+  function automatic int ring_position(logic [2:0] node);
+    case (node)
+      3'd0: return 0;
+      3'd1: return 1;
+      3'd3: return 2;
+      3'd5: return 3;
+      3'd4: return 4;
+      default: return 5;
+    endcase
+  endfunction
+
   // run settings
   string test_name = "workload";
   int unsigned seed = 1;
   real clk_period_ns = 1.0;
-  real ring_period_ns = 10.0;
+  real clk_high_ns = 0.5;
+  real ring_period_ns = 10.03;
   real ring_phase_ns = 3.3;
   longint watchdog_ns = 60000;
+
+  // reset pulses, in cycles of the clock that times each
+  int rst_n_min_cycles = 40;
+  int ring_rst_n_min_cycles = 6;
+  int rst_n_cycles = 40;
+  int ring_rst_n_cycles = 6;
 
   // clocks
   logic clk = 1'b0;
@@ -258,6 +275,9 @@ module taiko_ovp_tb;
   int egress_beat_now [LANES];
   int latency_windows = 0;
   bit latency_checked = 0;
+  bit present_after_reset = 0;
+  logic [3:0] ready_before = '0;
+  int ready_rises_taken = 0;
 
   // ------------------------------------------------------------------
   // Ingress drivers
@@ -600,6 +620,20 @@ module taiko_ovp_tb;
         fail($sformatf("out_valid is %b during rst_n", out_valid));
     end
 
+    // While the bench presents traffic from the rise of rst_n, each lane takes
+    // a beat at every edge at which its in_ready rises, the first after the
+    // table clear among them.
+    if (checking && present_after_reset && rst_n === 1'b1 && reset_was_long && reset_high_edges <= 271)
+      for (int l = 0; l < LANES; l++)
+        if (in_ready[l] === 1'b1 && ready_before[l] !== 1'b1) begin
+          if (in_valid[l] !== 1'b1 || !driving[l])
+            fail($sformatf("lane %0d took no beat at edge %0d after rst_n rose, where in_ready rose", l,
+                           reset_high_edges));
+          else
+            ready_rises_taken++;
+        end
+    ready_before = in_ready;
+
     // in_ready up by the 270th edge after the rise, judged while the staging
     // waits on the lane
     if (checking && rst_n === 1'b1 && reset_was_long && reset_high_edges >= 257 && reset_high_edges <= 271)
@@ -627,7 +661,7 @@ module taiko_ovp_tb;
     if (rst_n === 1'b0 && reset_low_edges == 4)
       cut_core();
 
-    // the noise source owns the pins before the first reset of both_resets
+    // the noise source owns the pins while it runs
     if (!noise_on)
       for (int l = 0; l < LANES; l++) begin
         if (rst_n === 1'b0 && reset_low_edges >= 4) begin
@@ -638,6 +672,25 @@ module taiko_ovp_tb;
         end
         out_ready[l] <= $urandom_range(0, 99) < ready_percent[l];
       end
+  end
+
+  // Count ring_clk edges, and note the edge at which each node will take a
+  // COMMAND write now entering the ring. A node takes a word one edge after
+  // the node before it.
+  longint ring_edge = 0;
+  realtime ring_edge_time = -1.0;
+  longint command_edge [8];
+
+  initial
+    foreach (command_edge[n])
+      command_edge[n] = -1;
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    ring_edge_time = $realtime;
+    if (ring_rst_n === 1'b1 && ring_in_valid === 1'b1 && ring_in_write === 1'b1
+        && ring_in_address === COMMAND_ADDRESS)
+      command_edge[ring_in_node] = ring_edge + ring_position(ring_in_node);
   end
 
   // ring outputs idle through ring_rst_n
@@ -1286,29 +1339,112 @@ module taiko_ovp_tb;
   // ------------------------------------------------------------------
   // Resets
 
+  // the longer of a count of cycles and a time, in whole cycles of the clock that times the pulse
+  function automatic int minimum_cycles(int cycles, real length_ns, real period_ns);
+    int covering;
+    covering = int'($ceil(length_ns / period_ns - 1.0e-6));
+    return covering > cycles ? covering : cycles;
+  endfunction
+
+  task automatic set_reset_lengths();
+    rst_n_min_cycles = minimum_cycles(40, 3.0 * ring_period_ns + 2.0 * clk_period_ns, clk_period_ns);
+    ring_rst_n_min_cycles = minimum_cycles(6, 4.0 * ring_period_ns + 2.0 * clk_period_ns, ring_period_ns);
+    rst_n_cycles = rst_n_min_cycles;
+    ring_rst_n_cycles = ring_rst_n_min_cycles;
+    void'($value$plusargs("rst_n_cycles=%d", rst_n_cycles));
+    void'($value$plusargs("ring_rst_n_cycles=%d", ring_rst_n_cycles));
+    note($sformatf("reset minimums at clk %0.3f ns, ring_clk %0.2f ns: rst_n %0d clk cycles (%0.2f ns), ring_rst_n %0d ring_clk cycles (%0.2f ns)",
+                   clk_period_ns, ring_period_ns, rst_n_min_cycles, real'(rst_n_min_cycles) * clk_period_ns,
+                   ring_rst_n_min_cycles, real'(ring_rst_n_min_cycles) * ring_period_ns));
+    if (rst_n_cycles != rst_n_min_cycles || ring_rst_n_cycles != ring_rst_n_min_cycles)
+      note($sformatf("reset pulses set to rst_n %0d clk cycles, ring_rst_n %0d ring_clk cycles", rst_n_cycles,
+                     ring_rst_n_cycles));
+  endtask
+
+  // Edges of the other clock are counted from each pin change. A ring_clk
+  // edge in the same time step as the change counts as the 1st after it.
+  longint core_fall_ring_edge = 0;
+  longint core_rise_ring_edge = -1;
+  realtime ring_release_time = 0.0;
+  int ring_falls = 0;
+
+  function automatic longint ring_edges_before_now();
+    return ring_edge_time == $realtime ? ring_edge - 1 : ring_edge;
+  endfunction
+
+  function automatic void set_rst_n(logic level);
+    rst_n = level;
+    if (level === 1'b0)
+      core_fall_ring_edge = ring_edges_before_now();
+    else
+      core_rise_ring_edge = ring_edges_before_now();
+  endfunction
+
+  function automatic void set_ring_rst_n(logic level);
+    ring_rst_n = level;
+    if (level === 1'b1)
+      ring_release_time = $realtime;
+    else
+      ring_falls++;
+  endfunction
+
+  // Call at a falling edge of clk, so that neither end of the pulse meets a
+  // rising edge. The length is timed rather than counted in edges, because a
+  // caller that wakes in the time step of a falling edge may come before it.
+  task automatic pulse_rst_n(int cycles);
+    set_rst_n(1'b0);
+    #(real'(cycles) * clk_period_ns);
+    set_rst_n(1'b1);
+  endtask
+
+  task automatic pulse_ring_rst_n(int cycles);
+    set_ring_rst_n(1'b0);
+    #(real'(cycles) * ring_period_ns);
+    set_ring_rst_n(1'b1);
+  endtask
+
   task automatic core_reset(int cycles);
     @(negedge clk);
-    rst_n = 1'b0;
-    repeat (cycles)
-      @(negedge clk);
-    rst_n = 1'b1;
+    pulse_rst_n(cycles);
   endtask
 
   task automatic ring_reset(int cycles);
     @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    repeat (cycles)
-      @(negedge ring_clk);
-    ring_rst_n = 1'b1;
+    pulse_ring_rst_n(cycles);
+  endtask
+
+  // Wait for the ring edge before the first cycle in which the master may send
+  // after ring_rst_n. A word posted then is driven at the next falling edge,
+  // four ring_clk cycles or more after the release.
+  task automatic wait_ring_send_allowed();
+    @(posedge ring_clk);
+    while ($realtime + ring_period_ns / 2.0 < ring_release_time + 4.0 * ring_period_ns - 0.0005)
+      @(posedge ring_clk);
   endtask
 
   // wait out the ring's idle time after ring_rst_n, then forget words in flight. Until the 4th ring_clk
   // edge after ring_rst_n falls the ring's output is undefined (interface, Resets), so words that came
   // out then, from whatever state the flops powered up in, are not stray: count from here.
   task automatic settle_ring();
-    wait_ring_cycles(5);
+    wait (ring_rst_n === 1'b1);
+    wait_ring_send_allowed();
     master.flush();
     master.stray_words = 0;
+  endtask
+
+  // a word sent in the first cycle at which the master may send is served
+  task automatic check_first_ring_word(logic [2:0] node, string after);
+    bit returned;
+    bit ack;
+    logic [31:0] data;
+    ring_acquire();
+    settle_ring();
+    master.post(1'b0, node, INFO_ADDRESS, 32'h0);
+    master.collect(returned, ack, data);
+    ring_release();
+    if (!returned || !ack || data[2:0] !== node)
+      fail($sformatf("INFO of node %0d, sent in the first cycle allowed after %s, came back %b with ack %b and data %08h",
+                     node, after, returned, ack, data));
   endtask
 
   task automatic wait_table_clear();
@@ -1316,22 +1452,19 @@ module taiko_ovp_tb;
     wait_cycles(TABLE_CLEAR_CYCLES + 12);
   endtask
 
-  task automatic start_run(int core_cycles, int ring_cycles);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+  // Power up with both resets held from time 0 for exactly their set lengths.
+  task automatic start_run();
     fork
       begin
-        repeat (core_cycles)
-          @(negedge clk);
-        rst_n = 1'b1;
+        #(real'(rst_n_cycles) * clk_period_ns);
+        set_rst_n(1'b1);
       end
       begin
-        repeat (ring_cycles)
-          @(negedge ring_clk);
-        ring_rst_n = 1'b1;
+        #(real'(ring_rst_n_cycles) * ring_period_ns);
+        set_ring_rst_n(1'b1);
       end
     join
-    settle_ring();
+    check_first_ring_word(MAP_CACHE_NODE, "power-up");
     wait_table_clear();
   endtask
 
@@ -1695,7 +1828,7 @@ module taiko_ovp_tb;
     windows_per_lane = 400;
     void'($value$plusargs("windows=%d", windows_per_lane));
     watchdog_ns = 40000;
-    start_run(RESET_CYCLES, RING_RESET_CYCLES);
+    start_run();
     load_tables();
 
     note($sformatf("sustained workload, %0d windows a lane, out_ready at 1", windows_per_lane));
@@ -1799,7 +1932,7 @@ module taiko_ovp_tb;
     windows_per_lane = 120;
     void'($value$plusargs("windows=%d", windows_per_lane));
     watchdog_ns = 40000;
-    start_run(RESET_CYCLES + 7, RING_RESET_CYCLES + 1);
+    start_run();
     check_ring_basics();
     load_tables();
     verify_tables(seed % LANES);
@@ -1867,7 +2000,7 @@ module taiko_ovp_tb;
     logic [127:0] template_entry;
     int lane_index;
     watchdog_ns = 40000;
-    start_run(RESET_CYCLES, RING_RESET_CYCLES);
+    start_run();
     load_tables();
 
     note("table rewrites and overlay port changes during traffic");
@@ -1939,6 +2072,777 @@ module taiko_ovp_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Table commands that a reset meets
+
+  // what the rules allow a command that rst_n meets, by the ring edge at which
+  // its node took COMMAND
+  typedef enum int {
+    ENDS_EITHER,
+    ENDS_ABORTED,
+    ENDS_BY_ENTRY,
+    ENDS_DONE
+  } command_rule_t;
+
+  // Judge after the rise, so that a command written in the reset is placed
+  // against it.
+  function automatic command_rule_t core_command_rule(longint taken_edge);
+    if (core_rise_ring_edge >= core_fall_ring_edge && taken_edge > core_rise_ring_edge)
+      return taken_edge - core_rise_ring_edge <= 4 ? ENDS_BY_ENTRY : ENDS_DONE;
+    if (taken_edge - core_fall_ring_edge >= 4)
+      return ENDS_ABORTED;
+    return ENDS_EITHER;
+  endfunction
+
+  function automatic string rule_text(command_rule_t rule);
+    case (rule)
+      ENDS_EITHER: return "in flight at the fall or written at the 1st to 3rd edge after it: done or aborted, entry cleared";
+      ENDS_ABORTED: return "written from the 4th edge after the fall to the rise: aborted, entry cleared";
+      ENDS_BY_ENTRY: return "written at the 1st to 4th edge after the rise: aborted with the entry cleared, or done with it new";
+      default: return "written from the 5th edge after the rise: done, entry new";
+    endcase
+  endfunction
+
+  // A read changes no entry, so it passes both entry tests.
+  function automatic bit rule_holds(command_rule_t rule, logic [3:0] status, bit entry_new, bit entry_cleared);
+    case (rule)
+      ENDS_EITHER: return (status === DONE || status === ABORTED) && entry_cleared;
+      ENDS_ABORTED: return status === ABORTED && entry_cleared;
+      ENDS_BY_ENTRY: return (status === ABORTED && entry_cleared) || (status === DONE && entry_new);
+      default: return status === DONE && entry_new;
+    endcase
+  endfunction
+
+  // a ring edge as the n-th after the fall or the rise of rst_n, or as
+  // counted back from the last edge before the fall
+  function automatic string edge_text(longint taken_edge);
+    if (core_rise_ring_edge >= core_fall_ring_edge && taken_edge > core_rise_ring_edge)
+      return $sformatf("r%0d", taken_edge - core_rise_ring_edge);
+    if (taken_edge > core_fall_ring_edge)
+      return $sformatf("f%0d", taken_edge - core_fall_ring_edge);
+    return $sformatf("%0d", taken_edge - core_fall_ring_edge);
+  endfunction
+
+  function automatic string status_letter(logic [3:0] status);
+    if (status === DONE)
+      return "D";
+    if (status === ABORTED)
+      return "A";
+    if (status === BUSY)
+      return "B";
+    return "?";
+  endfunction
+
+  logic [7:0] ring_side_addresses [4] = '{STATUS_ADDRESS, COMMAND_ADDRESS, STAGE_ADDRESS, READ_ADDRESS};
+
+  // With follow_up, each node of a sequence gets a write as soon as STATUS
+  // reads idle.
+  bit follow_up = 0;
+
+  localparam int CUT_CORE = 1;
+  localparam int CUT_RING = 2;
+  localparam int CUT_BOTH = 3;
+  localparam logic [7:0] CUT_INDEX = 8'hF7;
+  localparam int RESENDS = 24;
+
+  // Pass text through string arguments, because a conditional between
+  // literals of two lengths pads the shorter in some simulators.
+  function automatic string choose(bit condition, string when_true, string when_false);
+    if (condition)
+      return when_true;
+    return when_false;
+  endfunction
+
+  function automatic string cut_name(int cut);
+    return choose(cut == CUT_CORE, "rst_n", choose(cut == CUT_RING, "ring_rst_n", "both resets"));
+  endfunction
+
+  // The nodes from the end of the ring to its start. COMMAND words sent in
+  // this order with an idle word between are taken at edges in a row, and
+  // without the idle words all at one edge.
+  logic [2:0] sequence_nodes [6] = '{3'd2, 3'd4, MAP_CACHE_NODE, 3'd3, 3'd1, TOP_NODE};
+
+  // A command on an entry that no window reads: instance way 0 of a lane and
+  // way 3 of the map-cache, both written not valid, a lane's VXLAN-GPE port,
+  // or a counter of the top.
+  function automatic command_t cut_command(logic [2:0] node, bit read, bit port);
+    logic [255:0] value;
+    if (node == TOP_NODE)
+      return make_command(TOP_NODE, READ_REGISTER, 4'd0, 8'(16 + $urandom_range(0, 7)), '0);
+    if (port && node != MAP_CACHE_NODE)
+      return make_command(node, read ? READ_REGISTER : WRITE_REGISTER, 4'd0, 8'd0, read ? '0 : 256'd4789);
+    for (int w = 0; w < 8; w++)
+      value[32*w +: 32] = $urandom;
+    if (node == MAP_CACHE_NODE)
+      value[255] = 1'b0;
+    else
+      value = {192'h0, 1'b0, value[62:0]};
+    return make_command(node, read ? READ_ENTRY : WRITE_ENTRY, node == MAP_CACHE_NODE ? 4'd3 : 4'd0, CUT_INDEX,
+                        read ? '0 : value);
+  endfunction
+
+  function automatic bit is_write(command_t command);
+    return command.opcode == WRITE_ENTRY || command.opcode == WRITE_REGISTER;
+  endfunction
+
+  // the read that shows what a command left in its entry or port
+  function automatic command_t readback_of(command_t command);
+    if (command.opcode == WRITE_REGISTER || command.opcode == READ_REGISTER)
+      return make_command(command.node, READ_REGISTER, 4'd0, command.index, '0);
+    return make_command(command.node, READ_ENTRY, command.table_number, command.index, '0);
+  endfunction
+
+  function automatic logic [255:0] value_before(command_t command);
+    if (command.node == TOP_NODE)
+      return '0;
+    if (command.opcode == WRITE_REGISTER || command.opcode == READ_REGISTER)
+      return command.index == 0 ? 256'(committed.lanes[command.node - 1].vxlan_gpe_port)
+                                : 256'(committed.lanes[command.node - 1].lisp_gpe_port);
+    return model_entry(command.node, command.table_number, command.index);
+  endfunction
+
+  function automatic logic [255:0] cleared_value(command_t command);
+    if (command.opcode == WRITE_REGISTER || command.opcode == READ_REGISTER)
+      return command.index == 0 ? 256'd4790 : 256'd4341;
+    return '0;
+  endfunction
+
+  function automatic logic [255:0] read_width(command_t command, logic [255:0] value);
+    if (command.opcode == WRITE_REGISTER || command.opcode == READ_REGISTER)
+      return {240'h0, value[15:0]};
+    return value;
+  endfunction
+
+  // Stage the writes, then send the COMMAND words and drop the resets that cut
+  // selects. Their fall is the clk falling edge nearest to offset_ns from the
+  // ring edge of the first COMMAND, before it if negative.
+  task automatic run_sequence(input command_t commands [$], input bit one_edge, input int cut,
+                              input real offset_ns, output ring_reply_t replies [$]);
+    ring_word_t words [$];
+    ring_reply_t staged [$];
+    realtime first_edge_time;
+    realtime fall_time;
+    int lead;
+    foreach (commands[c])
+      for (int w = 0; w < commands[c].stage_words; w++)
+        words.push_back('{1'b1, commands[c].node, STAGE_ADDRESS + 8'(w), commands[c].data[32*w +: 32]});
+    if (words.size() > 0) begin
+      ring_exchange(words, staged);
+      foreach (staged[i])
+        if (!staged[i].ack)
+          fail($sformatf("node %0d ignored a STAGE write while idle", words[i].node));
+    end
+
+    // Words posted at a rising edge reach lane 1 at the 6th edge after it.
+    // Post them late enough for a fall that comes before.
+    @(posedge ring_clk);
+    lead = offset_ns < -4.0 * ring_period_ns ? int'($ceil(-offset_ns / ring_period_ns)) : 0;
+    first_edge_time = $realtime + real'(lead + 6) * ring_period_ns;
+    fall_time = clk_period_ns * $floor((first_edge_time + offset_ns) / clk_period_ns + 0.5);
+    if (cut != 0)
+      fork
+        begin
+          #(fall_time - $realtime);
+          if (cut & CUT_RING)
+            fork
+              pulse_ring_rst_n(ring_rst_n_cycles);
+            join_none
+          if (cut & CUT_CORE)
+            pulse_rst_n(rst_n_cycles);
+        end
+      join_none
+    repeat (lead)
+      @(posedge ring_clk);
+    words = {};
+    foreach (commands[c]) begin
+      words.push_back('{1'b1, commands[c].node, COMMAND_ADDRESS,
+                        {16'h0, commands[c].index, commands[c].table_number, commands[c].opcode}});
+      if (!one_edge && c < commands.size() - 1)
+        words.push_back('{1'b0, 3'd7, INFO_ADDRESS, 32'h0});
+    end
+    ring_exchange(words, replies);
+  endtask
+
+  // Follow the commands of a sequence to their end and judge what each left
+  // behind, against the rule of the resets that cut applied.
+  task automatic finish_sequence(input command_t commands [$], input ring_reply_t replies [$], input bit one_edge,
+                                 input int cut, input logic [255:0] prior [$], input int cuts, output string summary);
+    ring_word_t words [$];
+    ring_reply_t answers [$];
+    command_t readbacks [$];
+    logic [3:0] statuses [$];
+    logic [255:0] results [$];
+    logic [255:0] read_data [$];
+    logic [3:0] status [$];
+    bit taken [$];
+    longint taken_edge [$];
+    command_rule_t rule;
+    logic [255:0] seen;
+    logic [255:0] fresh;
+    bit entry_new;
+    bit entry_cleared;
+    int k;
+    command_t next [$];
+    bit next_sent [$];
+    logic [3:0] next_status [$];
+    longint next_edge [$];
+    int next_done_edges [$];
+    int done_edges [$];
+    int word_command [$];
+    int word_kind [$];
+
+    foreach (commands[c]) begin
+      next.push_back(cut_command(commands[c].node, 0, commands[c].opcode == WRITE_REGISTER));
+      next_sent.push_back(0);
+      next_status.push_back(BUSY);
+      next_edge.push_back(-1);
+      next_done_edges.push_back(-1);
+      done_edges.push_back(-1);
+      k = one_edge ? c : 2 * c;
+      taken.push_back(replies[k].returned && replies[k].ack);
+      taken_edge.push_back(command_edge[commands[c].node]);
+      status.push_back(BUSY);
+      read_data.push_back('0);
+      if (cut == CUT_CORE && !taken[c])
+        fail($sformatf("COMMAND to node %0d next to rst_n came back %b with ack %b", commands[c].node,
+                       replies[k].returned, replies[k].ack));
+    end
+
+    if (cut == CUT_CORE) begin
+      // STATUS until no command is busy. With follow_up, each node gets its
+      // next command as soon as STATUS reads idle.
+      for (int poll = 0; poll < 80; poll++) begin
+        words = {};
+        word_command = {};
+        word_kind = {};
+        foreach (commands[c])
+          if (status[c][0] === 1'b1) begin
+            words.push_back('{1'b0, commands[c].node, STATUS_ADDRESS, 32'h0});
+            word_command.push_back(c);
+            word_kind.push_back(0);
+          end else if (follow_up && !next_sent[c]) begin
+            for (int w = 0; w < next[c].stage_words; w++) begin
+              words.push_back('{1'b1, next[c].node, STAGE_ADDRESS + 8'(w), next[c].data[32*w +: 32]});
+              word_command.push_back(c);
+              word_kind.push_back(1);
+            end
+            words.push_back('{1'b1, next[c].node, COMMAND_ADDRESS,
+                              {16'h0, next[c].index, next[c].table_number, next[c].opcode}});
+            word_command.push_back(c);
+            word_kind.push_back(2);
+            next_sent[c] = 1;
+          end else if (next_sent[c] && next_status[c][0] === 1'b1) begin
+            words.push_back('{1'b0, commands[c].node, STATUS_ADDRESS, 32'h0});
+            word_command.push_back(c);
+            word_kind.push_back(3);
+          end
+        if (words.size() == 0)
+          break;
+        ring_exchange(words, answers);
+        foreach (answers[i]) begin
+          k = word_command[i];
+          if (word_kind[i] == 0 && answers[i].ack) begin
+            status[k] = answers[i].data[3:0];
+            if (status[k][0] === 1'b0)
+              done_edges[k] = rst_n === 1'b1 ? reset_high_edges : -1;
+          end
+          if (word_kind[i] == 1 && !answers[i].ack)
+            fail($sformatf("node %0d ignored a STAGE write once STATUS read idle", words[i].node));
+          if (word_kind[i] == 2) begin
+            next_edge[k] = command_edge[next[k].node];
+            if (!answers[i].ack)
+              fail($sformatf("node %0d ignored COMMAND once STATUS read idle", words[i].node));
+          end
+          if (word_kind[i] == 3 && answers[i].ack) begin
+            next_status[k] = answers[i].data[3:0];
+            if (next_status[k][0] === 1'b0)
+              next_done_edges[k] = rst_n === 1'b1 ? reset_high_edges : -1;
+          end
+        end
+      end
+      words = {};
+      foreach (commands[c])
+        if (status[c] === DONE && !is_write(commands[c]))
+          for (int w = 0; w < commands[c].read_words; w++)
+            words.push_back('{1'b0, commands[c].node, READ_ADDRESS + 8'(w), 32'h0});
+      if (words.size() > 0) begin
+        ring_exchange(words, answers);
+        k = 0;
+        foreach (commands[c])
+          if (status[c] === DONE && !is_write(commands[c]))
+            for (int w = 0; w < commands[c].read_words; w++) begin
+              read_data[c][32*w +: 32] = answers[k].data;
+              k++;
+            end
+      end
+    end else begin
+      // ring-side registers of every node are back at 0
+      settle_ring();
+      words = {};
+      foreach (commands[c])
+        foreach (ring_side_addresses[a])
+          words.push_back('{1'b0, commands[c].node, ring_side_addresses[a], 32'h0});
+      ring_exchange(words, answers);
+      foreach (answers[i])
+        if (!answers[i].ack || answers[i].data !== 32'h0)
+          fail($sformatf("register %02h of node %0d reads %08h with ack %b after ring_rst_n", words[i].address,
+                         words[i].node, answers[i].data, answers[i].ack));
+    end
+    ring_loss_allowed = 0;
+    ring_release();
+
+    if (cut & CUT_CORE) begin
+      wait (core_cuts > cuts && rst_n === 1'b1);
+      wait_table_clear();
+    end
+
+    // read back every entry and port, which also shows that a new command runs
+    foreach (commands[c])
+      readbacks.push_back(readback_of(commands[c]));
+    run_commands(readbacks, statuses, results);
+
+    summary = "";
+    foreach (commands[c]) begin
+      if (statuses[c] !== DONE)
+        fail($sformatf("a read of node %0d after %s ended with status %b", commands[c].node, cut_name(cut),
+                       statuses[c]));
+      seen = read_width(commands[c], results[c]);
+      fresh = read_width(commands[c], commands[c].data);
+      if (commands[c].node == TOP_NODE) begin
+        entry_new = 1;
+        entry_cleared = 1;
+      end else if (is_write(commands[c])) begin
+        entry_new = seen === fresh;
+        entry_cleared = seen === cleared_value(commands[c]);
+      end else begin
+        entry_new = 1;
+        entry_cleared = seen === (cut & CUT_CORE ? cleared_value(commands[c]) : prior[c]);
+      end
+
+      if (cut == CUT_CORE) begin
+        rule = core_command_rule(taken_edge[c]);
+
+        // the next command writes the entry last, and is judged by its own edge
+        if (next_sent[c]) begin
+          judge_end(next[c], core_command_rule(next_edge[c]), next_edge[c], next_status[c], next_done_edges[c],
+                    commands[c].node == TOP_NODE || seen === read_width(next[c], next[c].data),
+                    commands[c].node == TOP_NODE || seen === cleared_value(next[c]), seen);
+          entry_new = 1;
+          entry_cleared = 1;
+        end
+        judge_end(commands[c], rule, taken_edge[c], status[c], done_edges[c], entry_new, entry_cleared, seen);
+
+        // a read that ended done returns the entry that it met
+        if (status[c] === DONE && !is_write(commands[c]) && commands[c].node != TOP_NODE
+            && read_width(commands[c], read_data[c]) !== (rule == ENDS_EITHER ? prior[c] : cleared_value(commands[c])))
+          fail($sformatf("a read of node %0d that ended done next to rst_n returned %h", commands[c].node,
+                         read_data[c]));
+        if (status[c] === DONE && entry_new && is_write(commands[c]) && rule != ENDS_EITHER && !next_sent[c])
+          apply_command(committed, commands[c]);
+        if (next_sent[c] && next_status[c] === DONE && core_command_rule(next_edge[c]) != ENDS_EITHER)
+          apply_command(committed, next[c]);
+        summary = {summary, " ", edge_text(taken_edge[c]), status_letter(status[c])};
+        if (next_sent[c])
+          summary = {summary, ">", edge_text(next_edge[c]), status_letter(next_status[c])};
+      end else if (cut == CUT_RING) begin
+        if (is_write(commands[c]) && seen !== fresh && seen !== read_width(commands[c], prior[c]))
+          fail($sformatf("node %0d reads %h after ring_rst_n cut a write of %h over %h", commands[c].node, seen,
+                         fresh, prior[c]));
+        if (!is_write(commands[c]) && !entry_cleared)
+          fail($sformatf("node %0d reads %h after ring_rst_n cut a read of it, not %h", commands[c].node, seen,
+                         prior[c]));
+        if (is_write(commands[c]) && seen === fresh)
+          apply_command(committed, commands[c]);
+        summary = {summary, " ", choose(is_write(commands[c]), choose(seen === fresh, "N", "O"), "R")};
+        if (!taken[c])
+          summary = {summary, "-"};
+      end else begin
+        if (commands[c].node != TOP_NODE && seen !== cleared_value(commands[c]))
+          fail($sformatf("node %0d reads %h after both resets cut a command, not cleared", commands[c].node, seen));
+        summary = {summary, choose(taken[c], " C", " C-")};
+      end
+    end
+  endtask
+
+  // A command that waits for the clear cannot end before it, so STATUS
+  // reading idle sooner after the rise is a fault. The top has no table to
+  // clear.
+  task automatic judge_end(command_t command, command_rule_t rule, longint taken_edge, logic [3:0] status,
+                           int done_edges, bit entry_new, bit entry_cleared, logic [255:0] seen);
+    if (!rule_holds(rule, status, entry_new, entry_cleared))
+      fail($sformatf("command %0d on node %0d, COMMAND at ring edge %s, ended %b and its entry reads %h; allowed: %s",
+                     command.opcode, command.node, edge_text(taken_edge), status, seen, rule_text(rule)));
+    if ((rule == ENDS_BY_ENTRY || rule == ENDS_DONE) && status === DONE && command.node != TOP_NODE
+        && done_edges >= 0 && done_edges < TABLE_CLEAR_CYCLES)
+      fail($sformatf("command %0d on node %0d, COMMAND at ring edge %s, ended done %0d cycles after rst_n rose, in the table clear",
+                     command.opcode, command.node, edge_text(taken_edge), done_edges));
+  endtask
+
+  // Count the ring edges from the one at which a node takes COMMAND to the
+  // first at which its STATUS reads idle.
+  task automatic measure_crossing(command_t command, output int edges);
+    ring_word_t words [$];
+    ring_reply_t replies [$];
+    for (int w = 0; w < command.stage_words; w++)
+      words.push_back('{1'b1, command.node, STAGE_ADDRESS + 8'(w), command.data[32*w +: 32]});
+    words.push_back('{1'b1, command.node, COMMAND_ADDRESS,
+                      {16'h0, command.index, command.table_number, command.opcode}});
+    for (int k = 0; k < 12; k++)
+      words.push_back('{1'b0, command.node, STATUS_ADDRESS, 32'h0});
+    ring_acquire();
+    ring_exchange(words, replies);
+    ring_release();
+    edges = 0;
+    for (int k = 1; k <= 12; k++)
+      if (edges == 0 && replies[command.stage_words + k].ack && replies[command.stage_words + k].data[0] === 1'b0)
+        edges = k;
+    if (edges == 0)
+      fail($sformatf("a command on node %0d was still busy 12 ring_clk cycles after COMMAND", command.node));
+    if (is_write(command))
+      apply_command(committed, command);
+  endtask
+
+  // Drop a reset at each clk cycle from one before the last COMMAND edge of a
+  // sequence to a ring cycle after it. Each node takes COMMAND a ring cycle
+  // after the one before, so every clk cycle of each command's crossing meets
+  // a fall.
+  task automatic crossing_sweep(int cut, bit reads);
+    command_t commands [$];
+    command_t writes [$];
+    logic [255:0] prior [$];
+    ring_reply_t replies [$];
+    string summary;
+    int last_step;
+    int crossing;
+    int cuts;
+    real reach_ns;
+
+    for (int k = 0; k < 6; k++)
+      if (reads || sequence_nodes[k] != TOP_NODE)
+        commands.push_back(cut_command(sequence_nodes[k], reads, 0));
+    last_step = int'($ceil(ring_period_ns / clk_period_ns));
+    reach_ns = real'(commands.size() - 1) * ring_period_ns + real'(last_step) * clk_period_ns;
+    measure_crossing(reads ? commands[2] : cut_command(lane_node(1), 0, 0), crossing);
+    note($sformatf("%s at each clk cycle of %s crossings: %0d ring_clk edges from COMMAND to the end, falls from %0.1f to %0.1f ns after each COMMAND edge",
+                   cut_name(cut), choose(reads, "read", "write"), crossing, -clk_period_ns, reach_ns));
+    if (real'(crossing) * ring_period_ns > reach_ns)
+      fail($sformatf("the falls reach %0.1f ns after COMMAND, short of the crossing", reach_ns));
+
+    for (int step = -1; step <= last_step; step++) begin
+      commands = {};
+      writes = {};
+      for (int k = 0; k < 6; k++)
+        if (reads || sequence_nodes[k] != TOP_NODE) begin
+          commands.push_back(cut_command(sequence_nodes[k], reads, 0));
+          if (reads && sequence_nodes[k] != TOP_NODE)
+            writes.push_back(cut_command(sequence_nodes[k], 0, 0));
+        end
+
+      // give the reads an entry to return
+      if (writes.size() > 0)
+        write_tables(writes);
+      prior = {};
+      foreach (commands[c])
+        prior.push_back(value_before(commands[c]));
+
+      ring_acquire();
+      ring_loss_allowed = (cut & CUT_RING) != 0;
+      cuts = core_cuts;
+      run_sequence(commands, 0, cut, real'(commands.size() - 1) * ring_period_ns + real'(step) * clk_period_ns,
+                   replies);
+      finish_sequence(commands, replies, 0, cut, prior, cuts, summary);
+      note($sformatf("  fall in clk cycle %0d after the last COMMAND edge:%s", step, summary));
+    end
+  endtask
+
+  // The sweeps run in a process of their own, so that the simulator builds
+  // their code once for the three tests that use them.
+  int sweep_request = 0;
+
+  task automatic crossing_sweeps(int cut);
+    sweep_request = cut;
+    wait (sweep_request == 0);
+  endtask
+
+  initial
+    forever begin
+      wait (sweep_request != 0);
+      for (int reads = 0; reads < 2; reads++)
+        crossing_sweep(sweep_request, reads);
+      sweep_request = 0;
+    end
+
+  // Send one command to each node with the first or every COMMAND at a given
+  // ring edge after the fall or the rise of rst_n.
+  task automatic commands_at_edge(bit after_rise, int edge_number, bit one_edge, bit reads, bit ports, bit next);
+    command_t commands [$];
+    logic [255:0] prior [$];
+    ring_reply_t replies [$];
+    string summary;
+    real offset_ns;
+    int cuts;
+    for (int k = 0; k < 6; k++)
+      commands.push_back(cut_command(sequence_nodes[k], reads, ports));
+    foreach (commands[c])
+      prior.push_back(value_before(commands[c]));
+
+    // the pin changes in the ring cycle before the edge, away from both ends
+    offset_ns = -(real'(edge_number - 1) + 0.1 + 0.8 * real'($urandom_range(0, 100)) / 100.0) * ring_period_ns;
+    if (after_rise)
+      offset_ns -= real'(rst_n_cycles) * clk_period_ns;
+    ring_acquire();
+    cuts = core_cuts;
+    follow_up = next;
+    run_sequence(commands, one_edge, CUT_CORE, offset_ns, replies);
+    finish_sequence(commands, replies, one_edge, CUT_CORE, prior, cuts, summary);
+    follow_up = 0;
+    note($sformatf("%s COMMAND %s at edge %0d after rst_n %s%s, COMMAND edges and endings:%s",
+                   choose(reads, "read", choose(ports, "port write", "entry write")),
+                   choose(one_edge, "on every node", "on the first node"), edge_number, choose(after_rise, "rose", "fell"),
+                   choose(next, ", each followed by a write", ""), summary));
+  endtask
+
+  // Write COMMAND at an edge after the fall of rst_n, then send it again in
+  // every ring cycle, as a master may resend a write that came back with ack
+  // 0. Each copy that the node takes while idle is a new command, so one is
+  // taken soon after the node aborts the first, while its acknowledge may
+  // still be on its way. The last copy taken must run on its own.
+  task automatic command_resends(int edge_number, logic [2:0] node);
+    command_t commands [$];
+    command_t command;
+    ring_reply_t replies [$];
+    logic [3:0] status;
+    logic [3:0] statuses [$];
+    logic [255:0] results [$];
+    logic [255:0] seen;
+    longint last_edge;
+    int last;
+    int done_edges;
+    int cuts;
+    string taken;
+    command = cut_command(node, 0, 0);
+    commands.push_back(command);
+    command.stage_words = 0;
+    repeat (RESENDS)
+      commands.push_back(command);
+
+    // The copies reach the node the fewer edges after lane 1's timing the
+    // nearer it is to the start of the ring.
+    ring_acquire();
+    cuts = core_cuts;
+    run_sequence(commands, 1, CUT_CORE,
+                 -(real'(edge_number + 4 - ring_position(node)) + 0.1 + 0.8 * real'($urandom_range(0, 100)) / 100.0)
+                 * ring_period_ns, replies);
+    ring_release();
+    last = -1;
+    taken = "";
+    foreach (replies[i])
+      if (replies[i].returned && replies[i].ack) begin
+        last = i;
+        taken = {taken, " ", edge_text(command_edge[node] - RESENDS + i)};
+      end
+    last_edge = command_edge[node] - RESENDS + last;
+
+    // STATUS until idle, noting when it first reads so
+    done_edges = -1;
+    wait_not_busy(node, status);
+    if (status[0] === 1'b0 && rst_n === 1'b1)
+      done_edges = reset_high_edges;
+    wait (core_cuts > cuts && rst_n === 1'b1);
+    wait_table_clear();
+    commands = {};
+    commands.push_back(readback_of(command));
+    run_commands(commands, statuses, results);
+    seen = results[0];
+    if (last < 0)
+      fail($sformatf("node %0d took none of %0d copies of COMMAND next to rst_n", node, RESENDS + 1));
+    else
+      judge_end(command, core_command_rule(last_edge), last_edge, status, done_edges, seen === command.data,
+                seen === '0, seen);
+    if (status === DONE && seen === command.data)
+      apply_command(committed, command);
+    note($sformatf("COMMAND to node %0d from edge %0d after rst_n fell, resent in every cycle: taken at%s, the last ended %s",
+                   node, edge_number, taken, status_letter(status)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring commands in the background, cut by a reset at a random point
+
+  bit activity_on = 0;
+  bit activity_running = 0;
+  int activity_rounds = 0;
+  command_t activity_commands [$];
+  logic [255:0] activity_before [$];
+  logic [3:0] activity_status [$];
+  bit activity_taken [$];
+  longint activity_edges [$];
+  bit activity_lost = 0;
+
+  // Post one word a cycle, and none from the fall of ring_rst_n on, as a
+  // master does that sees the ring's reset: a COMMAND sent after it would
+  // start from STAGE registers that the reset cleared. A word held back
+  // counts as lost.
+  task automatic activity_exchange(input ring_word_t words [$], output ring_reply_t replies [$]);
+    bit posted [$];
+    ring_reply_t reply;
+    int falls;
+    falls = ring_falls;
+    foreach (words[i]) begin
+      @(posedge ring_clk);
+      posted.push_back(ring_falls == falls && ring_rst_n === 1'b1
+                       && $realtime + ring_period_ns / 2.0 >= ring_release_time + 4.0 * ring_period_ns - 0.0005);
+      if (posted[i])
+        master.post(words[i].write, words[i].node, words[i].address, words[i].data);
+    end
+    replies = {};
+    foreach (words[i]) begin
+      reply = '{0, 0, '0};
+      if (posted[i])
+        master.collect(reply.returned, reply.ack, reply.data);
+      replies.push_back(reply);
+    end
+  endtask
+
+  // one command on each of some nodes, followed to its end unless the ring
+  // loses a word
+  task automatic activity_round();
+    ring_word_t words [$];
+    ring_reply_t replies [$];
+    int command_word [$];
+    int cuts;
+    int k;
+    activity_commands = {};
+    activity_before = {};
+    activity_status = {};
+    activity_taken = {};
+    activity_edges = {};
+    foreach (sequence_nodes[n])
+      if ($urandom_range(0, 1))
+        activity_commands.push_back(cut_command(sequence_nodes[n], $urandom_range(0, 2) == 0, 0));
+    if (activity_commands.size() == 0)
+      activity_commands.push_back(cut_command(MAP_CACHE_NODE, 0, 0));
+    foreach (activity_commands[c]) begin
+      activity_before.push_back(value_before(activity_commands[c]));
+      for (int w = 0; w < activity_commands[c].stage_words; w++)
+        words.push_back('{1'b1, activity_commands[c].node, STAGE_ADDRESS + 8'(w), activity_commands[c].data[32*w +: 32]});
+    end
+    foreach (activity_commands[c]) begin
+      command_word.push_back(words.size());
+      words.push_back('{1'b1, activity_commands[c].node, COMMAND_ADDRESS,
+                        {16'h0, activity_commands[c].index, activity_commands[c].table_number, activity_commands[c].opcode}});
+    end
+
+    ring_acquire();
+    cuts = core_cuts;
+    activity_exchange(words, replies);
+    activity_lost = 0;
+    foreach (replies[i])
+      if (!replies[i].returned)
+        activity_lost = 1;
+      else if (!replies[i].ack)
+        fail($sformatf("node %0d ignored a write while idle", words[i].node));
+    foreach (activity_commands[c]) begin
+      activity_taken.push_back(replies[command_word[c]].returned && replies[command_word[c]].ack);
+      activity_edges.push_back(command_edge[activity_commands[c].node]);
+      activity_status.push_back(BUSY);
+    end
+    for (int poll = 0; poll < 60 && !activity_lost; poll++) begin
+      words = {};
+      foreach (activity_commands[c])
+        if (activity_taken[c] && activity_status[c][0] === 1'b1)
+          words.push_back('{1'b0, activity_commands[c].node, STATUS_ADDRESS, 32'h0});
+      if (words.size() == 0)
+        break;
+      activity_exchange(words, replies);
+      k = 0;
+      foreach (activity_commands[c])
+        if (activity_taken[c] && activity_status[c][0] === 1'b1) begin
+          if (!replies[k].returned)
+            activity_lost = 1;
+          else if (replies[k].ack)
+            activity_status[c] = replies[k].data[3:0];
+          k++;
+        end
+    end
+    ring_release();
+
+    if (!activity_lost && core_cuts == cuts)
+      foreach (activity_commands[c])
+        if (activity_status[c] === DONE && is_write(activity_commands[c]))
+          apply_command(committed, activity_commands[c]);
+  endtask
+
+  // One process runs the rounds and judges the last of them on request, so
+  // that the simulator builds this code once.
+  int activity_check = 0;
+
+  initial
+    forever begin
+      wait (activity_on || activity_check != 0);
+      while (activity_on) begin
+        activity_round();
+        activity_rounds++;
+        if ($urandom_range(0, 1))
+          wait_ring_cycles($urandom_range(1, 8));
+      end
+      activity_running = 0;
+      if (activity_check != 0) begin
+        judge_activity(activity_check);
+        activity_check = 0;
+      end
+    end
+
+  task automatic start_activity();
+    activity_on = 1;
+    activity_running = 1;
+  endtask
+
+  // judge the last round's commands once the resets and any clear are over
+  task automatic check_activity(int cut);
+    activity_check = cut;
+    wait (activity_check == 0);
+  endtask
+
+  task automatic judge_activity(int cut);
+    command_t readbacks [$];
+    logic [3:0] statuses [$];
+    logic [255:0] results [$];
+    logic [255:0] seen;
+    logic [255:0] fresh;
+    command_rule_t rule;
+    string summary;
+    foreach (activity_commands[c])
+      readbacks.push_back(readback_of(activity_commands[c]));
+    run_commands(readbacks, statuses, results);
+    summary = "";
+    foreach (activity_commands[c]) begin
+      seen = read_width(activity_commands[c], results[c]);
+      fresh = read_width(activity_commands[c], activity_commands[c].data);
+      if (statuses[c] !== DONE)
+        fail($sformatf("a read of node %0d after %s ended with status %b", activity_commands[c].node, cut_name(cut),
+                       statuses[c]));
+      else if (cut == CUT_CORE) begin
+        rule = core_command_rule(activity_edges[c]);
+        if (!rule_holds(rule, activity_status[c], !is_write(activity_commands[c]) || seen === fresh,
+                        !is_write(activity_commands[c]) || seen === cleared_value(activity_commands[c])))
+          fail($sformatf("a command on node %0d, COMMAND at ring edge %s, ended %b and its entry reads %h; allowed: %s",
+                         activity_commands[c].node, edge_text(activity_edges[c]), activity_status[c], seen,
+                         rule_text(rule)));
+      end else if (cut == CUT_RING) begin
+        if (is_write(activity_commands[c]) && seen !== fresh && seen !== activity_before[c])
+          fail($sformatf("node %0d reads %h after ring_rst_n cut a write of %h over %h", activity_commands[c].node,
+                         seen, fresh, activity_before[c]));
+        if (is_write(activity_commands[c]) && seen === fresh)
+          apply_command(committed, activity_commands[c]);
+      end else if (activity_commands[c].node != TOP_NODE && seen !== cleared_value(activity_commands[c])) begin
+        fail($sformatf("node %0d reads %h after both resets, not cleared", activity_commands[c].node, seen));
+      end
+      summary = {summary, $sformatf(" %0d%s", activity_commands[c].node,
+                                    choose(activity_lost, "-", status_letter(activity_status[c])))};
+    end
+    note($sformatf("  %0d rounds of ring commands, the last cut on nodes%s", activity_rounds, summary));
+  endtask
+
+  // ------------------------------------------------------------------
   // rst_n in mid-traffic at each beat of an ingress and an egress window
 
   task automatic wait_for_ingress_beat(int lane_index, int beat);
@@ -1990,7 +2894,7 @@ module taiko_ovp_tb;
     bit egress_side;
     command_t port_change [$];
     watchdog_ns = 60000;
-    start_run(RESET_CYCLES, RING_RESET_CYCLES);
+    start_run();
     load_small_tables();
     port_change.push_back(make_command(lane_node(2), WRITE_REGISTER, 4'd0, 8'd0, 256'd4000));
     write_tables(port_change);
@@ -2004,15 +2908,28 @@ module taiko_ovp_tb;
         ready_percent[l] = egress_side ? $urandom_range(60, 100) : 100;
       end
       start_traffic(100000);
+      start_activity();
       wait_cycles($urandom_range(30, 80));
       if (egress_side)
         wait_for_egress_beat(lane_index, step % 8);
       else
         wait_for_ingress_beat(lane_index, step % 8);
-      note($sformatf("rst_n for %0d cycles at %s beat %0d of lane %0d", RESET_CYCLES,
+      note($sformatf("rst_n for %0d cycles at %s beat %0d of lane %0d, ring commands running", rst_n_cycles,
                      egress_side ? "egress" : "ingress", step % 8, lane_index));
-      core_reset(RESET_CYCLES);
+
+      // present traffic on every lane from the rise
+      @(negedge clk);
+      activity_on = 0;
+      fork
+        pulse_rst_n(rst_n_cycles);
+      join_none
+      wait_cycles(2);
+      for (int l = 0; l < LANES; l++)
+        gap_percent[l] = 0;
+      present_after_reset = 1;
       wait_table_clear();
+      present_after_reset = 0;
+      check_activity(CUT_CORE);
 
       // the first window after the clear must come through
       wait_cycles(40);
@@ -2028,93 +2945,22 @@ module taiko_ovp_tb;
         load_small_tables();
       end
     end
+    note($sformatf("%0d edges at which in_ready rose after rst_n took a beat", ready_rises_taken));
+    if (ready_rises_taken < 16 * LANES)
+      fail("traffic was not presented at the rise of in_ready after every reset");
   endtask
 
   // ------------------------------------------------------------------
   // ring_rst_n in mid-traffic and in each cycle of a table command
 
-  // place of each node on the ring, counted from ring_in
-  function automatic int ring_position(logic [2:0] node);
-    case (node)
-      3'd0: return 0;
-      3'd1: return 1;
-      3'd3: return 2;
-      3'd5: return 3;
-      3'd4: return 4;
-      default: return 5;
-    endcase
-  endfunction
-
-  // Stage an entry, start the command and drop ring_rst_n offset_ns after
-  // the COMMAND word is driven, then check what the reset left behind.
-  task automatic ring_reset_around_command(int offset_ns, logic [2:0] node, logic [3:0] table_number,
-                                           logic [7:0] index, logic [255:0] new_value);
-    command_t command;
-    ring_word_t words [$];
-    ring_reply_t replies [$];
-    logic [255:0] old_value;
-    logic [3:0] status;
-    logic [255:0] result;
-
-    old_value = model_entry(node, table_number, index);
-    command = make_command(node, WRITE_ENTRY, table_number, index, new_value);
-    ring_acquire();
-    for (int w = 0; w < command.stage_words; w++)
-      words.push_back('{1'b1, node, STAGE_ADDRESS + 8'(w), new_value[32*w +: 32]});
-    ring_exchange(words, replies);
-    foreach (replies[i])
-      if (!replies[i].ack)
-        fail($sformatf("node %0d ignored a STAGE write while idle", node));
-
-    // start the command, then reset the ring part-way through it
-    @(posedge ring_clk);
-    master.post(1'b1, node, COMMAND_ADDRESS, {16'h0, index, table_number, WRITE_ENTRY});
-    @(negedge ring_clk);
-    #(real'(offset_ns));
-    ring_rst_n = 1'b0;
-    #(RING_RESET_CYCLES * ring_period_ns);
-    ring_rst_n = 1'b1;
-    settle_ring();
-
-    // ring-side registers are back at 0
-    words = {};
-    words.push_back('{1'b0, node, STATUS_ADDRESS, 32'h0});
-    words.push_back('{1'b0, node, COMMAND_ADDRESS, 32'h0});
-    words.push_back('{1'b0, node, STAGE_ADDRESS, 32'h0});
-    words.push_back('{1'b0, node, READ_ADDRESS, 32'h0});
-    ring_exchange(words, replies);
-    ring_release();
-    foreach (replies[i])
-      if (!replies[i].ack || replies[i].data !== 32'h0)
-        fail($sformatf("register %02h of node %0d reads %08h with ack %b after ring_rst_n", words[i].address,
-                       node, replies[i].data, replies[i].ack));
-
-    // the entry holds the whole old or the whole new value
-    run_command(make_command(node, READ_ENTRY, table_number, index, '0), status, result);
-    if (status !== DONE)
-      fail($sformatf("read entry after ring_rst_n ended with status %b", status));
-    else if (result !== old_value && result !== new_value)
-      fail($sformatf("entry %02h of node %0d reads %h after a command cut by ring_rst_n", index, node, result));
-    else
-      note($sformatf("ring_rst_n %0d ns after COMMAND to node %0d: entry %s", offset_ns, node,
-                     result === new_value ? "written" : "unchanged"));
-    if (status === DONE && result === new_value) begin
-      pending = committed.copy();
-      apply_command(pending, command);
-      end_change();
-    end
-  endtask
-
   task automatic test_ring_reset();
     bit returned;
     bit ack;
     logic [31:0] data;
-    logic [255:0] value;
-    logic [2:0] node;
-    logic [3:0] table_number;
+    realtime release_time;
     command_t commands [$];
-    watchdog_ns = 60000;
-    start_run(RESET_CYCLES, RING_RESET_CYCLES);
+    watchdog_ns = 100000;
+    start_run();
     load_small_tables();
 
     note("ring_rst_n during traffic");
@@ -2125,66 +2971,72 @@ module taiko_ovp_tb;
     end
     start_traffic(100000);
 
-    // a word in the first cycle after release is lost, one after the wait is served
+    // ring commands cut at a random point
+    for (int pass = 0; pass < 3; pass++) begin
+      start_activity();
+      ring_loss_allowed = 1;
+      wait_ring_cycles($urandom_range(3, 40));
+      @(negedge clk);
+      activity_on = 0;
+      note($sformatf("ring_rst_n for %0d cycles with ring commands running", ring_rst_n_cycles));
+      pulse_ring_rst_n(ring_rst_n_cycles);
+      wait (!activity_running);
+      check_first_ring_word(lane_node(pass), "ring_rst_n");
+      ring_loss_allowed = 0;
+      check_activity(CUT_RING);
+    end
+
+    // A word in the first cycle after the release is lost, and one in the
+    // first cycle at which the master may send is served.
     for (int pass = 0; pass < 2; pass++) begin
       wait_ring_cycles(7);
       ring_acquire();
-      @(negedge ring_clk);
-      ring_rst_n = 1'b0;
-      repeat (RING_RESET_CYCLES - 1)
-        @(negedge ring_clk);
-      @(posedge ring_clk);
+      repeat ($urandom_range(1, 10))
+        @(negedge clk);
+      release_time = $realtime + real'(ring_rst_n_cycles) * ring_period_ns;
+      fork
+        pulse_ring_rst_n(ring_rst_n_cycles);
+      join_none
+      do
+        @(posedge ring_clk);
+      while ($realtime + ring_period_ns / 2.0 < release_time - 0.0005);
       master.flush();
       master.post(1'b0, lane_node(pass), INFO_ADDRESS, 32'h0);
-      @(negedge ring_clk);
-      ring_rst_n = 1'b1;
-      repeat (4)
-        @(posedge ring_clk);
+      wait_ring_send_allowed();
       master.post(1'b0, lane_node(pass), INFO_ADDRESS, 32'h0);
       master.collect(returned, ack, data);
       if (returned)
         fail($sformatf("a word sent in the first cycle after ring_rst_n came back with ack %b", ack));
       master.collect(returned, ack, data);
       if (!returned || !ack || data[2:0] !== lane_node(pass))
-        fail($sformatf("a word sent after the wait came back %b with ack %b and data %08h", returned, ack, data));
+        fail($sformatf("a word sent in the first cycle allowed came back %b with ack %b and data %08h", returned, ack,
+                       data));
       if (master.stray_words != 0)
         fail($sformatf("%0d stray words came out of the ring after ring_rst_n", master.stray_words));
       ring_release();
-      note("a word in the first cycle after ring_rst_n is lost, one four cycles later is served");
+      note("a word in the first cycle after ring_rst_n is lost, one in the first cycle allowed is served");
     end
 
-    // Sweep the reset over each cycle of the crossing, with the target's
-    // place on the ring and the clk phase moving the arrival time.
-    for (int step = 0; step < 16; step++) begin
-      case (step % 3)
-        0: node = MAP_CACHE_NODE;
-        1: node = lane_node(1);
-        default: node = lane_node(3);
-      endcase
-      table_number = node == MAP_CACHE_NODE ? 4'd3 : 4'd2;
-      value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      if (node != MAP_CACHE_NODE)
-        value[255:128] = '0;
-      else
-        value[254:243] = 12'hFFF;
-      ring_reset_around_command(step * 5, node, table_number, 8'hF7, value);
+    crossing_sweeps(CUT_RING);
 
-      // the next command starts cleanly
-      commands = {};
-      value[31:0] = ~value[31:0];
-      commands.push_back(entry_command(node, table_number, 8'hF7, value));
-      write_tables(commands);
-    end
+    // the next commands start cleanly
     commands = {};
-    commands.push_back(make_command(MAP_CACHE_NODE, READ_ENTRY, 4'd3, 8'hF7, '0));
-    commands.push_back(make_command(lane_node(1), READ_ENTRY, 4'd2, 8'hF7, '0));
-    commands.push_back(make_command(lane_node(3), READ_ENTRY, 4'd2, 8'hF7, '0));
-    verify_entries(commands);
+    for (int k = 0; k < 5; k++)
+      commands.push_back(cut_command(sequence_nodes[k], 0, 0));
+    write_tables(commands);
+    verify_entries_after_writes(commands);
 
     for (int l = 0; l < LANES; l++)
       traffic_left[l] = 0;
     drain(2000);
     check_counters();
+  endtask
+
+  task automatic verify_entries_after_writes(command_t writes [$]);
+    command_t reads [$];
+    foreach (writes[c])
+      reads.push_back(make_command(writes[c].node, READ_ENTRY, writes[c].table_number, writes[c].index, '0));
+    verify_entries(reads);
   endtask
 
   // ------------------------------------------------------------------
@@ -2211,170 +3063,52 @@ module taiko_ovp_tb;
     end
   endtask
 
+  typedef struct {
+    bit after_rise;
+    int edge_number;
+    bit one_edge;
+    bit reads;
+    bit ports;
+    bit next;
+  } edge_case_t;
+
+  edge_case_t edge_cases [7] = '{'{0, 1, 0, 0, 0, 1}, '{0, 1, 1, 0, 1, 0}, '{0, 2, 0, 1, 0, 1}, '{1, 1, 0, 0, 0, 0},
+                                 '{1, 1, 1, 0, 1, 0}, '{1, 1, 1, 0, 0, 1}, '{1, 2, 0, 1, 1, 0}};
+
   task automatic test_command_reset();
-    logic [3:0] status;
-    logic [255:0] result;
-    logic [255:0] value;
-    bit returned;
-    bit ack;
-    logic [31:0] data;
-    logic [2:0] node;
-    command_t command;
-    int cuts;
-    logic [3:0] ending;
-    string when;
-    watchdog_ns = 60000;
-    start_run(RESET_CYCLES, RING_RESET_CYCLES);
+    command_t commands [$];
+    logic [3:0] statuses [$];
+    logic [255:0] results [$];
+    watchdog_ns = 100000;
+    start_run();
 
-    for (int step = 0; step < 12; step++) begin
-      node = step % 2 == 0 ? MAP_CACHE_NODE : lane_node(step / 2 % LANES);
-      value = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      if (node != MAP_CACHE_NODE)
-        value[255:128] = '0;
-      command = make_command(node, WRITE_ENTRY, node == MAP_CACHE_NODE ? 4'd1 : 4'd2, 8'h33, value);
-
-      // stage, then start the command with rst_n falling part-way through
-      ring_acquire();
-      stage_entry(command);
-      @(posedge ring_clk);
-      master.post(1'b1, node, COMMAND_ADDRESS, {16'h0, command.index, command.table_number, command.opcode});
-      @(negedge ring_clk);
-      note($sformatf("rst_n %0d ns after COMMAND to node %0d", step * 6, node));
-      cuts = core_cuts;
-      fork
-        begin
-          #(real'(step * 6));
-          core_reset(RESET_CYCLES);
-        end
-      join_none
-      master.collect(returned, ack, data);
-      ring_release();
-      if (!ack)
-        fail("COMMAND was not acknowledged");
-      wait (core_cuts > cuts && rst_n === 1'b1);
-
-      // the command ends done or aborted, and its entry reads cleared or new
-      wait_not_busy(node, status);
-      ending = status;
-      if (status !== DONE && status !== ABORTED)
-        fail($sformatf("a command cut by rst_n ended with status %b", status));
-      wait_table_clear();
-      run_command(make_command(node, READ_ENTRY, command.table_number, 8'h33, '0), status, result);
-      if (status !== DONE || (result !== '0 && result !== value))
-        fail($sformatf("entry 0x33 of node %0d reads %h with status %b after rst_n", node, result, status));
-      note($sformatf("  command ended with status %b, entry %s", ending, result === value ? "new" : "cleared"));
-
-      // a fresh command works on the cleared table
-      run_command(command, status, result);
-      if (status !== DONE)
-        fail($sformatf("the command after rst_n ended with status %b", status));
-      run_command(make_command(node, READ_ENTRY, command.table_number, 8'h33, '0), status, result);
-      if (result !== value)
-        fail($sformatf("entry 0x33 of node %0d reads %h, expected %h", node, result, value));
-    end
+    crossing_sweeps(CUT_CORE);
 
     // commands written while rst_n is low end aborted on every node
-    begin
-      command_t commands [$];
-      logic [3:0] statuses [$];
-      logic [255:0] results [$];
-      @(negedge clk);
-      rst_n = 1'b0;
-      wait_ring_cycles(5);
-      commands.push_back(make_command(TOP_NODE, READ_REGISTER, 4'd0, 8'd16, '0));
-      for (int l = 0; l < LANES; l++)
-        commands.push_back(entry_command(lane_node(l), 2, 8'h55, {128'h0, template_for(l, 8'h55, 1)}));
-      commands.push_back(entry_command(MAP_CACHE_NODE, 2, 8'h55, '1));
-      run_commands(commands, statuses, results);
-      foreach (statuses[c])
-        if (statuses[c] !== ABORTED)
-          fail($sformatf("a command to node %0d written during rst_n ended with status %b", commands[c].node,
-                         statuses[c]));
-      note("commands written during rst_n end aborted on every node");
-      wait_cycles(10);
-      @(negedge clk);
-      rst_n = 1'b1;
-      wait_table_clear();
-    end
+    @(negedge clk);
+    set_rst_n(1'b0);
+    wait_ring_cycles(5);
+    commands.push_back(make_command(TOP_NODE, READ_REGISTER, 4'd0, 8'd16, '0));
+    for (int l = 0; l < LANES; l++)
+      commands.push_back(entry_command(lane_node(l), 2, 8'h55, {128'h0, template_for(l, 8'h55, 1)}));
+    commands.push_back(entry_command(MAP_CACHE_NODE, 2, 8'h55, '1));
+    run_commands(commands, statuses, results);
+    foreach (statuses[c])
+      if (statuses[c] !== ABORTED)
+        fail($sformatf("a command to node %0d written during rst_n ended with status %b", commands[c].node,
+                       statuses[c]));
+    note("commands written during rst_n end aborted on every node");
+    wait_cycles(10);
+    @(negedge clk);
+    set_rst_n(1'b1);
+    wait_table_clear();
 
-    // A port write that reaches its node in the first ring cycle after rst_n falls is issued before the ring
-    // side sees the reset, but meets the clk side already in reset. It ends aborted, and the port keeps its
-    // reset value. The word reaches the node one ring cycle per node ahead of it.
-    for (int l = 0; l < LANES; l++) begin
-      node = lane_node(l);
-      command = make_command(node, WRITE_REGISTER, 4'd0, 8'd0, 256'd4789);
-      ring_acquire();
-      stage_entry(command);
-      @(posedge ring_clk);
-      master.post(1'b1, node, COMMAND_ADDRESS, {16'h0, command.index, command.table_number, command.opcode});
-      cuts = core_cuts;
-      fork
-        begin
-          #(ring_period_ns * real'(1 + ring_position(node)) - real'(2 + 2 * l) * clk_period_ns);
-          rst_n = 1'b0;
-          repeat (RESET_CYCLES)
-            @(negedge clk);
-          rst_n = 1'b1;
-        end
-      join_none
-      master.collect(returned, ack, data);
-      ring_release();
-      if (!ack)
-        fail("COMMAND just after rst_n fell was not acknowledged");
-      wait_not_busy(node, status);
-      ending = status;
-      if (status !== ABORTED)
-        fail($sformatf("a port write to node %0d just after rst_n fell ended with status %b", node, status));
-      wait (core_cuts > cuts && rst_n === 1'b1);
-      wait_table_clear();
-      run_command(make_command(node, READ_REGISTER, 4'd0, 8'd0, '0), status, result);
-      if (status !== DONE || result[31:0] !== 32'd4790)
-        fail($sformatf("VXLAN-GPE port of node %0d reads %0d after a port write cut by rst_n", node, result[31:0]));
-      note($sformatf("port write to node %0d, %0d ns after rst_n fell, ended with status %b", node, 2 + 2 * l,
-                     ending));
-    end
-
-    // A command that reaches lane 0 at the first ring edge after rst_n rises
-    // is aborted. One that reaches lane 1 at the sixth, during the table
-    // clear, waits for the clear and then runs.
-    for (int pass = 0; pass < 2; pass++) begin
-      node = lane_node(pass);
-      value = {128'h0, template_for(pass, 8'h44, 1)};
-      command = make_command(node, WRITE_ENTRY, 4'd2, 8'h44, value);
-      ring_acquire();
-      stage_entry(command);
-      @(negedge clk);
-      rst_n = 1'b0;
-      wait_cycles(RESET_CYCLES + 5);
-      @(posedge ring_clk);
-      master.post(1'b1, node, COMMAND_ADDRESS, {16'h0, command.index, command.table_number, command.opcode});
-      if (pass == 0) begin
-        @(negedge ring_clk);
-        @(posedge ring_clk);
-        #(2.0);
-      end else begin
-        @(negedge ring_clk);
-      end
-      rst_n = 1'b1;
-      master.collect(returned, ack, data);
-      ring_release();
-      if (!ack)
-        fail("COMMAND next to rst_n rising was not acknowledged");
-      wait_not_busy(node, status);
-      ending = status;
-      if (pass == 0 && status !== ABORTED)
-        fail($sformatf("a command at the first ring edge after rst_n rose ended with status %b", status));
-      if (pass == 1 && status !== DONE)
-        fail($sformatf("a command during the table clear ended with status %b", status));
-      if (pass == 1 && rst_n === 1'b1 && reset_high_edges < TABLE_CLEAR_CYCLES)
-        fail($sformatf("a command during the table clear ended %0d cycles after rst_n rose", reset_high_edges));
-      wait_table_clear();
-      run_command(make_command(node, READ_ENTRY, 4'd2, 8'h44, '0), status, result);
-      if (result !== (pass == 1 ? value : '0))
-        fail($sformatf("template 0x44 of node %0d reads %h after a command at rst_n", node, result));
-      when = pass == 0 ? "at the first ring edge after" : "in the table clear after";
-      note($sformatf("command %s rst_n rose ended with status %b", when, ending));
-    end
+    // commands at the edges next to the fall and the rise
+    foreach (edge_cases[e])
+      commands_at_edge(edge_cases[e].after_rise, edge_cases[e].edge_number, edge_cases[e].one_edge,
+                       edge_cases[e].reads, edge_cases[e].ports, edge_cases[e].next);
+    for (int edge_number = 1; edge_number <= 3; edge_number++)
+      command_resends(edge_number, sequence_nodes[edge_number - 1]);
 
     // traffic after all of it
     load_small_tables();
@@ -2388,13 +3122,15 @@ module taiko_ovp_tb;
   // Both resets together, from a random start
 
   task automatic test_both_resets();
-    watchdog_ns = 60000;
+    int ring_delay;
+    watchdog_ns = 100000;
+    start_run();
 
-    // run un-reset with noise on every input
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
+    // run with noise on every input, so that every queue and handshake is in
+    // some state when both resets fall at a random time
+    checking = 0;
     noise_on = 1'b1;
-    repeat (300) begin
+    repeat ($urandom_range(200, 400)) begin
       @(negedge clk);
       in_valid = 4'($urandom);
       in_last = 4'($urandom);
@@ -2403,10 +3139,17 @@ module taiko_ovp_tb;
       out_ready = 4'($urandom);
       noise_word = {$urandom, 14'($urandom)};
     end
-    note("both resets together at their minimum length after noise on every input");
+    ring_delay = $urandom_range(0, 9);
+    note($sformatf("both resets at their minimum lengths after noise on every input, ring_rst_n %0d clk cycles after rst_n",
+                   ring_delay));
     fork
-      core_reset(RESET_CYCLES);
-      ring_reset(RING_RESET_CYCLES);
+      core_reset(rst_n_cycles);
+      begin
+        @(negedge clk);
+        repeat (ring_delay)
+          @(negedge clk);
+        pulse_ring_rst_n(ring_rst_n_cycles);
+      end
     join_none
     repeat (3) begin
       @(negedge clk);
@@ -2416,47 +3159,42 @@ module taiko_ovp_tb;
     noise_on = 1'b0;
     in_valid = '0;
     in_last = '0;
-    wait_cycles(RESET_CYCLES);
+    wait_cycles(rst_n_cycles);
     wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
-    settle_ring();
+    check_first_ring_word(lane_node(seed % LANES), "both resets");
     wait_table_clear();
     check_counters();
     load_small_tables();
 
     set_mix(60, 8, 8, 6, 4, 10, 4, 0);
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 2; step++) begin
       for (int l = 0; l < LANES; l++) begin
         gap_percent[l] = $urandom_range(0, 20);
         ready_percent[l] = $urandom_range(60, 100);
       end
       start_traffic(100000);
-      wait_cycles($urandom_range(40, 120));
-      note($sformatf("both resets in mid-traffic with a command crossing, ring reset %0d ns after rst_n", step * 3));
-
-      // a table command crosses while both resets land
+      start_activity();
       ring_loss_allowed = 1;
+      wait_cycles($urandom_range(40, 300));
+      note("both resets in mid-traffic with ring commands running");
+      @(negedge clk);
+      activity_on = 0;
       fork
-        begin
-          command_t commands [$];
-          logic [3:0] statuses [$];
-          logic [255:0] results [$];
-          commands.push_back(entry_command(lane_node(step % LANES), 2, 8'h66,
-                                           {128'h0, template_for(step % LANES, 8'h66, 1)}));
-          run_commands(commands, statuses, results);
-        end
-        begin
-          #(real'(step * 4));
-          core_reset(RESET_CYCLES);
-        end
-        begin
-          #(real'(step * 7));
-          ring_reset(RING_RESET_CYCLES);
-        end
-      join
-      master.flush();
+        pulse_ring_rst_n(ring_rst_n_cycles);
+        pulse_rst_n(rst_n_cycles);
+      join_none
+
+      // present traffic on every lane from the rise
+      wait_cycles(2);
+      for (int l = 0; l < LANES; l++)
+        gap_percent[l] = 0;
+      present_after_reset = 1;
+      wait (!activity_running);
+      check_first_ring_word(MAP_CACHE_NODE, "both resets");
       ring_loss_allowed = 0;
-      settle_ring();
       wait_table_clear();
+      present_after_reset = 0;
+      check_activity(CUT_BOTH);
       wait_cycles(40);
       for (int l = 0; l < LANES; l++)
         traffic_left[l] = 0;
@@ -2464,10 +3202,14 @@ module taiko_ovp_tb;
       for (int l = 0; l < LANES; l++)
         if (sent_windows[l] == 0)
           fail($sformatf("no window left lane %0d after both resets", l));
-      if (step == 5)
-        check_counters();
       load_small_tables();
     end
+
+    if (ready_rises_taken < 2 * LANES)
+      fail("traffic was not presented at the rise of in_ready after both resets");
+    crossing_sweeps(CUT_BOTH);
+    check_counters();
+    load_small_tables();
     check_bypassed_reset();
   endtask
 
@@ -2506,14 +3248,14 @@ module taiko_ovp_tb;
       // drop rst_n and look after the first edge
       test_mode = 1'b1;
       @(negedge clk);
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       @(negedge clk);
       if (in_ready !== 4'b0000 || out_valid !== 4'b0000)
         fail($sformatf("with test_mode at 1, in_ready is %b and out_valid %b one edge after rst_n fell",
                        in_ready, out_valid));
-      repeat (RESET_CYCLES - 1)
+      repeat (rst_n_cycles - 1)
         @(negedge clk);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       wait_cycles(8);
       @(negedge clk);
       test_mode = 1'b0;
@@ -2538,16 +3280,24 @@ module taiko_ovp_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($urandom(seed));
     ring_phase_ns = 0.3 + real'($urandom_range(0, 900)) / 100.0;
+
+    // Split the clk period into whole picoseconds, so that a period such as
+    // 0.909 ns is kept exactly rather than rounded at each half.
+    clk_high_ns = real'(int'($floor(clk_period_ns * 500.0 + 0.5))) / 1000.0;
     committed = new();
     pending = null;
     previous = null;
     define_tables();
     if (!self_test())
       fail("the map-cache model's hash does not give set 0x5B for the worked example");
-    note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, clk_period_ns,
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, ring_clk %0.2f ns", test_name, seed, clk_period_ns,
                    ring_period_ns));
+    set_reset_lengths();
     fork
-      forever #(clk_period_ns / 2.0) clk = ~clk;
+      forever begin
+        #(clk_period_ns - clk_high_ns) clk = 1'b1;
+        #(clk_high_ns) clk = 1'b0;
+      end
       begin
         #(ring_phase_ns);
         forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
