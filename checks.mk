@@ -379,7 +379,7 @@ check-lane-lookup-bad:
 	@echo "check: the top with two slices on every lookup response (tests/cases/lookup_slices_bad.py), which must fail"
 	@python3 tests/cases/lookup_slices_bad.py design.json $(CHECK_OUT)/bad/lookup_slices
 	$(call expect_failure,checks/lane_lookup.sh $(CHECK_OUT)/bad/lookup_slices/design.json \
-	  $(CHECK_OUT)/bad/lane_lookup 1.0,$(CHECK_OUT)/bad/lane_lookup.log,FAIL lane_lookup: lookup latency of 10 cycles)
+	  $(CHECK_OUT)/bad/lane_lookup 1.0,$(CHECK_OUT)/bad/lane_lookup.log,FAIL lane_lookup: the link of lane [0-3] adds 2 cycles)
 
 .PHONY: check-lane-lookup check-lane-lookup-bad
 

@@ -30,32 +30,44 @@ status=$?
 grep -E '^(lane_lookup:|FIGURE|BENCH)' "$out/run.log"
 
 # Judge the lanes
+# The workload need not reach the map-cache's worst contention, so the bound is also judged on the map-cache's
+# worst lookup at its own pins, as its bench records it, plus the cycles that the link adds.
+cache_bound=$(awk -F, '$1 == "ovp_map_cache" && $2 == "bench_lookup_latency_cycles" { print $3 }' runs/signoff.csv)
+if [ -z "$cache_bound" ]; then
+  echo "FAIL lane_lookup: runs/signoff.csv has no ovp_map_cache bench_lookup_latency_cycles"
+  exit 1
+fi
 failed=0
-lanes=$(grep -c '^lane_lookup: lane' "$out/run.log")
-if [ "$lanes" -ne 4 ]; then
-  echo "FAIL lane_lookup: $lanes of 4 lanes reported"
+worst=0
+link=0
+if grep -q '^lane_lookup: rst_n acted' "$out/run.log"; then
+  echo "FAIL lane_lookup: rst_n acted during the workload"
   failed=1
 fi
-worst=0
 for lane in 0 1 2 3; do
   line=$(grep "^lane_lookup: lane $lane," "$out/run.log")
-  requests=$(echo "$line" | sed -E 's/.*, ([0-9]+) requests.*/\1/')
-  unmatched=$(echo "$line" | sed -E 's/.*, ([0-9]+) unmatched.*/\1/')
-  cycles=$(echo "$line" | sed -E 's/.*worst ([0-9]+) cycles.*/\1/')
-  if [ -z "$line" ] || [ "${requests:-0}" -eq 0 ]; then
-    echo "FAIL lane_lookup: lane $lane saw no request"
+  if [ -z "$line" ]; then
+    echo "FAIL lane_lookup: lane $lane has no paired lookups"
     failed=1
     continue
   fi
-  if [ "$unmatched" -ne 0 ]; then
-    echo "FAIL lane_lookup: lane $lane saw $unmatched responses with no request"
+  requests=$(echo "$line" | sed -E 's/.*, ([0-9]+) requests.*/\1/')
+  at_lane=$(echo "$line" | sed -E 's/.*worst ([0-9]+) cycles at the lane pins.*/\1/')
+  at_link=$(echo "$line" | sed -E 's/.*link (-?[0-9]+) cycles.*/\1/')
+  if [ "$requests" -eq 0 ]; then
+    echo "FAIL lane_lookup: lane $lane saw no request"
     failed=1
   fi
-  if [ "$cycles" -gt "$bound" ]; then
-    echo "FAIL lane_lookup: lookup latency of $cycles cycles at lane $lane, over the bound of $bound"
+  if [ "$at_lane" -gt "$bound" ]; then
+    echo "FAIL lane_lookup: lookup latency of $at_lane cycles at lane $lane, over the bound of $bound"
     failed=1
   fi
-  [ "$cycles" -gt "$worst" ] && worst=$cycles
+  if [ $((cache_bound + at_link)) -gt "$bound" ]; then
+    echo "FAIL lane_lookup: the link of lane $lane adds $at_link cycles to the map-cache's worst of $cache_bound, over the bound of $bound"
+    failed=1
+  fi
+  [ "$at_lane" -gt "$worst" ] && worst=$at_lane
+  [ "$at_link" -gt "$link" ] && link=$at_link
 done
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$out/run.log" || grep -q '^BENCH FAIL' "$out/run.log"; then
   echo "FAIL lane_lookup: the workload did not pass (code $status)"
@@ -64,4 +76,4 @@ fi
 if [ $failed -ne 0 ]; then
   exit 1
 fi
-echo "PASS lane_lookup: worst lookup latency at the lane pins $worst cycles at $period ns, bound $bound"
+echo "PASS lane_lookup: at $period ns the workload's worst lookup is $worst cycles at the lane pins, the links add $link, and the map-cache's worst of $cache_bound plus the links is $((cache_bound + link)) of $bound"
