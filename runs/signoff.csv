@@ -45,7 +45,7 @@ ovp_map_cache,setup_slack_ns,0.031896
 ovp_map_cache,synth_cells,9786
 ovp_map_cache,timed_endpoints,15476
 ovp_map_cache,wire_length_um,366514
-taiko_ovp,bench_latency_cycles,25
+taiko_ovp,bench_latency_cycles,26
 taiko_ovp,bench_mpps,500
 taiko_ovp,cell_area_um2,3907.48
 taiko_ovp,core_area_um2,39242.8
