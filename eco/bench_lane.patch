@@ -1,7 +1,7 @@
 diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
 --- a/tb/ovp_lane_tb.sv
 +++ b/tb/ovp_lane_tb.sv
-@@ -127,10 +127,17 @@
+@@ -132,10 +132,17 @@
      int      beats;
    } frame_t;
  
@@ -22,7 +22,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    } expected_t;
  
    typedef struct {
-@@ -207,6 +214,27 @@
+@@ -213,6 +220,27 @@
    int          observed_count [8];
    int          status_seen [8];
  
@@ -50,7 +50,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    // ring-domain state
    logic        previous_ring_rst_n = 1'b0;
    longint      ring_edge_count = 0;
-@@ -296,6 +324,12 @@
+@@ -336,6 +364,12 @@
      request_held = 0;
      for (int code = 0; code < 8; code++)
        observed_count[code] = 0;
@@ -63,7 +63,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      fresh = new();
      fresh.model = new();
      fresh.from_edge = edge_count;
-@@ -304,23 +338,42 @@
+@@ -344,23 +378,42 @@
      snapshots.push_back(fresh);
    endtask
  
@@ -118,7 +118,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      for (int i = 0; i < snapshots.size() && !matched; i++) begin
        if (snapshots[i].from_edge > edge_count || snapshots[i].until_edge < entry.first_edge)
          continue;
-@@ -341,11 +394,11 @@
+@@ -381,11 +434,11 @@
          end else begin
            result = partial;
          end
@@ -132,7 +132,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
              && result.out_meta === output_meta && result.out_window === output_window) begin
            matched = 1;
            if (partial.lookup_made)
-@@ -353,6 +406,35 @@
+@@ -393,6 +446,35 @@
          end
        end
      end
@@ -168,7 +168,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
  
      if (!matched) begin
        first_byte = -1;
-@@ -367,6 +449,9 @@
+@@ -407,6 +489,9 @@
          $display("  logged request key %h", request_log[0].key);
        if (first_result.lookup_made && request_log.size() > 0 && request_log[0].key === first_result.key)
          void'(request_log.pop_front());
@@ -178,7 +178,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      end
  
      observed_count[output_status]++;
-@@ -379,6 +464,62 @@
+@@ -419,6 +504,62 @@
        void'(snapshots.pop_front());
    endtask
  
@@ -241,7 +241,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    // watch and drive every port on clk
    always @(posedge clk) begin
      bit ingress_accepted;
-@@ -419,6 +560,17 @@
+@@ -462,6 +603,17 @@
        if (rst_n === 1'b1 && edge_count == rise_edge + 300 && !in_ready_seen)
          fail("in_ready did not rise after the table clear");
  
@@ -259,7 +259,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
        // assemble accepted windows
        if (ingress_accepted && !core_in_reset() && !core_settling()) begin
          if (dropping) begin
-@@ -428,6 +580,11 @@
+@@ -471,6 +623,11 @@
            if (assembly_beats == 0) begin
              assembly = '0;
              assembly_first_edge = edge_count;
@@ -271,7 +271,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
            end
            assembly[1023 - 128*assembly_beats -: 128] = in_data;
            last_ingress_beat = assembly_beats;
-@@ -438,6 +595,10 @@
+@@ -481,6 +638,10 @@
              entry.window = assembly;
              entry.first_edge = assembly_first_edge;
              entry.number = windows_accepted;
@@ -282,7 +282,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
              expected.push_back(entry);
              accept_edges.push_back(assembly_first_edge);
              windows_accepted++;
-@@ -495,10 +656,13 @@
+@@ -538,10 +699,13 @@
          if (!output_started) begin
            output_started = 1;
            output_first_edge = edge_count;
@@ -297,7 +297,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
            end
            output_meta = out_meta;
            output_length = out_length;
-@@ -518,9 +682,18 @@
+@@ -561,9 +725,18 @@
              check_window();
              output_beats = 0;
              output_started = 0;
@@ -316,7 +316,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      end
  
      // drive the next ingress beat
-@@ -574,7 +747,7 @@
+@@ -617,7 +790,7 @@
      end
  
      // stall egress at random
@@ -325,7 +325,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    end
  
    // follow ring_rst_n and check the idle ring
-@@ -643,6 +816,8 @@
+@@ -704,6 +877,8 @@
      end
      if (output_beats != 0)
        fail("a partial output window is left");
@@ -334,7 +334,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    endtask
  
    // keep a few frames queued ahead of the driver
-@@ -657,6 +832,7 @@
+@@ -718,6 +893,7 @@
      logic [11:0] vrf;
      logic [2:0]  permitted;
      int          way;
@@ -342,7 +342,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    } instance_t;
  
    typedef struct {
-@@ -799,8 +975,33 @@
+@@ -860,8 +1036,33 @@
        fail($sformatf("status %0d counter reads %0d with status %b, expected %0d to %0d", code, value, status, low, high));
    endtask
  
@@ -377,7 +377,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      instance_t item;
      key_t key;
      way_entry_t way_entry;
-@@ -829,9 +1030,10 @@
+@@ -890,9 +1091,10 @@
        end
        item.vrf = 12'(random_word());
        item.permitted = i < 2 || chance(60) ? 3'b111 : 3'(random_range(1, 7));
@@ -389,7 +389,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      end
  
      // templates, the last one left invalid
-@@ -867,12 +1069,51 @@
+@@ -928,12 +1130,51 @@
               template_indices.size(), keys.size());
    endtask
  
@@ -441,7 +441,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      packet = basic_packet();
      packet.vlan_tags = random_range(0, 2);
      packet.ipv6_outer = chance(25);
-@@ -940,9 +1181,9 @@
+@@ -1001,9 +1242,9 @@
    endtask
  
    task automatic print_histogram();
@@ -452,23 +452,24 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
 +             status_seen[4], status_seen[5], status_seen[6], drops_seen);
    endtask
  
-   // start from reset
-@@ -1122,7 +1363,14 @@
+   // start from both resets, each at its minimum length
+@@ -1197,8 +1438,14 @@
    endtask
  
    task automatic after_core_reset(int code_of_first);
 +    logic [31:0] value;
 +    logic [3:0] status;
      wait_clear();
+-    wait_cycles(1);
 +
 +    // the first command after the clear reads the drop counter
 +    read_register(23, value, status);
 +    if (status !== 4'b0010 || value !== 32'h0)
 +      fail($sformatf("drop counter reads %0d with status %b as the first command after the clear", value, status));
+     if (!first_ready_took_beat)
+       fail("no beat was taken at the edge at which in_ready rose after the table clear");
      wait_idle();
-     if (observed_count[code_of_first] != 1)
-       fail($sformatf("first window after reset ended with another status than %0d", code_of_first));
-@@ -1145,7 +1393,10 @@
+@@ -1422,7 +1669,10 @@
      result = predict(window);
      if (result.status != 3'(code))
        fail($sformatf("case %s: model gives status %0d, not %0d", name, result.status, code));
@@ -480,7 +481,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      send_window(window, beats);
    endtask
  
-@@ -1228,6 +1479,64 @@
+@@ -1505,6 +1755,64 @@
        fail($sformatf("throughput %0.1f Mpps is below 125", mpps));
      if (latency_max > 26)
        fail($sformatf("lane latency reached %0d cycles, above 26", latency_max));
@@ -545,7 +546,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    endtask
  
    task automatic test_random();
-@@ -1238,14 +1547,18 @@
+@@ -1515,14 +1823,18 @@
      lookup_max_latency = 9;
      if (seed % 2 == 0)
        framing_fault_percent = 4;
@@ -566,7 +567,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    endtask
  
    task automatic test_status();
-@@ -1373,6 +1686,7 @@
+@@ -1650,6 +1962,7 @@
      send_window(build_window(packet, random_word()), 11);
      directed("window after a long one", packet, 0);
      wait_idle();
@@ -574,7 +575,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
  
      // counters and registers
      for (int code = 0; code < 7; code++) begin
-@@ -1380,13 +1694,122 @@
+@@ -1657,13 +1970,122 @@
        if (status_seen[code] == 0)
          fail($sformatf("no window ended with status %0d", code));
      end
@@ -699,7 +700,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      bit ack;
      bit returned;
      bit saw_busy;
-@@ -1481,6 +1904,7 @@
+@@ -1758,6 +2180,7 @@
      item.vrf = 12'(random_word());
      item.permitted = 3'b111;
      item.way = way;
@@ -707,7 +708,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      instances.push_back(item);
      write_entry(way, set, {64'h0, pack_instance_entry(1, item.id, item.vrf, item.permitted, 8'(random_word()))});
      for (int protocol = 1; protocol <= 3; protocol++) begin
-@@ -1564,7 +1988,8 @@
+@@ -1841,7 +2264,8 @@
      lookup_stall_percent = 10;
      lookup_min_latency = 2;
      lookup_max_latency = 9;
@@ -717,7 +718,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      traffic_done = 0;
      changes = 0;
      fork
-@@ -1585,11 +2010,13 @@
+@@ -1862,11 +2286,13 @@
              number = random_range(0, instances.size() - 1);
              set = fold_instance(instances[number].id);
              entry = latest().model.instance_way[instances[number].way][set];
@@ -733,7 +734,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
              endcase
              write_entry(instances[number].way, set, {64'h0, entry});
              check_entry(instances[number].way, set);
-@@ -1605,7 +2032,11 @@
+@@ -1882,7 +2308,11 @@
          end
        end
      join
@@ -746,7 +747,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      ingress_gap_percent = 0;
      egress_stall_percent = 0;
      neighbour_sets();
-@@ -1624,7 +2055,8 @@
+@@ -1901,7 +2331,8 @@
      egress_stall_percent = 10;
      lookup_min_latency = 3;
      lookup_max_latency = 9;
@@ -756,7 +757,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      traffic_done = 0;
      changes = 0;
      fork
-@@ -1645,6 +2077,10 @@
+@@ -1922,6 +2353,10 @@
            if (changes % 2 == 0) begin
              write_port(0, latest().model.vxlan_gpe_port == 16'd4790 ? 16'd4789 : 16'd4790);
              check_port(0, latest().model.vxlan_gpe_port);
@@ -767,7 +768,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
            end else begin
              write_port(1, latest().model.lisp_gpe_port == 16'd4341 ? 16'd4342 : 16'd4341);
              check_port(1, latest().model.lisp_gpe_port);
-@@ -1654,7 +2090,10 @@
+@@ -1931,7 +2366,10 @@
          end
        end
      join
@@ -779,7 +780,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    endtask
  
    task automatic test_counter();
-@@ -1699,19 +2138,192 @@
+@@ -1976,19 +2414,192 @@
      join
      check_counter(1);
      $display("counter: %0d reads, final count %0d", reads, observed_count[1]);
@@ -973,9 +974,9 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
 +      if (drops_counted == 0)
 +        fail("no drop counted before rst_n");
        $display("reset_ingress: rst_n falls after ingress beat %0d", beat);
-       pulse_core_reset(40);
+       pulse_core_reset(rst_n_cycles);
        ingress_gap_percent = 0;
-@@ -1732,10 +2344,21 @@
+@@ -2012,10 +2623,21 @@
        egress_stall_percent = beat % 2 == 0 ? 0 : 40;
        load_population(2, 2, 1);
        target = 200 + beat;
@@ -997,7 +998,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
        for (int i = 0; i < 6; i++)
          send_packet(rewrite_packet(i % 2, 1 + i % 3));
        wait_egress_beat(windows_checked + 1, beat);
-@@ -1890,7 +2513,8 @@
+@@ -2238,7 +2860,8 @@
      egress_stall_percent = 10;
      lookup_min_latency = 2;
      lookup_max_latency = 9;
@@ -1005,9 +1006,9 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
 +    drop_traffic_percent = 15;
 +    load_population(6, 4, 2, 50);
      traffic_done = 0;
-     old_entry = '0;
      fork
-@@ -1903,11 +2527,16 @@
+       begin
+@@ -2250,11 +2873,16 @@
          // ring_rst_n alone in mid-traffic
          for (int i = 0; i < 3; i++) begin
            wait_cycles(random_range(50, 300));
@@ -1017,25 +1018,25 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
 +          wait_cycles(random_range(8, 24));
 +          $display("reset_ring: ring_rst_n in mid-traffic, %0d windows checked, %0d dropped", windows_checked,
 +                   drops_counted);
-           pulse_ring_reset(6);
+           pulse_ring_reset(ring_rst_n_cycles);
            check_ring_restart();
            check_counter(0);
            check_counter(1);
 +          check_drop_counter();
          end
  
-         // at each clk cycle of a command crossing
-@@ -1946,6 +2575,9 @@
+         // at each clk cycle of a write crossing, then of a read crossing
+@@ -2309,6 +2937,9 @@
      join
      for (int code = 0; code < 7; code++)
        check_counter(code);
 +    check_drop_counter();
 +    if (drops_seen == 0)
 +      fail("no window was dropped");
+     random_start("reset_ring", 0, 1);
    endtask
  
-   task automatic test_reset_both();
-@@ -2010,10 +2642,9 @@
+@@ -2415,10 +3046,9 @@
  
    // watchdog
    initial begin

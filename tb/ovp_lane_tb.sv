@@ -4,8 +4,9 @@ module ovp_lane_tb;
   import ovp_map_cache_model::*;
   import ovp_lane_model::*;
 
+  // 100 fs, so that the 454.5 ps half period of a 0.909 ns clk is exact
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 100fs;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -13,8 +14,12 @@ module ovp_lane_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
   real  period_ns = 1.0;
-  real  ring_period_ns = 10.0;
-  real  ring_phase_ns = 0.25;
+
+  // ring_clk 0.3% slow, so that its edges drift across clk
+  real  ring_period_ns = 10.03;
+  real  ring_phase_ns = 0.2533;
+  int   rst_n_cycles = 40;
+  int   ring_rst_n_cycles = 6;
 
   // design ports
   logic [2:0]   node_number = 3'd1;
@@ -172,6 +177,7 @@ module ovp_lane_tb;
   longint      rise_edge = 0;
   int          core_resets = 0;
   bit          in_ready_seen = 0;
+  bit          first_ready_took_beat = 0;
   frame_t      frame;
   bit          frame_active = 0;
   int          beats_sent = 0;
@@ -214,6 +220,28 @@ module ovp_lane_tb;
   longint      ring_rise_edge = 0;
   bit          ring_monitor_on = 0;
   logic [7:0]  ring_side_addresses [4] = '{8'h01, 8'h02, 8'h08, 8'h10};
+  real         ring_release_time = 0.0;
+  real         clk_period_seen = 1.0;
+  real         last_clk_time = 0.0;
+
+  // rst_n against ring_clk, as the 1st ring edge after each change
+  typedef enum int {COMMAND_CUT, COMMAND_ABORTED, COMMAND_EITHER, COMMAND_DONE} command_rule_t;
+  logic          previous_rst_n_at_ring = 1'b0;
+  longint        core_fall_ring_edge = 1;
+  longint        core_rise_ring_edge = 0;
+  longint        command_edge = 0;
+  int            command_after = 0;
+  command_rule_t command_rule = COMMAND_DONE;
+
+  // random traffic and ring activity around a reset
+  localparam int SCRATCH_INDEX = 240;
+  bit          traffic_stop = 0;
+  bit          activity_stop = 0;
+  bit          activity_done = 1;
+  logic [127:0] scratch_value = '0;
+  logic [127:0] scratch_pending = '0;
+  bit          scratch_pending_valid = 0;
+  int          activity_commands = 0;
 
   // draw from the bench's own generator, so a seed repeats its stimulus
   function automatic int unsigned random_word();
@@ -257,6 +285,18 @@ module ovp_lane_tb;
       #(ring_period_ns / 2.0);
     end
   end
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - last_clk_time;
+    last_clk_time = $realtime;
+  end
+
+  // the longer of a count of cycles and a time, in whole cycles of the clock that times the pulse
+  function automatic int minimum_cycles(int cycles, real time_ns, real clock_ns);
+    int from_time;
+    from_time = int'($ceil(time_ns / clock_ns - 1.0e-9));
+    return from_time > cycles ? from_time : cycles;
+  endfunction
 
   // reset windows, counted in rising edges of clk
   function automatic bit core_in_reset();
@@ -400,6 +440,7 @@ module ovp_lane_tb;
     if (rst_n === 1'b1 && previous_rst_n !== 1'b1) begin
       rise_edge = edge_count;
       in_ready_seen = 0;
+      first_ready_took_beat = 0;
     end
     previous_rst_n = rst_n;
     last_ingress_beat = -1;
@@ -414,6 +455,8 @@ module ovp_lane_tb;
         if (out_valid !== 1'b0)
           fail("out_valid is not 0 during reset or the table clear");
       end
+      if (in_ready === 1'b1 && !in_ready_seen)
+        first_ready_took_beat = in_valid === 1'b1;
       if (in_ready === 1'b1)
         in_ready_seen = 1;
       if (rst_n === 1'b1 && edge_count == rise_edge + 300 && !in_ready_seen)
@@ -589,6 +632,24 @@ module ovp_lane_tb;
         && ring_edge_count >= ring_fall_edge + 4
         && (ring_rst_n !== 1'b1 || ring_edge_count <= ring_rise_edge + 3))
       fail("ring_out_valid is not 0 during ring_rst_n");
+
+    // place each COMMAND write against the last change of rst_n
+    if (rst_n === 1'b0 && previous_rst_n_at_ring === 1'b1)
+      core_fall_ring_edge = ring_edge_count;
+    if (rst_n === 1'b1 && previous_rst_n_at_ring !== 1'b1)
+      core_rise_ring_edge = ring_edge_count;
+    previous_rst_n_at_ring = rst_n;
+    if (ring_in_valid === 1'b1 && ring_in_write === 1'b1 && ring_in_node === node_number
+        && ring_in_address === 8'h01) begin
+      command_edge = ring_edge_count;
+      if (rst_n !== 1'b1) begin
+        command_after = int'(ring_edge_count - core_fall_ring_edge + 1);
+        command_rule = command_after <= 3 ? COMMAND_CUT : COMMAND_ABORTED;
+      end else begin
+        command_after = int'(ring_edge_count - core_rise_ring_edge + 1);
+        command_rule = command_after <= 4 ? COMMAND_EITHER : COMMAND_DONE;
+      end
+    end
   end
 
   // traffic
@@ -945,16 +1006,21 @@ module ovp_lane_tb;
              status_seen[4], status_seen[5], status_seen[6]);
   endtask
 
-  // start from reset
+  // start from both resets, each at its minimum length
   task automatic power_up();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    wait_cycles(50);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    wait_cycles(3);
-    rst_n = 1'b1;
-    monitors_on = 1;
+    fork
+      begin
+        repeat (rst_n_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        monitors_on = 1;
+      end
+      begin
+        #(real'(ring_rst_n_cycles) * ring_period_ns);
+        ring_rst_n = 1'b1;
+      end
+    join
     repeat (5) @(posedge ring_clk);
     ring.flush();
     ring.stray_words = 0;
@@ -1085,35 +1151,44 @@ module ovp_lane_tb;
       fail($sformatf("egress beat %0d of window %0d never came", beat, window_number));
   endtask
 
-  // hold rst_n for a number of clk edges, starting between edges
+  // Hold rst_n for whole clk cycles. Call it at a falling edge of clk, so that neither end meets an edge.
   task automatic pulse_core_reset(int cycles);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
-  // hold ring_rst_n for a number of ring_clk edges, releasing just after the last
-  task automatic pulse_ring_reset(int edges);
+  // hold ring_rst_n for whole ring_clk cycles from wherever it falls
+  task automatic pulse_ring_reset(int cycles);
     ring_rst_n = 1'b0;
-    repeat (edges) @(posedge ring_clk);
-    @(negedge clk);
+    #(real'(cycles) * ring_period_ns);
     ring_rst_n = 1'b1;
+    ring_release_time = $realtime;
   endtask
 
-  // a word sent in the first cycle after release is lost, one after four cycles is served
+  // wait for the ring edge before the first cycle in which the master may send after ring_rst_n
+  task automatic wait_ring_send_allowed();
+    while ($realtime + ring_period_ns / 2.0 < ring_release_time + 4.0 * ring_period_ns - 0.0005)
+      @(posedge ring_clk);
+  endtask
+
+  // Call at the release of ring_rst_n. A word sent in the first cycle after it is lost, and one sent in
+  // the first cycle at which the master may send again is served.
   task automatic check_ring_restart();
     bit returned;
     bit ack;
     logic [31:0] value;
     ring.flush();
     ring.post(1'b1, node_number, 8'h08, 32'h5A5A_A5A5);
+    wait_ring_send_allowed();
+    ring.post(1'b0, node_number, 8'h00, 32'h0);
     ring.collect(returned, ack, value);
     if (returned)
       fail("a ring word sent in the first cycle after ring_rst_n was not lost");
-    ring.flush();
-    ring.access_word(1'b0, node_number, 8'h00, 32'h0, returned, ack, value);
+    ring.collect(returned, ack, value);
     if (!returned || !ack || value[2:0] !== node_number || value[11:8] !== 4'd1)
-      fail($sformatf("INFO after ring_rst_n: returned %0b ack %0b data %h", returned, ack, value));
+      fail($sformatf("INFO sent four ring_clk cycles after ring_rst_n: returned %0b ack %0b data %h", returned,
+                     ack, value));
     foreach (ring_side_addresses[i]) begin
       read_ring_register(ring_side_addresses[i], value);
       if (value !== 32'h0)
@@ -1123,11 +1198,213 @@ module ovp_lane_tb;
 
   task automatic after_core_reset(int code_of_first);
     wait_clear();
+    wait_cycles(1);
+    if (!first_ready_took_beat)
+      fail("no beat was taken at the edge at which in_ready rose after the table clear");
     wait_idle();
     if (observed_count[code_of_first] != 1)
       fail($sformatf("first window after reset ended with another status than %0d", code_of_first));
     check_counter(code_of_first);
     check_port(0, 16'd4790);
+  endtask
+
+  // A later fall of rst_n cuts a command in flight, or clears what it wrote.
+  function automatic command_rule_t settled_rule(longint taken_edge, command_rule_t rule);
+    return core_fall_ring_edge > taken_edge ? COMMAND_CUT : rule;
+  endfunction
+
+  // Check how a command ended against the rule for the ring edge that took it, and whether its write is
+  // seen once the table clear has ended.
+  task automatic check_command_end(string name, command_rule_t rule, int after, logic [3:0] status,
+                                   bit written, bit neither = 0);
+    string place;
+    bit good;
+    place = rule == COMMAND_CUT || rule == COMMAND_ABORTED ? "falls" : "rises";
+    case (rule)
+      COMMAND_CUT: good = (status === 4'b0010 || status === 4'b0100) && !written;
+      COMMAND_ABORTED: good = status === 4'b0100 && !written;
+      COMMAND_EITHER: good = (status === 4'b0100 && !written) || (status === 4'b0010 && written);
+      default: good = status === 4'b0010 && written;
+    endcase
+    if (!good || neither)
+      fail($sformatf("%s at ring edge %0d after rst_n %s ends with status %b, %s", name, after, place, status,
+                     neither ? "its entry reads neither cleared nor new" : written ? "its write seen" : "its write not seen"));
+  endtask
+
+  // Count the ring edges from the one that takes COMMAND to the first at which STATUS reads idle.
+  task automatic command_length(logic [3:0] opcode, logic [7:0] index, output int edges);
+    bit returned;
+    bit ack;
+    logic [31:0] value;
+    @(posedge ring_clk);
+    ring.post(1'b1, node_number, 8'h01, command_word(opcode, 4'd2, index));
+    for (int k = 0; k < 12; k++)
+      ring.post(1'b0, node_number, 8'h02, 32'h0);
+    ring.collect(returned, ack, value);
+    edges = 0;
+    for (int k = 1; k <= 12; k++) begin
+      ring.collect(returned, ack, value);
+      if (edges == 0 && ack && value[0] === 1'b0)
+        edges = k;
+    end
+    if (edges == 0) begin
+      fail("a command did not end within 12 ring_clk cycles");
+      edges = 12;
+    end
+  endtask
+
+  // clk cycles from the ring edge that takes COMMAND to one ring cycle past the command's end
+  function automatic int crossing_cycles(int edges);
+    return int'($ceil(real'(edges + 1) * ring_period_ns / period_ns));
+  endfunction
+
+  task automatic activity_wait(bit write, logic [127:0] data);
+    bit ack;
+    logic [31:0] value;
+    for (int poll = 0; poll < 200 && !activity_stop; poll++) begin
+      ring.access(1'b0, node_number, 8'h02, 32'h0, ack, value);
+      if (ack && value[0] === 1'b0) begin
+        if (write && value[3:0] === 4'b0010)
+          scratch_value = data;
+        if (write)
+          scratch_pending_valid = 0;
+        return;
+      end
+    end
+  endtask
+
+  // Ring words and commands at random, one word at a time, until activity_stop. Writes go to a template
+  // entry that no window uses, and scratch_value and scratch_pending follow what it can hold.
+  task automatic ring_activity();
+    bit ack;
+    bit staged;
+    logic [31:0] request;
+    logic [31:0] value;
+    logic [127:0] data;
+    activity_done = 0;
+    while (!activity_stop) begin
+      case (random_range(0, 3))
+        0: begin
+          data = random_wide();
+          staged = 1;
+          for (int word = 0; word < 4 && staged && !activity_stop; word++) begin
+            ring.access(1'b1, node_number, 8'h08 + 8'(word), data[32*word +: 32], ack, value);
+            staged = ack;
+          end
+          if (staged && !activity_stop) begin
+            ring.access(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(SCRATCH_INDEX)), ack, value);
+            if (ack) begin
+              scratch_pending = data;
+              scratch_pending_valid = 1;
+              activity_commands++;
+              activity_wait(1, data);
+            end
+          end
+        end
+        1, 2: begin
+          if (random_range(0, 1) == 0)
+            request = command_word(4'd2, 4'd2, 8'(SCRATCH_INDEX));
+          else
+            request = command_word(4'd4, 4'd0, 8'(random_range(16, 22)));
+          ring.access(1'b1, node_number, 8'h01, request, ack, value);
+          if (ack) begin
+            activity_commands++;
+            activity_wait(0, '0);
+            if (!activity_stop)
+              ring.access(1'b0, node_number, 8'h10 + 8'(random_range(0, 3)), 32'h0, ack, value);
+          end
+        end
+        default: begin
+          for (int k = random_range(1, 3); k > 0 && !activity_stop; k--)
+            ring.access(1'b0, node_number, ring_side_addresses[random_range(0, 3)], 32'h0, ack, value);
+        end
+      endcase
+      if (!activity_stop)
+        repeat (random_range(0, 3)) @(posedge ring_clk);
+    end
+    activity_done = 1;
+  endtask
+
+  // A reset at a seed-chosen time into random traffic and ring activity, so that queues, pipelines and the
+  // command handshake are caught in whatever state they are in.
+  task automatic random_start(string name, bit core_reset, bit ring_reset);
+    int start_cycles;
+    int gap;
+    int stall;
+    logic [3:0] status;
+    logic [127:0] data;
+    bit saw_busy;
+    gap = ingress_gap_percent;
+    stall = egress_stall_percent;
+    read_entry(2, SCRATCH_INDEX, scratch_value, status);
+    scratch_pending_valid = 0;
+    activity_commands = 0;
+    start_cycles = random_range(200, 1500);
+    ingress_gap_percent = 15;
+    egress_stall_percent = 15;
+    traffic_stop = 0;
+    activity_stop = 0;
+    fork
+      begin
+        while (!traffic_stop) begin
+          keep_fed(4);
+          if (!traffic_stop)
+            send_packet(random_packet());
+        end
+      end
+      ring_activity();
+      begin
+        wait_cycles(start_cycles);
+        $display("%s: %s after %0d cycles of random traffic and ring activity, %0d windows checked, %0d ring commands",
+                 name, core_reset && ring_reset ? "both resets" : core_reset ? "rst_n" : "ring_rst_n", start_cycles,
+                 windows_checked, activity_commands);
+        activity_stop = 1;
+        if (core_reset) begin
+          traffic_stop = 1;
+          ingress_gap_percent = 0;
+        end
+        fork
+          begin
+            if (core_reset) begin
+              pulse_core_reset(rst_n_cycles);
+              send_packet(rewrite_packet(0, 1));
+            end
+          end
+          begin
+            if (ring_reset) begin
+              pulse_ring_reset(ring_rst_n_cycles);
+              if (!activity_done)
+                fail("ring activity still running at the release of ring_rst_n");
+              check_ring_restart();
+            end
+          end
+        join
+        if (!core_reset) begin
+          wait_cycles(random_range(50, 400));
+          traffic_stop = 1;
+        end
+      end
+    join
+    ingress_gap_percent = gap;
+    egress_stall_percent = stall;
+
+    // what the command in flight left
+    if (core_reset) begin
+      poll_status(status, saw_busy);
+      if (!ring_reset && status !== 4'b0010 && status !== 4'b0100)
+        fail($sformatf("%s: command cut by rst_n ends with status %b", name, status));
+      after_core_reset(2);
+      read_entry(2, SCRATCH_INDEX, data, status);
+      if (status !== 4'b0010 || data !== 128'h0)
+        fail($sformatf("%s: scratch entry reads %h with status %b after the clear", name, data, status));
+    end else begin
+      wait_idle();
+      read_entry(2, SCRATCH_INDEX, data, status);
+      if (status !== 4'b0010 || (data !== scratch_value && !(scratch_pending_valid && data === scratch_pending)))
+        fail($sformatf("%s: scratch entry reads %h with status %b, neither old nor new", name, data, status));
+      for (int code = 0; code < 7; code++)
+        check_counter(code);
+    end
   endtask
 
   // directed cases check the bench's own intent against the model
@@ -1713,7 +1990,7 @@ module ovp_lane_tb;
         send_packet(beat % 3 == 0 ? random_packet() : rewrite_packet(0, 1 + i % 3));
       wait_ingress_beat(windows_accepted + 2, beat);
       $display("reset_ingress: rst_n falls after ingress beat %0d", beat);
-      pulse_core_reset(40);
+      pulse_core_reset(rst_n_cycles);
       ingress_gap_percent = 0;
       send_packet(rewrite_packet(0, 1));
       after_core_reset(2);
@@ -1728,6 +2005,9 @@ module ovp_lane_tb;
     bit returned;
     logic [31:0] value;
     int target;
+    real release_time;
+    command_rule_t rule;
+    int after;
     for (int beat = 0; beat < 8; beat++) begin
       egress_stall_percent = beat % 2 == 0 ? 0 : 40;
       load_population(2, 2, 1);
@@ -1740,57 +2020,59 @@ module ovp_lane_tb;
         send_packet(rewrite_packet(i % 2, 1 + i % 3));
       wait_egress_beat(windows_checked + 1, beat);
       $display("reset_egress: rst_n falls after egress beat %0d", beat);
-      rst_n = 1'b0;
 
-      // a command while rst_n is held ends as aborted
+      // A command while rst_n is held ends as aborted. The pulse runs past the minimum, so that the
+      // command is written between the 4th ring edge after the fall and the rise.
       if (beat == 1) begin
+        rst_n = 1'b0;
         repeat (6) @(posedge ring_clk);
         ring.access(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)), ack, value);
         poll_status(status, saw_busy);
         if (status !== 4'b0100)
           fail($sformatf("command during rst_n ends with status %b, expected aborted", status));
-        wait_cycles(40);
+        wait_cycles(rst_n_cycles);
+        rst_n = 1'b1;
+
+      // a command placed at the first ring edge after the rise
+      end else if (beat == 5) begin
+        release_time = $realtime + real'(rst_n_cycles) * clk_period_seen;
+        fork
+          pulse_core_reset(rst_n_cycles);
+          begin
+            @(posedge ring_clk);
+            while ($realtime + ring_period_ns < release_time)
+              @(posedge ring_clk);
+            begin_change(changed_model(2, target, entry));
+            ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)));
+          end
+        join
       end else begin
-        wait_cycles(40);
+        pulse_core_reset(rst_n_cycles);
       end
-      if (beat == 5) begin
-        @(posedge ring_clk);
-        @(negedge clk);
-      end
-      rst_n = 1'b1;
       send_packet(rewrite_packet(0, 1));
 
-      // One taken at the first ring edge after release still meets the ring side in reset, so it ends aborted.
-      if (beat == 5) begin
-        ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)));
+      // A command at the 1st to 4th ring edge after the rise ends aborted or waits for the clear and runs.
+      // The entry read after the clear must agree with the status.
+      if (beat == 3 || beat == 5) begin
+        if (beat == 3) begin
+          @(posedge ring_clk);
+          begin_change(changed_model(2, target, entry));
+          ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)));
+        end
         ring.collect(returned, ack, value);
         if (!ack)
-          fail("COMMAND at the first ring edge after rst_n not acknowledged");
-        poll_status(status, saw_busy);
-        $display("reset_egress: command at the first ring edge after rst_n ends with status %b", status);
-        if (status !== 4'b0100) begin
-          fail($sformatf("command at the first ring edge after rst_n ends with status %b, expected aborted", status));
-          begin_change(changed_model(2, target, entry));
-          end_change();
-        end
-      end
-
-      // A command in the first ring cycle after release ends inside the aborting
-      // interval, or waits for the clear and runs. Either is taken.
-      if (beat == 3) begin
-        @(posedge ring_clk);
-        begin_change(changed_model(2, target, entry));
-        ring.access(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'(target)), ack, value);
+          fail("COMMAND just after rst_n rose not acknowledged");
+        rule = command_rule;
+        after = command_after;
         poll_status(status, saw_busy);
         if (status === 4'b0100) begin
           void'(snapshots.pop_back());
           begin_change(changed_model(2, target, latest().model.template_table[target]));
         end
         end_change();
-        $display("reset_egress: command in the first ring cycle after rst_n ends with status %b", status);
-        if (status !== 4'b0100 && status !== 4'b0010)
-          fail($sformatf("command in the first ring cycle after rst_n ends with status %b", status));
-      end else if (beat != 5) begin
+        $display("reset_egress: command at ring edge %0d after rst_n rises ends with status %b", after, status);
+        check_command_end("command just after rst_n", rule, after, status, status === 4'b0010);
+      end else begin
 
         // one after the wait stays busy through the clear, then runs on the cleared table
         repeat (5) @(posedge ring_clk);
@@ -1812,66 +2094,130 @@ module ovp_lane_tb;
     end
   endtask
 
-  // rst_n alone at each clk cycle of a command crossing
+  // rst_n at each clk cycle of a write and of a read crossing, and the next command as soon as the cut one ends
   task automatic test_reset_crossing();
     logic [3:0] status;
+    logic [3:0] next_status;
     logic [127:0] entry;
     logic [127:0] data;
+    logic [127:0] read_back;
     bit saw_busy;
-    for (int delay = 0; delay < 36; delay++) begin
-      entry = random_wide() | 128'h1 << 127;
-      stage_words(entry, 4);
-      for (int i = 0; i < 3; i++)
-        send_packet(random_packet());
-      @(posedge ring_clk);
-      ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'd77));
-      @(posedge ring_clk);
-      @(posedge ring_clk);
-      repeat (delay) @(negedge clk);
-      pulse_core_reset(40);
-      send_packet(random_packet());
-      ring.flush();
-      poll_status(status, saw_busy);
-      wait_clear();
-      wait_idle();
-      read_entry(2, 77, data, status);
-      if (status !== 4'b0010)
-        fail($sformatf("read entry after the crossing ends with status %b", status));
-      if (data !== 128'h0 && data !== entry)
-        fail($sformatf("delay %0d: entry reads %h, neither cleared nor the new entry", delay, data));
-      if (delay % 6 == 0)
-        $display("reset_crossing: delay %0d cycles, entry %s", delay, data == 128'h0 ? "cleared" : "written");
+    bit ack;
+    bit returned;
+    logic [31:0] value;
+    longint next_edge;
+    command_rule_t next_rule;
+    int next_after;
+    int edges;
+    int span;
+    string kind;
+
+    for (int read = 0; read < 2; read++) begin
+      kind = read ? "read" : "write";
+      command_length(read ? 4'd2 : 4'd1, 8'd77, edges);
+      span = crossing_cycles(edges);
+      $display("reset_crossing: a %s command ends %0d ring edges after COMMAND, rst_n falls in each of %0d clk cycles",
+               kind, edges, span + 1);
+      for (int delay = 0; delay <= span; delay++) begin
+        entry = random_wide() | 128'h1 << 127;
+        if (read)
+          write_entry(2, 77, entry);
+        else
+          stage_words(entry, 4);
+        for (int i = 0; i < 3; i++)
+          send_packet(random_packet());
+        @(posedge ring_clk);
+        ring.post(1'b1, node_number, 8'h01, command_word(read ? 4'd2 : 4'd1, 4'd2, 8'd77));
+        @(posedge ring_clk);
+        repeat (delay + 1) @(negedge clk);
+        read_back = '0;
+        fork
+          begin
+            pulse_core_reset(rst_n_cycles);
+            send_packet(random_packet());
+          end
+          begin
+            ring.collect(returned, ack, value);
+            if (!ack)
+              fail("COMMAND to an idle node not acknowledged");
+            poll_status(status, saw_busy);
+            if (read && status === 4'b0010)
+              for (int word = 0; word < 4; word++) begin
+                read_ring_register(8'h10 + 8'(word), value);
+                read_back[32*word +: 32] = value;
+              end
+            ring.access(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'd78), ack, value);
+            next_edge = command_edge;
+            next_rule = command_rule;
+            next_after = command_after;
+            if (!ack)
+              fail("COMMAND after the cut command ended not acknowledged");
+            poll_status(next_status, saw_busy);
+          end
+        join
+        wait_clear();
+        wait_idle();
+
+        // the cut command never reaches the table after the clk side leaves reset
+        if (status !== 4'b0010 && status !== 4'b0100)
+          fail($sformatf("delay %0d: %s command cut by rst_n ends with status %b", delay, kind, status));
+        if (read && status === 4'b0010 && read_back !== entry)
+          fail($sformatf("delay %0d: read ends done with %h, not the entry before rst_n", delay, read_back));
+        read_entry(2, 77, data, status);
+        if (status !== 4'b0010)
+          fail($sformatf("read entry after the crossing ends with status %b", status));
+        if (data !== 128'h0)
+          fail($sformatf("delay %0d: entry reads %h after the clear, not cleared", delay, data));
+
+        // the next command ends on its own
+        next_rule = settled_rule(next_edge, next_rule);
+        read_entry(2, 78, data, status);
+        check_command_end("next command", next_rule, next_after, next_status, data === entry,
+                          status !== 4'b0010 || (data !== entry && data !== 128'h0));
+        if (delay % 6 == 0)
+          $display("reset_crossing: %s, delay %0d cycles, next command at ring edge %0d after rst_n %s ends with status %b",
+                   kind, delay, next_after, next_rule == COMMAND_CUT || next_rule == COMMAND_ABORTED ? "falls" : "rises",
+                   next_status);
+      end
     end
 
-    // A port write taken in the first ring cycle after rst_n falls is issued, but reaches the clk side in
-    // reset. It ends aborted, and the port keeps its reset value.
-    for (int lead = 2; lead < 10; lead += 3) begin
-      bit ack;
-      bit returned;
-      logic [31:0] value;
-      stage_words({112'h0, 16'd4789}, 1);
-      @(posedge ring_clk);
-      ring.post(1'b1, node_number, 8'h01, command_word(4'd3, 4'd0, 8'd0));
-      fork
-        begin
-          #(ring_period_ns - real'(lead) * period_ns);
-          pulse_core_reset(60);
-        end
-        begin
-          ring.collect(returned, ack, value);
-          if (!ack)
-            fail("COMMAND just after rst_n fell not acknowledged");
-          poll_status(status, saw_busy);
-        end
-      join
-      $display("reset_crossing: rst_n %0d cycles before a port write, status %b", lead, status);
-      if (status !== 4'b0100)
-        fail($sformatf("port write just after rst_n fell ends with status %b, expected aborted", status));
-      wait_clear();
-      check_port(0, 16'd4790);
+    // port writes taken at the 1st to 4th ring edge after rst_n falls
+    for (int after = 1; after <= 4; after++) begin
+      for (int lead = 0; lead < 9; lead += 4) begin
+        command_rule_t rule;
+        int taken;
+        stage_words({112'h0, 16'd4789}, 1);
+        @(posedge ring_clk);
+        fork
+          begin
+            repeat (lead + 1) @(negedge clk);
+            pulse_core_reset(rst_n_cycles);
+          end
+          begin
+            repeat (after - 1) @(posedge ring_clk);
+            ring.post(1'b1, node_number, 8'h01, command_word(4'd3, 4'd0, 8'd0));
+            ring.collect(returned, ack, value);
+            if (!ack)
+              fail("COMMAND just after rst_n fell not acknowledged");
+            rule = command_rule;
+            taken = command_after;
+            poll_status(status, saw_busy);
+          end
+        join
+        wait_clear();
+        read_register(0, value, next_status);
+        $display("reset_crossing: port write at ring edge %0d after rst_n %s, status %b, port reads %0d", taken,
+                 rule == COMMAND_CUT || rule == COMMAND_ABORTED ? "falls" : "rises", status, value);
+        check_command_end("port write", rule, taken, status, value === 32'd4789,
+                          next_status !== 4'b0010 || (value !== 32'd4789 && value !== 32'd4790));
+        if (value === 32'd4789)
+          write_port(0, 16'd4790);
+        check_port(0, 16'd4790);
+      end
     end
 
     load_population(2, 2, 1);
+    random_start("reset_crossing", 1, 0);
     random_traffic(40);
     wait_idle();
   endtask
@@ -1880,11 +2226,13 @@ module ovp_lane_tb;
     logic [3:0] status;
     logic [127:0] entry;
     logic [127:0] old_entry;
+    logic [127:0] other_entry;
     logic [127:0] data;
     bit traffic_done;
-    bit saw_busy;
     logic [255:0] read_data;
     int iteration;
+    int edges;
+    int span;
 
     ingress_gap_percent = 10;
     egress_stall_percent = 10;
@@ -1892,7 +2240,6 @@ module ovp_lane_tb;
     lookup_max_latency = 9;
     load_population(6, 4, 2);
     traffic_done = 0;
-    old_entry = '0;
     fork
       begin
         random_traffic(1500);
@@ -1904,48 +2251,65 @@ module ovp_lane_tb;
         for (int i = 0; i < 3; i++) begin
           wait_cycles(random_range(50, 300));
           $display("reset_ring: ring_rst_n in mid-traffic, %0d windows checked", windows_checked);
-          pulse_ring_reset(6);
+          pulse_ring_reset(ring_rst_n_cycles);
           check_ring_restart();
           check_counter(0);
           check_counter(1);
         end
 
-        // at each clk cycle of a command crossing
+        // at each clk cycle of a write crossing, then of a read crossing
         iteration = 0;
-        for (int delay = 0; delay < 45; delay += 2) begin
-          entry = random_wide() | 128'h1 << 127;
-          stage_words(entry, 4);
-          @(posedge ring_clk);
-          ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'd250));
-          @(posedge ring_clk);
-          @(posedge ring_clk);
-          repeat (delay) @(negedge clk);
-          pulse_ring_reset(6);
-          repeat (5) @(posedge ring_clk);
-          ring.flush();
-          read_ring_register(8'h02, data[31:0]);
-          if (data[31:0] !== 32'h0)
-            fail($sformatf("STATUS reads %h after ring_rst_n", data[31:0]));
-          read_entry(2, 250, data, status);
-          if (status !== 4'b0010 || (data !== old_entry && data !== entry))
-            fail($sformatf("delay %0d: entry reads %h (status %b), neither old nor new", delay, data, status));
-          if (delay % 10 == 0)
-            $display("reset_ring: delay %0d cycles, entry %s", delay, data === entry ? "written" : "unchanged");
-          old_entry = data;
-          if (iteration % 4 == 0) begin
-            entry = random_wide();
-            ring_command(4'd1, 4'd2, 8'd250, {128'h0, entry}, 4, status, read_data);
+        other_entry = random_wide();
+        ring_command(4'd1, 4'd2, 8'd251, {128'h0, other_entry}, 4, status, read_data);
+        for (int read = 0; read < 2; read++) begin
+          command_length(read ? 4'd2 : 4'd1, 8'd250, edges);
+          span = crossing_cycles(edges);
+          $display("reset_ring: a %s command ends %0d ring edges after COMMAND, ring_rst_n falls in each of %0d clk cycles",
+                   read ? "read" : "write", edges, span + 1);
+          read_entry(2, 250, old_entry, status);
+          for (int delay = 0; delay <= span; delay++) begin
+            entry = random_wide() | 128'h1 << 127;
+            if (!read)
+              stage_words(entry, 4);
+            @(posedge ring_clk);
+            ring.post(1'b1, node_number, 8'h01, command_word(read ? 4'd2 : 4'd1, 4'd2, 8'd250));
+            @(posedge ring_clk);
+            repeat (delay + 1) @(negedge clk);
+            pulse_ring_reset(ring_rst_n_cycles);
+            check_ring_restart();
+            if (read) begin
+
+              // no read data of the cut command comes back for the next one
+              read_entry(2, 251, data, status);
+              if (status !== 4'b0010 || data !== other_entry)
+                fail($sformatf("delay %0d: read entry after a cut read gives %h (status %b), expected %h", delay,
+                               data, status, other_entry));
+              if (delay % 10 == 0)
+                $display("reset_ring: read, delay %0d cycles", delay);
+              continue;
+            end
             read_entry(2, 250, data, status);
-            if (data !== entry)
-              fail("the first command after ring_rst_n did not write its entry");
+            if (status !== 4'b0010 || (data !== old_entry && data !== entry))
+              fail($sformatf("delay %0d: entry reads %h (status %b), neither old nor new", delay, data, status));
+            if (delay % 10 == 0)
+              $display("reset_ring: write, delay %0d cycles, entry %s", delay, data === entry ? "written" : "unchanged");
             old_entry = data;
+            if (iteration % 4 == 0) begin
+              entry = random_wide();
+              ring_command(4'd1, 4'd2, 8'd250, {128'h0, entry}, 4, status, read_data);
+              read_entry(2, 250, data, status);
+              if (data !== entry)
+                fail("the first command after ring_rst_n did not write its entry");
+              old_entry = data;
+            end
+            iteration++;
           end
-          iteration++;
         end
       end
     join
     for (int code = 0; code < 7; code++)
       check_counter(code);
+    random_start("reset_ring", 0, 1);
   endtask
 
   task automatic test_reset_both();
@@ -1954,28 +2318,33 @@ module ovp_lane_tb;
     logic [127:0] data;
     logic [255:0] read_data;
     bit saw_busy;
-    for (int delay = 0; delay < 40; delay += 4) begin
+    int edges;
+    int span;
+
+    // in mid-traffic and a command crossing
+    for (int round = 0; round < 4; round++) begin
+      int delay;
       load_population(2, 2, 1);
       entry = random_wide() | 128'h1 << 127;
       stage_words(entry, 4);
       for (int i = 0; i < 4; i++)
         send_packet(rewrite_packet(0, 1 + i % 3));
-      wait_ingress_beat(windows_accepted + 1, delay % 8);
+      wait_ingress_beat(windows_accepted + 1, 2 * round + 1);
+      delay = random_range(0, 40);
       @(posedge ring_clk);
       ring.post(1'b1, node_number, 8'h01, command_word(4'd1, 4'd2, 8'd99));
       @(posedge ring_clk);
-      @(posedge ring_clk);
-      repeat (delay) @(negedge clk);
-      $display("reset_both: both resets %0d cycles into a command crossing", delay);
+      repeat (delay + 1) @(negedge clk);
+      $display("reset_both: both resets %0d cycles into a command crossing, in mid-traffic", delay);
 
       // both at their minimum lengths, each released on its own
       fork
         begin
-          pulse_core_reset(40);
+          pulse_core_reset(rst_n_cycles);
           send_packet(rewrite_packet(0, 1));
         end
         begin
-          pulse_ring_reset(6);
+          pulse_ring_reset(ring_rst_n_cycles);
           check_ring_restart();
         end
       join
@@ -1989,6 +2358,42 @@ module ovp_lane_tb;
       if (data !== entry)
         fail("the first command after both resets did not write its entry");
     end
+
+    // at each clk cycle of a write crossing, then of a read crossing
+    for (int read = 0; read < 2; read++) begin
+      command_length(read ? 4'd2 : 4'd1, 8'd99, edges);
+      span = crossing_cycles(edges);
+      $display("reset_both: a %s command ends %0d ring edges after COMMAND, both resets fall in each of %0d clk cycles",
+               read ? "read" : "write", edges, span + 1);
+      for (int delay = 0; delay <= span; delay++) begin
+        entry = random_wide() | 128'h1 << 127;
+        if (read)
+          ring_command(4'd1, 4'd2, 8'd99, {128'h0, entry}, 4, status, read_data);
+        else
+          stage_words(entry, 4);
+        @(posedge ring_clk);
+        ring.post(1'b1, node_number, 8'h01, command_word(read ? 4'd2 : 4'd1, 4'd2, 8'd99));
+        @(posedge ring_clk);
+        repeat (delay + 1) @(negedge clk);
+        fork
+          pulse_core_reset(rst_n_cycles);
+          begin
+            pulse_ring_reset(ring_rst_n_cycles);
+            check_ring_restart();
+          end
+        join
+        wait_clear();
+        read_entry(2, 99, data, status);
+        if (status !== 4'b0010 || data !== 128'h0)
+          fail($sformatf("delay %0d: entry reads %h with status %b after both resets, expected cleared", delay,
+                         data, status));
+        if (delay % 10 == 0)
+          $display("reset_both: %s, delay %0d cycles", read ? "read" : "write", delay);
+      end
+    end
+
+    load_population(2, 2, 1);
+    random_start("reset_both", 1, 1);
   endtask
 
   task automatic run_test();
@@ -2020,6 +2425,7 @@ module ovp_lane_tb;
   end
 
   initial begin
+    $timeformat(-12, 0, "", 0);
     for (int code = 0; code < 8; code++) begin
       observed_count[code] = 0;
       status_seen[code] = 0;
@@ -2030,7 +2436,9 @@ module ovp_lane_tb;
     random_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
     if (random_state == 0)
       random_state = 1;
-    ring_phase_ns = 0.25 + 0.1 * real'(random_range(0, 4));
+    // Start ring_clk 0.3 ps off the 0.5 ps grid of clk's edges at 1.0 and 0.909 ns. No ring edge then meets
+    // a clk edge, and a reset placed at a clk edge never races a ring edge.
+    ring_phase_ns = 0.2533 + 0.1 * real'(random_range(0, 4));
     node_number = 3'(random_range(1, 4));
     cache = new();
     begin
@@ -2047,8 +2455,19 @@ module ovp_lane_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    $display("test %s, seed %0d, node %0d, clk %0.3f ns, ring_clk %0.1f ns", test_name, seed, node_number,
+    $display("test %s, seed %0d, node %0d, clk %0.3f ns, ring_clk %0.2f ns", test_name, seed, node_number,
              period_ns, ring_period_ns);
+
+    // reset minimums at this run's periods
+    rst_n_cycles = minimum_cycles(40, 3.0 * ring_period_ns + 2.0 * period_ns, period_ns);
+    ring_rst_n_cycles = minimum_cycles(6, 4.0 * ring_period_ns + 2.0 * period_ns, ring_period_ns);
+    $display("minimum rst_n %0d clk cycles (%0.2f ns), minimum ring_rst_n %0d ring_clk cycles (%0.2f ns)",
+             rst_n_cycles, real'(rst_n_cycles) * period_ns, ring_rst_n_cycles,
+             real'(ring_rst_n_cycles) * ring_period_ns);
+    if ($value$plusargs("rst_n_cycles=%d", rst_n_cycles))
+      $display("rst_n held %0d clk cycles instead", rst_n_cycles);
+    if ($value$plusargs("ring_rst_n_cycles=%d", ring_rst_n_cycles))
+      $display("ring_rst_n held %0d ring_clk cycles instead", ring_rst_n_cycles);
 
     power_up();
     run_test();
