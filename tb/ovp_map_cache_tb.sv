@@ -82,9 +82,15 @@ module ovp_map_cache_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // Split the period into whole picoseconds, so that 0.909 ns runs at 0.909 ns rather than twice 0.455 ns.
   initial begin
+    real half_ns;
     void'($value$plusargs("period_ns=%f", clk_period));
-    forever #(clk_period / 2.0) clk = ~clk;
+    half_ns = real'(int'($floor(clk_period * 500.0 + 0.5))) / 1000.0;
+    forever begin
+      #(half_ns) clk = ~clk;
+      #(clk_period - half_ns) clk = ~clk;
+    end
   end
 
   // Run the ring clock 0.3% slow so that its edges drift across the core clock.
