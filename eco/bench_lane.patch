@@ -747,7 +747,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      ingress_gap_percent = 0;
      egress_stall_percent = 0;
      neighbour_sets();
-@@ -1901,7 +2331,8 @@
+@@ -1913,7 +2343,8 @@
      egress_stall_percent = 10;
      lookup_min_latency = 3;
      lookup_max_latency = 9;
@@ -757,7 +757,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      traffic_done = 0;
      changes = 0;
      fork
-@@ -1922,6 +2353,10 @@
+@@ -1934,6 +2365,10 @@
            if (changes % 2 == 0) begin
              write_port(0, latest().model.vxlan_gpe_port == 16'd4790 ? 16'd4789 : 16'd4790);
              check_port(0, latest().model.vxlan_gpe_port);
@@ -768,7 +768,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
            end else begin
              write_port(1, latest().model.lisp_gpe_port == 16'd4341 ? 16'd4342 : 16'd4341);
              check_port(1, latest().model.lisp_gpe_port);
-@@ -1931,7 +2366,10 @@
+@@ -1943,7 +2378,10 @@
          end
        end
      join
@@ -780,7 +780,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
    endtask
  
    task automatic test_counter();
-@@ -1976,19 +2414,192 @@
+@@ -1988,19 +2426,192 @@
      join
      check_counter(1);
      $display("counter: %0d reads, final count %0d", reads, observed_count[1]);
@@ -976,7 +976,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
        $display("reset_ingress: rst_n falls after ingress beat %0d", beat);
        pulse_core_reset(rst_n_cycles);
        ingress_gap_percent = 0;
-@@ -2012,10 +2623,21 @@
+@@ -2024,10 +2635,21 @@
        egress_stall_percent = beat % 2 == 0 ? 0 : 40;
        load_population(2, 2, 1);
        target = 200 + beat;
@@ -998,7 +998,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
        for (int i = 0; i < 6; i++)
          send_packet(rewrite_packet(i % 2, 1 + i % 3));
        wait_egress_beat(windows_checked + 1, beat);
-@@ -2238,7 +2860,8 @@
+@@ -2250,7 +2872,8 @@
      egress_stall_percent = 10;
      lookup_min_latency = 2;
      lookup_max_latency = 9;
@@ -1008,7 +1008,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      traffic_done = 0;
      fork
        begin
-@@ -2250,11 +2873,16 @@
+@@ -2262,11 +2885,16 @@
          // ring_rst_n alone in mid-traffic
          for (int i = 0; i < 3; i++) begin
            wait_cycles(random_range(50, 300));
@@ -1026,7 +1026,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
          end
  
          // at each clk cycle of a write crossing, then of a read crossing
-@@ -2309,6 +2937,9 @@
+@@ -2321,6 +2949,9 @@
      join
      for (int code = 0; code < 7; code++)
        check_counter(code);
@@ -1036,7 +1036,7 @@ diff --git a/tb/ovp_lane_tb.sv b/tb/ovp_lane_tb.sv
      random_start("reset_ring", 0, 1);
    endtask
  
-@@ -2415,10 +3046,9 @@
+@@ -2427,10 +3058,9 @@
  
    // watchdog
    initial begin

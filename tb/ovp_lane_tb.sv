@@ -1890,6 +1890,18 @@ module ovp_lane_tb;
     lookup_backpressure();
     for (int code = 0; code < 7; code++)
       check_counter(code);
+    template_address_walk();
+  endtask
+
+  // write template 0 and every one-hot index, then read them all back
+  task automatic template_address_walk();
+    for (int bit_number = -1; bit_number < 8; bit_number++)
+      write_entry(2, bit_number < 0 ? 0 : 1 << bit_number,
+                  pack_template_entry(1'b1, chance(50), 8'(random_word()), 16'(random_word()),
+                                      {random_word(), 16'(random_word())}, {random_word(), 16'(random_word())}));
+    for (int bit_number = -1; bit_number < 8; bit_number++)
+      check_entry(2, bit_number < 0 ? 0 : 1 << bit_number);
+    $display("tables: template 0 and templates 1 to 128 by powers of two read back as written");
   endtask
 
   task automatic test_ports();
