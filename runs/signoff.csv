@@ -60,7 +60,7 @@ taiko_ovp,setup_slack_ns,0.112373
 taiko_ovp,synth_cells,17255
 taiko_ovp,timed_endpoints,25753
 taiko_ovp,wire_length_um,235784
-taiko_ovp_eco,bench_latency_cycles,25
+taiko_ovp_eco,bench_latency_cycles,26
 taiko_ovp_eco,bench_mpps,500
 taiko_ovp_eco,cell_area_um2,3907.48
 taiko_ovp_eco,core_area_um2,39242.8
