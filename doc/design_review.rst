@@ -166,3 +166,33 @@ The ECO's rows are covered by the lane and top benches as patched in ``eco/bench
      - minor
      - The counter's clock gate is open while ``rst_n`` is in effect.
      - ``ovp_lane: test=reset_egress`` (``rst_n`` with a nonzero count and no drop in flight, register 23 read as the first command after the clear) and ``ovp_lane: test=reset_ingress`` (the same with drops in flight)
+
+The 1.1 GHz grade
+-----------------
+
+The plan of the 1.1 GHz grade (the plan, The 1.1 GHz grade) added cases G1 to G3. They were settled before the grade is laid out, in the interface, the plan and the benches, with no change to the RTL. The runs are recorded in ``runs/2026-12-24_benches_both_periods.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - At 0.909 ns a 40-cycle ``rst_n`` lasts 36.4 ns, less than four ``ring_clk`` periods. A table write is crossing when ``rst_n`` falls, and the ring side's view of the reset takes effect as late as the 4th ``ring_clk`` edge (40.1 ns), after the ``clk`` side has left reset (38.2 to 39.1 ns). The ``clk`` side could then take the held request as a new command, write the entry after the clear and acknowledge it, while the ring side has ended the command as aborted, and the acknowledge could end the next command.
+     - serious
+     - The ``clk`` side answers every request that reaches it in reset without running it, so the two resets need not overlap. What the handshake needs is that the last request that the ring side raises before it sees the reset, at most 3\ *R* after the fall, reaches the ``clk`` side within 4\ *T* and before it leaves reset, more than 2\ *T* after the rise: a length of at least 3\ *R* + 2\ *T*, 31.9 ns at 0.909 ns. The interface now gives each minimum as the longer of a count and such a bound (40 cycles for ``rst_n`` at every period from 0.909 to 1.0 ns, for ``ring_clk`` up to 11.5 ns), gives the ring side's command outcomes by the edge at which a command is written, and states that a command never ends on an earlier one's acknowledge. The released 40 cycles are not too short at 1.0 ns either (3\ *R* + 2\ *T* is 32.1 ns). The benches compute every reset length at the period that they run at. The map-cache's ``reset_core`` failure under 0.99 ns had another cause: its case of a command written in the first ``ring_clk`` cycle after the rise expected aborted, while the interface allows aborted or done for a command written at the 1st to 4th edge after the rise. Expectations that the benches held narrower than the interface are widened to its rules: a command written at the 1st or 2nd ``ring_clk`` edge after ``rst_n`` rises, which the map-cache's ``reset_core``, the lane's ``reset_egress`` and the top's ``command_reset`` held to aborted, now ends aborted with its entry cleared or done with it new, the two agreeing; a command waiting for the clear when ``rst_n`` falls again (map-cache, ``reset_core``), held to aborted, now ends done or aborted with its entry cleared; and a port write taken at the 1st ``ring_clk`` edge after the fall (the lane's ``reset_crossing`` and the top's ``command_reset``), held to aborted, now ends done or aborted with the port at 4790 after the clear. Checks wider than the rules were narrowed: an entry whose command ``rst_n`` cuts in flight must read cleared, where cleared or new had passed.
+     - ``ovp_map_cache: test=reset_crossing`` at 0.909 ns and 1.0 ns (``rst_n`` at its minimum, its fall at every ``clk`` cycle across a table write), ``ovp_map_cache: test=reset_core`` (16 rises across a ``ring_clk`` cycle, both outcomes seen at both periods), every bench's reset runs at 1.0 and 0.909 ns under sign-off, ``make reset-sweep`` from 0.90 to 1.01 ns, and ``make reset-sweep-bad``, in which a 16-cycle ``rst_n`` gives a command that ends aborted and writes its entry after the clear
+   * - G2
+     - The released lookup-link budgets add to 930 ps, over 0.909 ns, so a slice on each link direction is a natural fix. Two slices make the worst lookup 10 cycles at the lanes' pins, while the map-cache's bench (8) and the top's latency (28 of 32) still pass.
+     - minor
+     - At most one register-slice cycle on the lookup link, counted inside the 9-cycle bound (the plan, The 1.1 GHz grade). The grade's limits hold ``bench_lane_lookup_latency_cycles`` to 9, but a sign-off bench may not observe the lanes' pins inside the top, and sign-off's design check refused a monitor bound onto them. The figure is measured by a project check instead, and the goal stays open as a tool row in ``signoff/pending``.
+     - ``make check-lane-lookup`` (the top's workload with monitors on every lane's and the map-cache's lookup pins, frozen at 1.0 ns and with the late change at 1.0 and 0.909 ns: 7 cycles at every lane in the workload, no cycle added by any link, so the map-cache's worst of 8 stays 8 at the lanes' pins), and ``make check-lane-lookup-bad``, whose top with two response slices on every link adds 2 cycles while its workload still passes
+   * - G3
+     - 1/(8 x 0.909 ns) is 137.51 Mpps a lane and 550.06 a block, against goals of 137.5 and 550, and a 0.909 ns clock built at 1 ps precision runs at 0.910 ns. A bench that took rates from simulated time would miss the goals.
+     - minor
+     - No change: the benches count ``clk`` edges and multiply by the nominal period.
+     - the grade's configurations, ``signoff run signoff/LEVEL_fast.toml --only design,bench``, with ``FIGURE mpps`` at 137.5, 550 and 550.1 and the drop stream at 137.5

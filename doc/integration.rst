@@ -193,13 +193,15 @@ Resets
      - during
      - after the release
    * - ``rst_n``
-     - 40 ``clk`` cycles
+     - 40 ``clk`` cycles, and 3R + 2T
      - From the 4th ``clk`` edge, ``in_ready`` and ``out_valid`` are 0 and every window in flight is lost.
      - Every table is cleared in 256 cycles, and ``in_ready`` rises by the 270th ``clk`` edge. The block's ingress staging may take up to four beats of a lane before that, and holds them. The port registers and counters return to their reset values.
    * - ``ring_rst_n``
-     - 6 ``ring_clk`` cycles
+     - 6 ``ring_clk`` cycles, and 4R + 2T
      - From the 4th ``ring_clk`` edge, ``ring_out_valid`` is 0, ring words are lost and a command in flight is dropped.
      - Ring words are lost until the 4th ``ring_clk`` edge. Tables, settings, counters and traffic on ``clk`` are unaffected.
+
+T is the ``clk`` period and R the ``ring_clk`` period, and each minimum is the longer of its two terms. For ``clk`` from 0.909 to 1.0 ns and ``ring_clk`` from 10.0 to 11.5 ns, the counts are the longer, so 40 and 6 cycles serve both the released block and the planned 1.1 GHz grade. With a slower ``ring_clk``, hold ``rst_n`` for 3R + 2T.
 
 At power-up you must assert both, because each node's command handshake is defined only by its own clock domain's reset. The sequence is:
 
