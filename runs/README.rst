@@ -326,6 +326,16 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      -
      -
      - 2026-12-24_release_1.2.rst
+   * - 7316509
+     - every level, frozen, ECO and the 1.1 GHz grade
+     - benches, coverage and mutants; no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2026-12-24_benches_both_periods.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -344,3 +354,5 @@ The top's row of commit c04b9a7 is the one layout of the overflow fix, built wit
 The flat row of this record holds no new layout. It is ``check-flat`` and the timing-view checks on the work build of release 1.1's layouts, with the clock gate views, the resets held in ``shift`` and the ungated hand-off references, and gives each build's worst figure over ``func`` and ``shift`` at SS and FF with every register clocked.
 
 The release 1.2 row is the one ``make signoff`` with the release bars on a fresh clone, followed by ``make handoff``, both exiting 0. It gave SIGNOFF PASS on all five configurations, and every level's netlists, DEF and SPEF came out byte-identical to release 1.1's, so it repeated the release 1.1 row and the flat row of commit 5036ba7, which are not listed twice. Before it, the records of the top, the ECO lane and the ECO top were renewed with ``signoff run --only timing --record`` at commit 6676fd4.
+
+The benches row holds no layout. It is the benches of every level revised to hold at 0.909 ns as well as 1.0 ns, run under sign-off at both periods with the function checks of every released configuration, and the reset runs of every bench at 13 core periods.

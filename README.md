@@ -28,6 +28,15 @@ Release 1.2 closes the hand-off's `shift` timing. Against release 1.1 (commit e2
 - The ECO top's frozen table holds its whole layout: ports, netlist, clock tree, placement, pins, outline and every layer's wires and vias, against a start database written from the frozen top's DEF (`flow/frozen_start.tcl`).
 - The records. The held resets take the test bypass's endpoints out of `shift`, so each configuration's excepted endpoints fell (4,362 to 1,634 in the lane, 4,646 to 2,152 in the map-cache, 1,286 to 234 at the top). Slack, power and area did not move.
 
+## After release 1.2: the benches at both core periods
+
+A 1.1 GHz grade of the block, at a 0.909 ns `clk`, is planned as a drop-in for the released block (the plan, The 1.1 GHz grade). It is not built: it has its locked limits, its design descriptions and its configurations (`signoff/ovp_lane_fast.toml`, `signoff/ovp_map_cache_fast.toml`, `signoff/taiko_ovp_fast.toml`), which for now hold the design and the benches. Before it is laid out, every bench was made to hold at both 0.909 and 1.0 ns, with no change to the RTL, the constraints, the layout scripts or any layout (`runs/2026-12-24_benches_both_periods.rst`).
+
+- Resets. The interface gives each reset's minimum as the longer of a count and a bound in both clock periods (`rst_n` 40 `clk` cycles and 3R + 2T, `ring_rst_n` 6 `ring_clk` cycles and 4R + 2T), and gives a table command's outcome by the ring edge at which it is written. Every statement holds for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, and the plan derives each bound. The released 40 and 6 cycles stand at both periods. A table write crossing when a 40-cycle `rst_n` falls was run at every `clk` cycle at 0.909 ns: no command ended aborted with its entry written after the clear, and none ended on an earlier acknowledge. Below about 23 cycles that fault appears, and `make reset-sweep-bad` keeps one such run as a bad case.
+- Benches. Every bench computes its reset lengths at the period that it runs at, holds each reset at exactly its minimum, sweeps it one `clk` cycle a step across table writes and reads, and runs `ring_clk` 0.3% slow so that its edges drift across `clk`. The map-cache's case of a command written just after `rst_n` rises now accepts either outcome that the interface allows and checks the entry against it. `make reset-sweep` passed all 351 reset runs of the five benches at 13 core periods from 0.90 to 1.01 ns.
+- Lookup bound. The grade's limits ask for the lookup latency at the lanes' pins from the top's bench, which sign-off does not let observe the lanes' pins. `make check-lane-lookup` measures it outside sign-off, and the goal is a tool row in `signoff/pending`.
+- Figures. The benches are final at commit 7316509. Each released configuration passed `design`, `bench`, `coverage` and `mutants` at 1.0 ns with the mutants caught as released, and the bench figures that moved were recorded with `--record` (the top's latency 25 to 26 cycles, the map-cache's `bench_cycles`). The grade's configurations passed `lock`, `design` and `bench` at 0.909 ns: 137.5 Mpps a lane and in the drop stream, 550 Mpps at the map-cache with a 7-cycle worst lookup (8 at 1.0 ns), and 550.1 Mpps at the top with a 26-cycle latency.
+
 ## Targets and results
 
 The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the plan, Area and outlines). Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF. The figures are those of the release 1.2 run. Its layouts are byte-identical to release 1.1's, whose run gave the placed timing, read from its layouts after it ended.
@@ -45,8 +54,8 @@ The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the pla
 | hold, routed, flow's estimate | met at FF | +7.5 ps | +10.6 ps | +11.6 ps | `final.rpt` |
 | core clock, placed, `func` mode, before the tree | WNS no worse than -50 ps | +0.5 ps | -57.0 ps, over the bound | -5.7 ps (+39.5 ps in release 1.0, before the longer channel blockages) | `flow/mode_timing.tcl` on the run's layouts |
 | throughput | 125 Mpps a lane, 500 a block | 125 | 500 | 500 | benches, `FIGURE mpps` |
-| latency, first beat in to first beat out | 32 cycles | 22 at the lane pins | | 25 | top bench, `FIGURE latency_cycles` |
-| lookup latency at the lane pins | 9 cycles | | 8 | no register on any link | map-cache bench, `FIGURE lookup_latency_cycles`; `make check-lookup-taiko_ovp` |
+| latency, first beat in to first beat out | 32 cycles | 22 at the lane pins | | 26 (25 with release 1.2's bench) | top bench, `FIGURE latency_cycles`, from the bench runs after release 1.2 |
+| lookup latency at the lane pins | 9 cycles | | 8 | no register on any link; 7 at every lane in the top's workload, no cycle added by any link | map-cache bench, `FIGURE lookup_latency_cycles`; `make check-lookup-taiko_ovp`; `make check-lane-lookup` |
 | utilization of the frozen design | 56% | 56.4% | 56.0% | | the plan, Area and outlines |
 | utilization, placed | 56% within 3 points | 58.5% | 57.2% | | `make check-outline-LEVEL` |
 | core aspect | near square, 1.3 at most | 1.001 | 1.296 | | `make check-outline-LEVEL` |
@@ -56,7 +65,7 @@ The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the pla
 | cells at synthesis | about 125,000 in all | 27,449 | 9,786 | 17,255 | sign-off `size`; 136,470 in all |
 | global-route overflow, first and repair route | none | 0, 0 | 0, 0 | 0, 0 | `route.rpt` |
 | router DRC markers | none | 0 | 0 | 0 | `route.rpt` |
-| coverage, lines and branches | 90% | 100%, 99.6% | 98.6%, 97.6% | 99.3%, 99.3% | sign-off `coverage` |
+| coverage, lines and branches | 90% | 100%, 99.6% | 100%, 98.8% | 99.7%, 99.7% | sign-off `coverage`, from the bench runs after release 1.2 (98.6%, 97.6% and 99.3%, 99.3% at the map-cache and the top before) |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28, 20 | 29, 20 | 29, 17 | sign-off `mutants` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 
@@ -81,7 +90,7 @@ The change lives in `eco/` as patches of the interface specification, the refere
 | power at full rate, TT, with the sustained run's activity | | 27.7 mW | 27.8 mW | 189.4 mW, against 189.9 mW for the frozen top | sign-off `power` |
 | throughput on accepted windows, mixed stream with drops | 125 Mpps a lane | 125 | 125 | 500 (`FIGURE mpps`) | benches, `FIGURE drop_stream_mpps`, `FIGURE mpps` |
 | dropped windows counted in register 23 over the ring | about 70,000 in bursts | 70,002 | | | lane bench, `FIGURE drops_counted` |
-| coverage, lines and branches | 90% | 100%, 99.2% | 100%, 99.6% | 99.3%, 99.4% | sign-off `coverage` |
+| coverage, lines and branches | 90% | 100%, 99.2% | 100%, 99.6% | 99.7%, 99.7% (99.3%, 99.4% with release 1.2's bench) | sign-off `coverage`, from the bench runs after release 1.2 |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29, 20 | 28, 20 | 29, 17 | sign-off `mutants` |
 | equivalence of the final netlist with the patched RTL | proved | pass | | pass, against the top's RTL | sign-off `equiv`; the equivalence tool in `tools/` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
@@ -90,14 +99,17 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. `signoff/pending` holds one row, the untimed reset bypass (below). The closed and open items:
+Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds two rows, the untimed reset bypass and the grade's lane-pin lookup figure (below). The closed and open items:
 
 | item | state |
 |---|---|
-| specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading and the late change (rows E1 to E5, each with its covering run) |
+| specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading, the late change (rows E1 to E5) and the plan of the 1.1 GHz grade (rows G1 to G3), each with its covering run |
+| the 1.1 GHz grade | planned, not built: its limits, design descriptions and configurations are in, and its benches pass at 0.909 ns; no synthesis, constraints or layout yet |
+| resets at both core periods | closed: the interface states every reset minimum and cross-clock statement for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, every bench takes its reset lengths at its period, and `make reset-sweep` passes from 0.90 to 1.01 ns |
+| the lookup latency at the lanes' pins as a sign-off figure | open, a tool row in `signoff/pending`: the grade's limits ask the top's bench for it, and sign-off refuses a bench that observes the lanes' pins; `make check-lane-lookup` stands in |
 | RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2 |
 | outlines | fixed from 56% of the frozen design, derived in the plan, and held as sign-off goals on `die_area_um2`, for the ECO build too |
-| benches of every level, reference model, mutants, coverage | pass at every level under sign-off, frozen and ECO |
+| benches of every level, reference model, mutants, coverage | pass at every level under sign-off, frozen and ECO at 1.0 ns and the grade's at 0.909 ns, with the mutants caught as in release 1.2 |
 | constraints by mode, flow through GDS, floorplan and scan check | done; the flow fails on an unmatched constraint, an unconstrained endpoint, an illegal macro or an unconnected supply |
 | `make signoff` | rebuilds every level and the ECO, signs off all five configurations and runs both builds' checks; the release 1.2 run on a fresh clone of commit ac5d485 gave SIGNOFF PASS on each, under `--release`, and exited 0 |
 | the late change (ECO) | closed: patches in `eco/`, one scripted layout stage on the frozen routed lane, the ECO lane and the ECO top signed off with their [frozen] tables and the ECO's own goals, the ECO lane's final netlist proved equal to the patched RTL by sign-off and by the equivalence tool (`tools/README.rst`) |
@@ -120,7 +132,7 @@ Sign-off's own commands are the sign-off. The project's own checks in `checks/` 
 
 | command | what it does |
 |---|---|
-| `make -j 4 ci` | the test command: benches, coverage and mutants at every level under sign-off, the lock, design and patched benches of both ECO configurations, the lane through placement with its floorplan and scan check, equivalence of the placed lane with its RTL, and the early sign-off of every level |
+| `make -j 4 ci` | the test command: benches, coverage and mutants at every level under sign-off, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check, the lane through placement with its floorplan and scan check, equivalence of the placed lane with its RTL, and the early sign-off of every level |
 | `make` | every level to its finished layout and GDS |
 | `make place-LEVEL`, `make final-LEVEL`, `make gds-LEVEL` | one level to a stage (LEVEL is `ovp_lane`, `ovp_map_cache` or `taiko_ovp`) |
 | `make checks` | the project's own checks on the newest layouts (`checks/README.rst`) |
@@ -130,10 +142,12 @@ Sign-off's own commands are the sign-off. The project's own checks in `checks/` 
 | `make picture` | the floorplan pictures in `doc/` |
 | `make eco-src`, `make eco-ovp_lane`, `make eco-taiko_ovp`, `make eco` | the late change's patched sources in `build/eco/src`; the ECO of the frozen routed lane, with its views and GDS, in `build/ovp_lane_eco`; the top reassembled with the ECO lane in `build/taiko_ovp_eco`; both |
 | `make mutants-prove`, `make mutant-equiv-NAME` | equivalence proofs of the surviving mutants against the unmutated RTL, with `make mutants-prove-bad` as the bad case; `MUTANT_RESET_RULE=1` holds every reset to the interface's minimum length (the tools README, Surviving mutants) |
+| `make reset-sweep` | every reset run of every bench, frozen and patched, at 13 core periods from 0.90 to 1.01 ns, with `make reset-sweep-bad` (the checks README, Reset runs over core periods) |
+| `make check-lane-lookup` | the lookup latency at every lane's pins in the top's workload, with `make check-lane-lookup-bad` (the checks README, Lookup latency at the lane pins) |
 | `make check-mutant-kills` | bench runs that kill surviving mutants, each run on the mutant and on the unmutated RTL, with `make check-mutant-kills-bad` (the checks README, Surviving mutants) |
 | `make checks-eco` | the project's checks on the ECO build, and the ECO top's compare with the frozen top (`checks/README.rst`, The ECO build) |
 | `make handoff` | every level and the ECO built if needed, then the hand-off views of the lane, the ECO lane, the map-cache, the top and the ECO top in `build/handoff` (`doc/integration.rst`), each checked for consistency with its bad cases (`make handoff-checks` alone) |
-| `signoff run signoff/NAME.toml` | sign-off of one configuration: `ovp_lane`, `ovp_map_cache`, `taiko_ovp`, `ovp_lane_eco` or `taiko_ovp_eco` |
+| `signoff run signoff/NAME.toml` | sign-off of one configuration: `ovp_lane`, `ovp_map_cache`, `taiko_ovp`, `ovp_lane_eco` or `taiko_ovp_eco`; the grade's `ovp_lane_fast`, `ovp_map_cache_fast` and `taiko_ovp_fast` with `--only lock,design,bench` |
 
 The sign-off command `signoff` is a tool that the project needs, beside the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator. Build results go to `build/`, which you can make a link to a folder on a large disk.
 
