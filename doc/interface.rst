@@ -500,6 +500,7 @@ Over the clock ranges above, 40 ``clk`` cycles are the longer term for ``rst_n``
   - A command in flight when ``rst_n`` falls, or written at the 1st to 3rd edge after it falls, ends done or aborted. Either way it never reaches the table after the ``clk`` side leaves reset, so once the clear has ended its entry reads cleared.
   - A command written at the 1st to 4th edge after ``rst_n`` rises either ends aborted and changes nothing, or waits for the clear and ends done. Which one depends on the synchronizer, and the entry read after the clear tells which: it reads cleared after an aborted command, and the new entry after a done one.
   - A command written from the 5th edge after ``rst_n`` rises waits for the clear and ends done.
+  - The top's node has no table to clear, so at the top's node a command that is not aborted ends done without waiting.
 
 * A command never ends on an earlier command's acknowledge. When a command ends aborted before the ``clk`` side has acknowledged its request, the ``clk`` side acknowledges it without running it, and the next command stays busy until that acknowledge has returned, then runs and ends on its own.
 
