@@ -3,6 +3,7 @@
 CI_OUT := build/ci
 CI_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CI_ECO_LEVELS := ovp_lane_eco taiko_ovp_eco
+CI_FAST_LEVELS := ovp_lane_fast ovp_map_cache_fast taiko_ovp_fast
 CI_ECO_CHECKS := lock,design,bench
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -47,7 +48,6 @@ endef
 $(foreach level,$(CI_ECO_LEVELS),$(eval $(call ci_eco_bench,$(level))))
 
 # The 1.1 GHz grade: the lock, the design and the benches at 0.909 ns, the lane and the top on the patched sources
-CI_FAST_LEVELS := ovp_lane_fast ovp_map_cache_fast taiko_ovp_fast
 CI_JOBS_ovp_lane_fast := 2
 CI_JOBS_ovp_map_cache_fast := 2
 CI_JOBS_taiko_ovp_fast := 2
