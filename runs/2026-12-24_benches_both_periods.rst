@@ -169,6 +169,8 @@ The top's latency moved from 25 to 26 cycles with the slower ring clock and the 
 
 ``make reset-sweep`` (``SWEEP_JOBS=3``) then passed every reset run at all 13 periods: 65 of 65 for the lane, frozen and patched, 65 of 65 for the map-cache, and 78 of 78 for the top, frozen and patched, 351 runs in all. ``make reset-sweep-bad`` and ``make check-lane-lookup-bad`` rejected their bad cases.
 
+``.ci/run`` on a fresh clone of commit 2eb5bd8 with an empty HOME passed all 12 items in 1,069 s, the grade's three configurations among them (137.5, 550 and 550.1 Mpps at 0.909 ns). A first clone run, of commit e75ba2f, passed its 12 items in 1,051 s without running the grade's configurations, because ``ci.mk`` named their list after the rule that expands it; commit 2eb5bd8 moved the list.
+
 Not checked
 -----------
 

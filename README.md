@@ -117,7 +117,7 @@ Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level
 | hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top. Every folder is read back (the checks README, Hand-off views): the views agree in die, ports and pins in all five, every register is clocked in both modes, and the SDC timed afresh in the router's timer gives every set's `func` figures of `final.rpt` within 0.04 ps at SS and FF (1.71 ps for the ECO top against the frozen top's report), with no negative slack; both bad cases rejected. Sign-off's figures differ on port paths by up to 14.8 ps (the map-cache's feedthroughs at FF), because it measures each corner's mean clock arrival alone (the record View consistency of the hand-off). `make handoff` exited 0 in the release 1.2 run |
 | timing views against flat timing (`check-views-LEVEL`) | closed in release 1.2: every view passes at every partition pin inside the block and at its own pins in `func` and `shift` at SS and FF, in the frozen and the ECO build, with the bad case rejected. Release 1.1 failed in `shift` at the levels' own pins, on the raw reset pins and on budgets counted from gated registers |
 | surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other. It found the ring-node mutants different under resets shorter than the interface allows (the ECO lane's also under a clock order that the interface excludes), and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane, and `make check-mutant-kills` shows it (the record Proofs of the surviving mutants). Open: six not proved |
-| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 15d4a32 with an empty HOME passed all 8 items in 911 s on an idle machine (`runs/2026-12-24_release_1.2.rst`); on a loaded machine it can exceed the 20-minute aim, as release 1.1's clone did at 1,249 s |
+| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check with its bad case, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 2eb5bd8 with an empty HOME passed all 12 items in 1,069 s (`runs/2026-12-24_benches_both_periods.rst`); on a loaded machine it can exceed the 20-minute aim, as release 1.1's clone did at 1,249 s |
 | margins | read path by path at every level (`make margins`). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off. The flow's own mode reads its setup at -0.4 ps on one `out_ready` path, because the layout's constraints count that budget from the gated register that the layout was closed against; the `func` figure of `final.rpt` and the hand-off SDC count it from the ungated reference and read +2.3 ps (release 1.2). The top's hold margin fell from +14.1 to +10.7 ps with the fix of its overflow. The map-cache's placed WNS before the tree is -57.0 ps, 7 ps over the -50 ps bound (open) |
 | every register timed in every mode | closed in release 1.2: the project's OpenSTA sessions (`check-flat`, both sides of `check-views`, the hand-off timing and the placed mode reports) read the generated clock gate views and fail on an unclocked register or SRAM clock pin and on an untimed endpoint, with `make check-timed-bad` rejected on `ring_clk` left undefined and on the kit's own gate view |
 | resets in `shift` | held at 1 by the tester (the interface, Scan) and by case analysis in the `shift` constraints; the scan check shifts every chain with them held. Open in `signoff/pending` (`reset-bypass-untimed`): the raw resets through the test bypass are timed in no sign-off mode, since the specification defines no capture mode; the layout flow bounds that path |
