@@ -174,6 +174,6 @@ The top's latency moved from 25 to 26 cycles with the slower ring clock and the 
 Not checked
 -----------
 
-- The grade's goals on die area and its sign-off beyond the benches, since the grade is not laid out. Sign-off's ``goals`` check was not run on the grade's configurations, and the bench figures were compared with the goals by hand in the table above.
+- The grade's goals on die area and its sign-off beyond the benches, since the grade is not laid out. ``signoff run signoff/taiko_ovp_fast.toml --only bench,goals`` passed the goals on ``bench_mpps`` and ``bench_latency_cycles``, showed ``bench_lane_lookup_latency_cycles`` as open under its tool row, and failed ``die_area_um2``, which no layout measures yet. The lane's and the map-cache's bench figures were compared with their goals by hand in the table above.
 - A synchronizer that resolves late is not simulated: every bench takes the nominal edge, so the worst-case bound of the derivation is covered by argument and the margin between the fault's onset (23 cycles) and the minimum (40 cycles), not by a run.
 - ``check-reset-LEVEL`` still runs at 1.0 ns alone.
