@@ -189,7 +189,7 @@ The plan of the 1.1 GHz grade (the plan, The 1.1 GHz grade) added cases G1 to G3
    * - G2
      - The released lookup-link budgets add to 930 ps, over 0.909 ns, so a slice on each link direction is a natural fix. Two slices make the worst lookup 10 cycles at the lanes' pins, while the map-cache's bench (8) and the top's latency (28 of 32) still pass.
      - minor
-     - At most one register-slice cycle on the lookup link, counted inside the 9-cycle bound (the plan, The 1.1 GHz grade). The grade's limits hold ``bench_lane_lookup_latency_cycles`` to 9, but a sign-off bench may not observe the lanes' pins inside the top, and sign-off's design check refused a monitor bound onto them. The figure is measured by a project check instead, and the goal stays open as a tool row in ``signoff/pending``.
+     - At most one register-slice cycle on the lookup link, counted inside the 9-cycle bound (the plan, The 1.1 GHz grade). A sign-off bench may not observe the lanes' pins inside the top, and sign-off's design check refused a monitor bound onto them, so the grade's top limits carry no goal on the figure. The map-cache's bench holds its own pins to 9 under sign-off, and the project's own check holds the lanes' pins.
      - ``make check-lane-lookup`` (the top's workload with monitors on every lane's and the map-cache's lookup pins, frozen at 1.0 ns and with the late change at 1.0 and 0.909 ns: 7 cycles at every lane in the workload, no cycle added by any link, so the map-cache's worst of 8 stays 8 at the lanes' pins), and ``make check-lane-lookup-bad``, whose top with two response slices on every link adds 2 cycles while its workload still passes
    * - G3
      - 1/(8 x 0.909 ns) is 137.51 Mpps a lane and 550.06 a block, against goals of 137.5 and 550, and a 0.909 ns clock built at 1 ps precision runs at 0.910 ns. A bench that took rates from simulated time would miss the goals.

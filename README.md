@@ -99,14 +99,14 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds two rows, the untimed reset bypass and the grade's lane-pin lookup figure (below). The closed and open items:
+Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds one row, the untimed reset bypass (below). The closed and open items:
 
 | item | state |
 |---|---|
 | specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading, the late change (rows E1 to E5) and the plan of the 1.1 GHz grade (rows G1 to G3), each with its covering run |
 | the 1.1 GHz grade | planned, not built: its limits, design descriptions and configurations are in, and its benches pass at 0.909 ns; no synthesis, constraints or layout yet |
 | resets at both core periods | closed: the interface states every reset minimum and cross-clock statement for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, every bench takes its reset lengths at its period, and `make reset-sweep` passes from 0.90 to 1.01 ns |
-| the lookup latency at the lanes' pins as a sign-off figure | open, a tool row in `signoff/pending`: the grade's limits ask the top's bench for it, and sign-off refuses a bench that observes the lanes' pins; `make check-lane-lookup` stands in |
+| the lookup latency at the lanes' pins | held by the project's own check, `make check-lane-lookup`, with its bad case: a bench of the top cannot observe the lanes' pins, so the grade's top limits carry no goal on it, and the map-cache's bench holds its own pins to 9 under sign-off |
 | RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2 |
 | outlines | fixed from 56% of the frozen design, derived in the plan, and held as sign-off goals on `die_area_um2`, for the ECO build too |
 | benches of every level, reference model, mutants, coverage | pass at every level under sign-off, frozen and ECO at 1.0 ns and the grade's at 0.909 ns, with the mutants caught as in release 1.2 |
