@@ -34,8 +34,10 @@ read_rtl {*}$read_options {*}$rtl_files
 link_design $top
 
 # Constrain in functional mode
+# A grade of the block names its own constraints in SYNTH_SDC.
+set sdc_file [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$top.sdc"}]
 set ::env(SDC_MODE) func
-read_sdc -read_dir /opt/signoff constraints/$top.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build the netlist
 file mkdir $out_dir

@@ -13,7 +13,7 @@ SYNTH_THREADS ?= 4
 SYNTH_VTS ?= RVT LVT
 ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-SYNTH_LEVELS := ovp_lane ovp_map_cache taiko_ovp ovp_lane_eco
+SYNTH_LEVELS := ovp_lane ovp_map_cache taiko_ovp ovp_lane_eco ovp_lane_fast ovp_map_cache_fast taiko_ovp_fast
 
 # Design file, top module and hardened partitions of each level
 design_file_ovp_lane := designs/ovp_lane.json
@@ -25,8 +25,21 @@ black_boxes_ovp_map_cache :=
 black_boxes_taiko_ovp := ovp_lane ovp_map_cache
 black_boxes_ovp_lane_eco :=
 
+# The 1.1 GHz grade: its own design files and constraints
+design_file_ovp_lane_fast := designs/ovp_lane_fast.json
+design_file_ovp_map_cache_fast := designs/ovp_map_cache_fast.json
+design_file_taiko_ovp_fast := designs/taiko_ovp_fast.json
+black_boxes_ovp_lane_fast :=
+black_boxes_ovp_map_cache_fast :=
+black_boxes_taiko_ovp_fast := ovp_lane ovp_map_cache
+synth_sdc_ovp_lane_fast := constraints/ovp_lane_fast.sdc
+synth_sdc_ovp_map_cache_fast := constraints/ovp_map_cache_fast.sdc
+synth_sdc_taiko_ovp_fast := constraints/taiko_ovp_fast.sdc
+
 # The ECO lane is synthesized from the patched copy of the sources, which make eco-src writes
 synth_inputs_ovp_lane_eco := build/eco/src/applied build/eco/src/inputs.sha
+synth_inputs_ovp_lane_fast := build/eco/src/applied build/eco/src/inputs.sha
+synth_inputs_taiko_ovp_fast := build/eco/src/applied build/eco/src/inputs.sha
 
 design_top = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(design_file_$(1)))
 design_rtl = $(shell python3 -c 'import glob, json, sys; print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in sorted(glob.glob(p))))' $(design_file_$(1)))
@@ -54,7 +67,9 @@ EQUIV_LIBS := $(foreach vt,RVT LVT SLVT, \
 # Synthesize one level
 # The netlist, its log and the stages that guide the equivalence check land in build/LEVEL/synth.
 define synth_level
-build/$(1)/synth/inputs.sha: tools/synth.tcl constraints/$$(call design_top,$(1)).sdc $(design_file_$(1)) $(synth_inputs_$(1)) \
+synth_sdc_$(1) ?= constraints/$$(call design_top,$(1)).sdc
+
+build/$(1)/synth/inputs.sha: tools/synth.tcl $$(synth_sdc_$(1)) $(design_file_$(1)) $(synth_inputs_$(1)) \
   $(call design_rtl,$(1)) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out FORCE,$$^) > $$@.new
@@ -63,7 +78,7 @@ build/$(1)/synth/inputs.sha: tools/synth.tcl constraints/$$(call design_top,$(1)
 build/$(1)/synth/synth.v: build/$(1)/synth/inputs.sha
 	@mkdir -p build/$(1)/synth
 	@echo "synthesis: $(1)"
-	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" \
+	@SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=$$(synth_sdc_$(1)) \
 	  gatesyn tools/synth.tcl $(1) $(call design_top,$(1)) build/$(1)/synth "$(black_boxes_$(1))" \
 	  $$(call design_rtl,$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	  || { tail -n 40 build/$(1)/synth/synth.log; echo "synthesis: $(1) failed"; exit 1; }
