@@ -424,3 +424,4 @@ check-frozen-bad: eco-ovp_lane
 .PHONY: signoff-ovp_lane_eco signoff-taiko_ovp_eco checks-eco check-frozen-taiko_ovp_eco check-frozen-bad
 
 include handoff.mk
+include fast.mk

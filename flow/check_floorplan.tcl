@@ -6,7 +6,7 @@ set def_file $::env(CHECK_DEF)
 if {![info exists ::env(FLOW_DIR)]} {
   set ::env(FLOW_DIR) [file dirname [file normalize [info script]]]
 }
-source $::env(FLOW_DIR)/settings/$level.tcl
+source $::env(FLOW_DIR)/settings/[expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : $level}].tcl
 puts "check: $level from $def_file"
 
 # Read the layout

@@ -126,7 +126,7 @@ set_propagated_clock [all_clocks]
 # Repair setup at SS and hold at FF
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 
 # Legalize

@@ -54,6 +54,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 estimate_parasitics -placement
 repair_design
 
+# Repair setup on the placed cones where the level's settings ask for it
+if {[info exists place_setup_margin]} {
+  repair_setup $place_setup_margin
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

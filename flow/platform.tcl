@@ -33,8 +33,12 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 # needs it.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFF* ICG*}
 
+# Read the level's settings
+# A grade of the block names its own settings in SETTINGS, which start from the level's.
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : $level}]
+source $::env(FLOW_DIR)/settings/$settings.tcl
+
 # Read the partitions' views at the top
-source $::env(FLOW_DIR)/settings/$level.tcl
 foreach partition $partitions {
   read_lef $::env(BUILD)/$partition/abstract/$partition.lef
   read_liberty $::env(BUILD)/$partition/abstract/${partition}_$corner.lib
@@ -97,6 +101,21 @@ proc save_stage {name {timing 0}} {
   write_db $stage_dir/$name.odb
   write_def $stage_dir/$name.def
   report_stage $name $timing
+}
+
+# Repair setup
+# Settings that give setup_dont_use open more cells to setup repair alone, such as SLVT on the paths that need
+# it. Placement and hold repair keep the level's own list.
+proc repair_setup {margin} {
+  if {[info exists ::setup_dont_use]} {
+    unset_dont_use $::dont_use
+    set_dont_use $::setup_dont_use
+  }
+  repair_timing -setup -setup_margin $margin
+  if {[info exists ::setup_dont_use]} {
+    unset_dont_use $::setup_dont_use
+    set_dont_use $::dont_use
+  }
 }
 
 # Load the previous stage

@@ -19,7 +19,7 @@ report_paths global
 # Repair timing on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 check_placement -verbose

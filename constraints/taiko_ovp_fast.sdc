@@ -1,0 +1,131 @@
+# Top-level constraints, 1.1 GHz grade
+
+# Select the mode
+# SDC_MODE is func or shift for sign-off and synthesis. The layout flow leaves it unset, so that scan_en and
+# test_mode stay free and shift paths get hold repair at the functional period.
+if {[info exists ::env(SDC_MODE)]} {
+  set sdc_mode $::env(SDC_MODE)
+} else {
+  set sdc_mode flow
+}
+if {$sdc_mode ni {func shift flow}} {
+  error "SDC_MODE must be func or shift, not $sdc_mode"
+}
+
+# Core clock
+set clk_period [expr {$sdc_mode eq "shift" ? 10000 : 909}]
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Add uncertainty
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Hold the test controls
+if {$sdc_mode eq "func"} {
+  # Functional mode: no scan shift and no test bypass.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "shift"} {
+  # Scan shift: chains selected, clock gates open and reset synchronizers bypassed.
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+
+  # The tester holds both resets inactive while it shifts, so the raw pins, which the bypass takes to every
+  # flop, carry no transition in this mode.
+  set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
+}
+
+# Drive and load the ports
+# Timing views are written with SDC_VIEW set, because a driving cell on the clock pins would be counted into
+# every arc of the view.
+if {![info exists ::env(SDC_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Count budgets from the mean register clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Move the references of the hand-off to ungated registers
+# The sessions that write the hand-off constraints, or report the figures that they must give again, define
+# ungated_reference (flow/reference.tcl, the plan, Port budgets). Layout, synthesis and sign-off do not.
+if {[info commands ungated_reference] ne ""} {
+  set core [ungated_reference $core]
+  set ring [ungated_reference $ring]
+}
+
+# Header ingress on the west edge
+set ingress_inputs [get_ports {in_valid[*] in_last[*] in_data[*]}]
+set_input_delay {*}$core -max 400 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 450 [get_ports {in_ready[*]}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready[*]}]
+
+# Rewritten headers on the east edge
+set egress_outputs [get_ports {out_valid[*] out_last[*] out_data[*] out_meta[*] out_length[*] out_status[*]}]
+set_output_delay {*}$core -max 450 $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+set_input_delay {*}$core -max 400 [get_ports {out_ready[*]}]
+set_input_delay {*}$core -min 0 [get_ports {out_ready[*]}]
+
+# Register ring on the north edge
+set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan chains: even bits on clk, odd bits on ring_clk
+# Outside shift nothing samples the chains, but they stay timed with hold checks and a small outside budget.
+set scan_budget [expr {$sdc_mode eq "shift" ? 4500 : 100}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8] scan_in[10]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8] scan_out[10]}]
+set ring_scan_inputs [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9] scan_in[11]}]
+set ring_scan_outputs [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9] scan_out[11]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max $scan_budget $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$ring -max $scan_budget $ring_scan_inputs
+set_input_delay {*}$ring -min 0 $ring_scan_inputs
+set_output_delay {*}$ring -max $scan_budget $ring_scan_outputs
+set_output_delay {*}$ring -min 0 $ring_scan_outputs
+
+# Test controls in the flow
+# They are static in use and held by case analysis at sign-off, so the flow gives them the whole period.
+# They are timed from the ideal clock edge, without the mean arrival, because their paths into ring_clk
+# registers fall under the crossings' maximum delay, which ignores clock latency.
+# Their hold checks are dropped in the flow. Both are constants in each sign-off mode (case analysis), so a
+# hold check from them never exists there, and in the flow it only asks for padding equal to the clock
+# insertion on every scan enable, clock-gate test enable and reset bypass.
+if {$sdc_mode eq "flow"} {
+  set_input_delay -clock clk -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay -clock clk -min 0 [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_ports {scan_en test_mode}]
+}
+
+# Raw resets
+# rst_n and ring_rst_n are asynchronous and reach only two-flop synchronizers (and, in test mode, their bypass).
+# Bound them to one core period without clock latency, and drop hold, which has no meaning for them. Shift
+# holds them at 1.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Crossings between clk and ring_clk
+# The clocks are asynchronous. Every crossing is a two-flop synchronizer or data held until a synchronized
+# acknowledge, so its path is bounded to one core period, which is less than the two synchronizer stages that
+# follow it, and its hold check is dropped.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
