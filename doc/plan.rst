@@ -266,10 +266,98 @@ The top is reassembled with the ECO lane's abstract and GDS. The map-cache and t
 The 1.1 GHz grade
 -----------------
 
-A grade of the block at a 0.909 ns ``clk`` is planned as a drop-in for the released one: the same function (the RTL with the late change), outlines, top pins and ``ring_clk``. Each lane must then carry 137.5 Mpps and the block 550 Mpps. The grade is not built yet. Its configurations, ``signoff/ovp_lane_fast.toml``, ``signoff/ovp_map_cache_fast.toml`` and ``signoff/taiko_ovp_fast.toml``, include its limits and for now hold the design and the benches, which run at 0.909 ns.
+The grade is the block at a 0.909 ns ``clk`` in ``func``, for ingress pipelines that run at 1.1 GHz: 137.5 Mpps a lane and 550 Mpps a block. It is a drop-in for the released block, so its function (the RTL with the late change), outlines, top pins, ``ring_clk``, ``shift`` clock, I/O delays and both latency bounds in cycles are those of the release. Setup uncertainty stays 30 ps and hold 8 ps, with 5% OCV, setup at SS and hold at FF. The grade is a fresh implementation from the RTL, synthesized for 0.909 ns, and is laid out by the same stage scripts with its own constraints (``constraints/LEVEL_fast.sdc``) and settings (``flow/settings/LEVEL_fast.tcl``) into ``build/LEVEL_fast``. The released configurations keep building exactly as released.
 
-The resets' minimum lengths, and every statement of the interface that counts edges of one clock against the other's, hold at every ``clk`` period from 0.909 to 1.0 ns (`Resets`_). The benches compute each reset's length at the period that they run at.
+Port budgets at 0.909 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 9-cycle lookup bound is counted at each lane's pins. The map-cache's worst lookup is 8 cycles at its own pins, so at most one register-slice cycle may be placed on the lookup link, counted inside the 9, and none then inside the lane (`Data flow and latency`_). The top's bench measures the bound at every lane's pins (``FIGURE lane_lookup_latency_cycles``), and the grade's limits hold it to 9.
+Each partition keeps its 300 ps on every link, and the top takes what the shorter period leaves. A partition's share holds its own 30 ps of setup uncertainty, and a port path's slack inside a partition does not depend on the period once its share is fixed, so every port path of the lane and the map-cache keeps the margin it had at 1.0 ns. The released budgets of the lookup link add up to 900 ps, and with the flat path's uncertainty to 930 ps, over the new period, so the top's share shrinks instead. At 1.0 ns the top met its own paths with 112.4 ps to spare (the lanes' ``out_valid`` into the egress slices), which comes to about +21 ps at 0.909 ns with the same lane views.
 
-The benches report throughput from counted ``clk`` edges times the nominal period, so a 0.909 ns clock that a simulator rounds to 1 ps does not move the figure.
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - launch
+     - top
+     - capture
+   * - lane request to map-cache, map-cache response to lane
+     - 300 ps in the launching partition (output delay 609 ps)
+     - 309 ps (400 ps at 1.0 ns)
+     - 300 ps in the capturing partition (input delay 609 ps)
+   * - top ingress register to lane
+     - 609 ps in the top (650 ps)
+     -
+     - 300 ps in the lane (input delay 609 ps)
+   * - lane to top egress register
+     - 300 ps in the lane (output delay 609 ps)
+     - 609 ps in the top (650 ps), of which 250 ps in the map-cache for lanes 0 and 2
+     -
+
+Flat, a lookup request sees one uncertainty, so the two partitions' 270 ps of logic and the top's wires must fit in 909 - 30 = 879 ps, which leaves the top 339 ps for a link that crosses one 10 um channel through buffers alone. The map-cache's egress feedthroughs keep 250 ps from pin to pin, with 380 ps of input delay (the lane's 300 ps and 80 ps of top wire, 100 ps at 1.0 ns) and 279 ps of output delay (229 ps of top wire to the egress staging and 50 ps for its register, 300 ps and 50 ps at 1.0 ns). The raw resets keep their one-period bound, now 909 ps, of which 609 ps inside a partition and 300 ps on the top's wires, and every crossing between ``clk`` and ``ring_clk`` is bounded to 909 ps. The top's own ports keep their absolute delays, 400 ps in and 450 ps out on ``clk``, and 4.5 ns on the ring and scan ports.
+
+Threshold voltages at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT and RVT, as for the release. SLVT is opened to setup repair alone, after the clock tree and on the global routes, so that a cell becomes SLVT only on a path that misses. Placement repair, the clock trees and hold repair keep to LVT and RVT. The share stays at or below 28% of the cells at every level, counted on the grade's finished layouts by the project's SLVT check.
+
+Power grid at the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs draw 3.3 mW for each ``fakeram_256x64`` and 5.5 mW for each ``fakeram_256x128`` at 1.1 GHz, 10% over the release's figures, and the logic's switching power rises with the clock by the same 10%. The lane's static drop was 0.43% of the supply at 1.0 GHz against its 0.5% share, so at the grade it comes to about 0.47% before any SLVT leakage, close to the share. The grid is first kept as released. If sign-off reads the lane over its share, its M5 and M6 straps are widened at the same pitch and offset, so that its power pins stay in their columns under the top's M7 straps. The shares of 0.5% for each partition and 2.5% for the top do not move.
+
+What stays as released
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Outlines: the lane at most 15,212 um2, the map-cache 23,675 um2 and the top 103,056 um2, the same dies as released.
+- The top's pins, each in the same position, on the same layer and in the same order, held by the project's compare of the grade top's LEF and DEF with the released top's.
+- One abstract and one constraint set for the four lanes.
+- Partition pins and macros, as the stage scripts place them for the release. A position is moved only where a path report shows that it limits the grade, keeping the data flow of `Floorplan`_, and each move is recorded with its reason.
+- Both latency bounds in cycles. At most one register-slice cycle may go on the lookup link, counted inside the 9 cycles, and none then inside the lane (`Data flow and latency`_).
+
+Levers
+~~~~~~
+
+A path that misses is closed with these levers, in this order: the port budgets above, synthesis at 0.909 ns, SLVT on the failing paths within 28%, sizing, buffering and placement of the worst cones, and partition pin and macro positions where a path report shows them limiting. An RTL change is the last lever, taken only when a report shows that the implementation cannot close a path. It keeps both latency bounds in cycles and the released sources, and is reviewed as an architecture change.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - lane
+     - map-cache
+     - top
+   * - ``clk`` in ``func``, setup at SS and hold at FF
+     - 0.909 ns
+     - 0.909 ns
+     - 0.909 ns
+   * - placed setup at SS before the clock tree, in ``func``
+     - -45 ps or better
+     - -45 ps or better
+     - -45 ps or better
+   * - throughput
+     - 137.5 Mpps
+     - 550 Mpps
+     - 550 Mpps
+   * - latency
+     -
+     - 9 cycles, request pin to response pin
+     - 32 cycles first beat in to out, 9 cycles at the lanes' pins
+   * - die
+     - 15,212 um2 at most
+     - 23,675 um2 at most
+     - 103,056 um2 at most
+   * - SLVT share
+     - 28% at most
+     - 28% at most
+     - 28% at most
+   * - static IR drop
+     - 0.5%
+     - 0.5%
+     - 2.5%
+
+The resets' minimum lengths, and every statement of the interface that counts edges of one clock against the other's, hold at every ``clk`` period from 0.909 to 1.0 ns (`Resets`_). The benches compute each reset's length at the period that they run at, and report throughput from counted ``clk`` edges times the nominal period, so a 0.909 ns clock that a simulator rounds to 1 ps does not move the figure.
+
+The 9-cycle lookup bound is counted at each lane's pins. A bench of the top cannot observe those pins, which lie inside the top, so the map-cache's bench holds its own pins to 9 under sign-off, and the project's check ``make check-lane-lookup`` holds each lane's pins in the top's workload, together with the map-cache's recorded worst plus the cycles that each link adds. The grade's top limits carry no goal on this figure.
