@@ -22,8 +22,8 @@ fast_abstract_files = build/$(1)/abstract/$(call fast_level,$(1)).lef \
 fast_common_inputs = flow/platform.tcl flow/settings/partitions.tcl flow/settings/$(call fast_level,$(1)).tcl \
   flow/settings/$(1).tcl constraints/$(1).sdc \
   $(if $(filter taiko_ovp_fast,$(1)),$(foreach partition,$(FAST_PARTITIONS),$(call fast_abstract_files,$(partition))))
-fast_partition_lefs = $(if $(filter taiko_ovp_fast,$(1)),$(foreach partition,$(FAST_PARTITIONS),\
-  $(abspath build/$(partition)/abstract/$(call fast_level,$(partition)).lef)))
+fast_partition_lefs = $(strip $(if $(filter taiko_ovp_fast,$(1)),$(foreach partition,$(FAST_PARTITIONS),\
+  $(abspath build/$(partition)/abstract/$(call fast_level,$(partition)).lef))))
 fast_env = LEVEL=$(call fast_level,$(1)) SETTINGS=$(1) BUILD=$(FAST_ROOT) SDC=constraints/$(1).sdc \
   NETLIST=build/$(1)/synth/synth.v
 
