@@ -379,7 +379,7 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
    * - 0x10 to 0x17
      - READ0 to READ7
      - read
-     - data returned by the last read command, READ0 in bits [31:0]
+     - data of the last read command that ended done without error, READ0 in bits [31:0] (see `Table commands`_)
 
 .. list-table:: Command opcodes
    :header-rows: 1
@@ -431,6 +431,8 @@ While a node is busy, it ignores writes to COMMAND and STAGE0 to STAGE7 and pass
 
 Registers that the ``clk`` domain uses, the overlay ports among them, are ``clk``-domain registers written by this command path, so a setting changes between two windows and is never seen half-written.
 
+A read command that ends done without error loads all eight READ registers, and those above its data read 0. A write command, a command that ends with error and a command that ends aborted leave the READ registers as they were, so they still hold the data of the last read command that ended done. ``rst_n`` leaves them unchanged as well. Only ``ring_rst_n`` returns them to 0, as set out under `Resets`_.
+
 Meeting requests
 ~~~~~~~~~~~~~~~~
 
@@ -448,7 +450,7 @@ Meeting requests
    * - a table command during the table clear
      - It stays busy and runs after the clear, on the cleared table.
    * - a table command while ``rst_n`` is asserted
-     - It ends as aborted, as set out under `Resets`_.
+     - It ends by the ``ring_clk`` edge at which its COMMAND write is taken, as set out under `Resets`_.
    * - ring traffic during ``ring_rst_n``
      - Words are lost, as set out under `Resets`_.
    * - a second command while one is busy
@@ -494,24 +496,32 @@ Over the clock ranges above, 40 ``clk`` cycles are the longer term for ``rst_n``
 * After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0.
 * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
 * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
-* On the ring side, the ring words are still served, and register reads return the ring side's copies. Table commands end by when they are written, counting ``ring_clk`` edges:
+* On the ring side, ring words are served as usual unless ``ring_rst_n`` is in effect too, and register reads return the ring side's copies. A table command ends by the ``ring_clk`` edge at which the node takes its COMMAND write, counted from the change of ``rst_n``:
 
   - A command written from the 4th edge after ``rst_n`` falls to the last edge before it rises ends aborted and changes nothing. At the minimum length this interval can be empty.
-  - A command in flight when ``rst_n`` falls, or written at the 1st to 3rd edge after it falls, ends done or aborted. Either way it never reaches the table after the ``clk`` side leaves reset, so once the clear has ended its entry reads cleared.
+  - A command in flight when ``rst_n`` falls, or written at the 1st to 3rd edge after it falls, ends done or aborted. Either way it never reaches the table after the ``clk`` side leaves reset, so once the clear has ended its entry reads cleared. A read among these that ends done returns the entry as it was before ``rst_n`` fell.
   - A command written at the 1st to 4th edge after ``rst_n`` rises either ends aborted and changes nothing, or waits for the clear and ends done. Which one depends on the synchronizer, and the entry read after the clear tells which: it reads cleared after an aborted command, and the new entry after a done one.
   - A command written from the 5th edge after ``rst_n`` rises waits for the clear and ends done.
   - The top's node has no table to clear, so at the top's node a command that is not aborted ends done without waiting.
 
 * A command never ends on an earlier command's acknowledge. When a command ends aborted before the ``clk`` side has acknowledged its request, the ``clk`` side acknowledges it without running it, and the next command stays busy until that acknowledge has returned, then runs and ends on its own.
+* The cases listed above hold only for a COMMAND write that the node takes while ``ring_rst_n`` is not in effect. A write that ``ring_rst_n`` loses, as set out below, starts no command, whichever edge after a change of ``rst_n`` it falls on. When ``ring_rst_n`` is still held as ``rst_n`` rises, the master's first word after its wait is taken at the 5th ``ring_clk`` edge after ``rst_n`` rises or later, so a command written then waits for the clear and ends done.
 
 ``ring_rst_n``
 ~~~~~~~~~~~~~~
 
-* From the 4th ``ring_clk`` edge after ``ring_rst_n`` falls until the 4th after it rises, ``ring_out_valid`` is 0 and ring input words are lost. The master waits at least four ``ring_clk`` cycles after releasing it before it sends, and a word that it sends then is served.
+* A node serves or loses a ring word by the ``ring_clk`` edge at which it takes the word from ``ring_in_*``, counted from the change of ``ring_rst_n``:
+
+  - A word taken at the 1st or 2nd edge after ``ring_rst_n`` falls is served.
+  - A word taken from the 4th edge after the fall up to and including the 2nd edge after the rise is lost, and ``ring_out_valid`` is 0 after each of these edges.
+  - A word taken at the 3rd edge after the fall or the 3rd edge after the rise is served or lost, depending on the synchronizer.
+  - A word taken at the 4th edge after the rise or later is served.
+
+* The master must wait at least four ``ring_clk`` cycles after it releases ``ring_rst_n`` before it sends, so its first word is taken at the 5th edge after the rise or later. A word sent in the first cycle after the release is lost, and ``ring_out_valid`` stays 0 until the first word sent after the wait comes out.
 * The ring side's STAGE, COMMAND, STATUS and READ registers return to 0. A command in flight is dropped, and its entry reads either old or new. The ``clk`` side returns its half of the handshake to idle before the ring side leaves reset, so the next command starts cleanly.
 * Tables, settings, counters and traffic on ``clk`` are unaffected.
 
-Both resets together behave as each does alone. At power-up both must be asserted, each for at least its minimum length, because the handshake state of each node is defined only by its own clock domain's reset.
+When both resets are asserted together, each acts as it does alone. ``ring_rst_n`` drops a command in flight and returns STATUS to 0, and ``rst_n`` clears the tables, so the entry of the dropped command reads cleared once the clear has ended. At power-up both must be asserted, each for at least its minimum length, because the handshake state of each node is defined only by its own clock domain's reset.
 
 Scan
 ----

@@ -103,7 +103,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  
  A command that names an unknown opcode, table or register, or writes a read-only register, ends with done and error set and changes nothing.
  
-@@ -442,7 +471,21 @@
+@@ -444,7 +473,21 @@
     * - a table write and a lookup on one entry
       - Accesses are served one a cycle. A lookup served before the write returns the whole old entry, and one served after it the whole new entry. A lane's instance or template read in the same cycle as a write takes precedence and sees the old entry.
     * - a lane's window parsed while an overlay port register changes
@@ -126,7 +126,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
     * - two lanes with one key
       - Both are answered from the same entry, in a free order.
     * - a table command during the table clear
-@@ -490,8 +533,8 @@
+@@ -492,8 +535,8 @@
  ``rst_n``
  ~~~~~~~~~
  
@@ -136,4 +136,4 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +* After the 4th edge after ``rst_n`` rises, each lane and the map-cache write zero to every table entry, one address a cycle for 256 cycles. ``in_ready`` and ``lookup_req_ready`` stay 0 until the clear ends, and rise by the 270th edge after ``rst_n`` rises. The overlay port registers return to 4790 and 4341, and every counter to 0, lane register 23 included.
  * The first beat accepted after the clear is beat 0 of a new window. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
  * At the top, ``in_ready`` follows the ingress staging, which can take up to four beats of a lane before the lane ends its clear. Those beats wait in the staging.
- * On the ring side, the ring words are still served, and register reads return the ring side's copies. Table commands end by when they are written, counting ``ring_clk`` edges:
+ * On the ring side, ring words are served as usual unless ``ring_rst_n`` is in effect too, and register reads return the ring side's copies. A table command ends by the ``ring_clk`` edge at which the node takes its COMMAND write, counted from the change of ``rst_n``:
