@@ -3,10 +3,12 @@
 include tools/checks.mk
 
 # CHECK_BUILD names the build root that the checks read. build/eco_root is the ECO build by the frozen
-# levels' names, and CHECK_VARIANT=_eco then takes the patched RTL where a level has it.
+# levels' names, and CHECK_VARIANT=_eco then takes the patched RTL where a level has it. CHECK_PERIOD_NS
+# runs the reset check's bench at another core period than 1.0 ns.
 CHECK_BUILD ?= build
 CHECK_OUT := $(CHECK_BUILD)/checks
 CHECK_VARIANT ?=
+CHECK_PERIOD_NS ?=
 check_rtl = $(call design_rtl,$(if $(design_file_$(1)$(CHECK_VARIANT)),$(1)$(CHECK_VARIANT),$(1)))
 CHECK_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CHECK_PARTITIONS := ovp_lane ovp_map_cache
@@ -86,7 +88,7 @@ check-scan-bad: $(CHECK_CELLS)
 define reset_check
 check-reset-$(1):
 	@echo "check: control outputs of $(1) after reset"
-	@checks/reset.sh $(1) $(CHECK_OUT)/$(1)/reset $$(call check_rtl,$(1))
+	@$(if $(CHECK_PERIOD_NS),RESET_PERIOD_NS=$(CHECK_PERIOD_NS) )checks/reset.sh $(1) $(CHECK_OUT)/$(1)/reset $$(call check_rtl,$(1))
 
 .PHONY: check-reset-$(1)
 endef

@@ -12,8 +12,21 @@ module reset_x_tb;
   logic test_mode = 1'b0;
 
   // Clocks
-  // ring_clk starts 3.3 ns late, so that its edges fall between those of clk.
-  always #0.5 clk = ~clk;
+  // The core period is 1.0 ns unless +period_ns gives another, split into halves of whole picoseconds so that
+  // 0.909 ns runs as 455 and 454 ps. ring_clk starts 3.3 ns late, so that its edges fall between those of clk.
+  real period_ns = 1.0;
+  int high_ps;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("reset: clk period %0d ps", int'(period_ns * 1000.0));
+    end
+    high_ps = (int'(period_ns * 1000.0) + 1) / 2;
+    forever begin
+      #(high_ps / 1000.0) clk = 1'b1;
+      #((int'(period_ns * 1000.0) - high_ps) / 1000.0) clk = 1'b0;
+    end
+  end
 
   initial begin
     #3.3;
