@@ -122,7 +122,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
 +   * - a window accepted at the first edge after the table clear
 +     - It is parsed with the ports at 4790 and 4341 and the cleared table, unless a command has written a port or an entry since. With every entry cleared its instance misses, so it takes status 2 and is not dropped. Register 23 reads 0 until a window is dropped.
 +   * - a read of register 23 sent in the first ``ring_clk`` cycle after ``ring_rst_n`` rises
-+     - The word is lost, as every ring word before the 4th ``ring_clk`` edge after the rise. A read sent after the master's wait returns the count, which ``ring_rst_n`` leaves as it was.
++     - The word is lost, as every ring word taken at the 1st or 2nd ``ring_clk`` edge after the rise. A read sent after the master's wait returns the count, which ``ring_rst_n`` leaves as it was.
     * - two lanes with one key
       - Both are answered from the same entry, in a free order.
     * - a table command during the table clear
