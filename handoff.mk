@@ -3,25 +3,32 @@
 HANDOFF := build/handoff
 HANDOFF_VIEWS ?= ovp_lane ovp_lane_eco ovp_map_cache taiko_ovp taiko_ovp_eco
 HANDOFF_MODES := func shift
-HANDOFF_TOPS := taiko_ovp taiko_ovp_eco
+HANDOFF_TOPS := taiko_ovp taiko_ovp_eco taiko_ovp_fast
+HANDOFF_FAST_VIEWS := ovp_lane_fast ovp_map_cache_fast taiko_ovp_fast
 
 # Where each view comes from
 # Every input is named by its absolute path, so that make never reaches the rules that build a level and
 # never rebuilds a finished level from here. A missing input is left out of the prerequisites and reported
 # by the view's input check instead.
-handoff_cell = $(patsubst %_eco,%,$(1))
+handoff_cell = $(patsubst %_fast,%,$(patsubst %_eco,%,$(1)))
 handoff_source = $(abspath build/$(1))
 handoff_partition_dirs_taiko_ovp := build/ovp_lane build/ovp_map_cache
 handoff_partition_dirs_taiko_ovp_eco := build/ovp_lane_eco build/ovp_map_cache
+handoff_partition_dirs_taiko_ovp_fast := build/ovp_lane_fast build/ovp_map_cache_fast
 handoff_partition_views = $(foreach dir,$(handoff_partition_dirs_$(1)),\
   $(foreach cell,$(call handoff_cell,$(notdir $(dir))),$(abspath $(dir)/abstract/$(cell).lef) \
   $(foreach corner,$(CORNERS),$(abspath $(dir)/abstract/$(cell)_$(corner).lib))))
 handoff_is_top = $(filter $(HANDOFF_TOPS),$(1))
 
 # The ECO views are read through a tree of links in which the ECO lane and the ECO top stand in for the
-# frozen ones, because platform.tcl takes each partition's views from BUILD/PARTITION/abstract.
+# frozen ones, because platform.tcl takes each partition's views from BUILD/PARTITION/abstract. The grade's
+# are read through build/fast in the same way, with the grade's own settings and constraints.
 HANDOFF_ECO_BUILD := $(HANDOFF)/eco_build
-handoff_build = $(if $(filter %_eco,$(1)),$(HANDOFF_ECO_BUILD),build)
+handoff_build = $(if $(filter %_eco,$(1)),$(HANDOFF_ECO_BUILD),$(if $(filter %_fast,$(1)),build/fast,build))
+handoff_tree = $(if $(filter %_eco,$(1)),handoff-eco-build,$(if $(filter %_fast,$(1)),build/fast/links))
+handoff_setup = $(if $(filter %_fast,$(1)),$(1),$(call handoff_cell,$(1)))
+handoff_sdc = constraints/$(call handoff_setup,$(1)).sdc
+handoff_settings = $(if $(filter %_fast,$(1)), SETTINGS=$(1))
 
 handoff-eco-build:
 	@mkdir -p $(HANDOFF_ECO_BUILD)
@@ -89,13 +96,13 @@ $(call handoff_copy,$(call handoff_source,$(1))/abstract/$(call handoff_cell,$(1
 else
 $$(handoff_stem_$(1)).lef $(foreach corner,$(CORNERS),$$(handoff_stem_$(1))_$(corner).lib $$(handoff_stem_$(1))_$(corner).spef) &: \
   $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) flow/handoff.tcl flow/platform.tcl \
-  flow/settings/$(call handoff_cell,$(1)).tcl constraints/$(call handoff_cell,$(1)).sdc \
-  | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+  $(sort flow/settings/$(call handoff_cell,$(1)).tcl flow/settings/$(call handoff_setup,$(1)).tcl) $(call handoff_sdc,$(1)) \
+  | handoff-inputs-$(1) $(call handoff_tree,$(1))
 	$$(check_router)
 	@mkdir -p $$(handoff_dir_$(1))
 	@$$(foreach corner,$(CORNERS),echo "handoff: $(1) views at $$(corner)"; \
-	  LEVEL=$(call handoff_cell,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
-	  SDC=constraints/$(call handoff_cell,$(1)).sdc SDC_VIEW=1 CORNER=$$(corner) \
+	  LEVEL=$(call handoff_cell,$(1))$(call handoff_settings,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
+	  SDC=$(call handoff_sdc,$(1)) SDC_VIEW=1 CORNER=$$(corner) \
 	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/handoff.tcl > $$(handoff_dir_$(1))/views_$$(corner).log 2>&1 \
 	  || { tail -n 30 $$(handoff_dir_$(1))/views_$$(corner).log; echo "handoff: $(1) views failed"; exit 1; };)
 endif
@@ -103,12 +110,12 @@ endif
 # Constraints of each mode
 $(foreach mode,$(HANDOFF_MODES),
 $$(handoff_stem_$(1))_$(mode).sdc: $$(wildcard $$(handoff_level_$(1)) $(call handoff_partition_views,$(1))) \
-  flow/handoff_sdc.tcl flow/reference.tcl flow/platform.tcl flow/corners.tcl constraints/$(call handoff_cell,$(1)).sdc | handoff-inputs-$(1) $(if $(filter %_eco,$(1)),handoff-eco-build)
+  flow/handoff_sdc.tcl flow/reference.tcl flow/platform.tcl flow/corners.tcl $(call handoff_sdc,$(1)) | handoff-inputs-$(1) $(call handoff_tree,$(1))
 	$$(check_router)
 	@mkdir -p $$(handoff_dir_$(1))
 	@echo "handoff: $(1) constraints of $(mode)"
-	@LEVEL=$(call handoff_cell,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
-	  SDC=constraints/$(call handoff_cell,$(1)).sdc SDC_MODE=$(mode) SDC_OUT=$$@ \
+	@LEVEL=$(call handoff_cell,$(1))$(call handoff_settings,$(1)) STAGE_DIR=$$(handoff_dir_$(1)) BUILD=$(call handoff_build,$(1)) \
+	  SDC=$(call handoff_sdc,$(1)) SDC_MODE=$(mode) SDC_OUT=$$@ \
 	  taskset -c $(LAYOUT_CPUS) $(PNR) flow/handoff_sdc.tcl > $$(handoff_dir_$(1))/sdc_$(mode).log 2>&1 \
 	  || { tail -n 30 $$(handoff_dir_$(1))/sdc_$(mode).log; echo "handoff: $(1) constraints failed"; exit 1; }
 )
@@ -126,7 +133,7 @@ handoff-$(1): $$(handoff_files_$(1))
 .PHONY: handoff-$(1) handoff-inputs-$(1)
 endef
 
-$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(view))))
+$(foreach view,$(HANDOFF_VIEWS) $(filter-out $(HANDOFF_VIEWS),$(HANDOFF_FAST_VIEWS)),$(eval $(call handoff_view,$(view))))
 
 # Contents of the hand-off
 $(HANDOFF)/README.txt: $(foreach view,$(HANDOFF_VIEWS),$(handoff_files_$(view))) flow/handoff_readme.py FORCE
@@ -147,10 +154,13 @@ HANDOFF_TECHNOLOGY = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 HANDOFF_SCENES := func/SS func/TT func/FF shift/SS shift/FF
 handoff_partition_sets_taiko_ovp := ovp_lane ovp_map_cache
 handoff_partition_sets_taiko_ovp_eco := ovp_lane_eco ovp_map_cache
+handoff_partition_sets_taiko_ovp_fast := ovp_lane_fast ovp_map_cache_fast
 handoff_final_report_taiko_ovp_eco := build/taiko_ovp/final/final.rpt
 handoff_final_report = $(or $(handoff_final_report_$(1)),build/$(1)/final/final.rpt)
 handoff_views_check = $(HANDOFF_PYTHON) checks/handoff_views.py --set $(1) --dir $(2) --cell $(call handoff_cell,$(3)) \
-  --def build/$(3)/final/final.def --technology $(HANDOFF_TECHNOLOGY) --corners $(CORNERS) --modes $(HANDOFF_MODES)
+  --def build/$(3)/final/final.def --technology $(HANDOFF_TECHNOLOGY) --corners $(CORNERS) --modes $(HANDOFF_MODES)$(call handoff_design,$(3))
+# A grade set's budgets must count in its design's clock periods (designs/SET.json), clk at 0.909 ns.
+handoff_design = $(if $(filter %_fast,$(1)), --design designs/$(1).json)
 
 define handoff_check
 handoff-check-$(1): $$(handoff_files_$(1)) $(foreach set,$(handoff_partition_sets_$(1)),$$(handoff_files_$(set))) \
@@ -175,27 +185,32 @@ handoff-check-$(1): $$(handoff_files_$(1)) $(foreach set,$(handoff_partition_set
 .PHONY: handoff-check-$(1)
 endef
 
-$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_check,$(view))))
+$(foreach view,$(HANDOFF_VIEWS) $(filter-out $(HANDOFF_VIEWS),$(HANDOFF_FAST_VIEWS)),$(eval $(call handoff_check,$(view))))
 
 # Bad cases of the consistency check
-# Each is a copy of the lane's set with one view changed by tests/cases/handoff_bad.py, and must fail for its
-# own reason.
+# Each is a copy of a lane's set with one view changed by tests/cases/handoff_bad.py, and must fail for its
+# own reason: the lane's set for the released block, the grade lane's for the grade.
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
-handoff-check-bad: $(handoff_files_ovp_lane) checks/handoff_views.py tests/cases/handoff_bad.py
-	@mkdir -p $(HANDOFF_BAD)
-	@echo "check: the lane's views with one LEF pin moved, which must fail"
-	@python3 tests/cases/handoff_bad.py move-pin $(HANDOFF)/ovp_lane ovp_lane $(HANDOFF_BAD)/pin_moved
-	$(call expect_failure,$(call handoff_views_check,pin_moved,$(HANDOFF_BAD)/pin_moved,ovp_lane),\
-	  $(HANDOFF_BAD)/pin_moved.log,FAIL views pin_moved: pin out_ready: LEF shape .* is not on a GDS pin shape)
-	@echo "check: the lane's views with one port left out of the FF Liberty, which must fail"
-	@python3 tests/cases/handoff_bad.py drop-port $(HANDOFF)/ovp_lane ovp_lane $(HANDOFF_BAD)/port_missing
-	$(call expect_failure,$(call handoff_views_check,port_missing,$(HANDOFF_BAD)/port_missing,ovp_lane),\
-	  $(HANDOFF_BAD)/port_missing.log,FAIL views port_missing: port out_ready is missing \(Liberty FF\))
+define handoff_bad_check
+$(1): $$(handoff_files_$(2)) checks/handoff_views.py tests/cases/handoff_bad.py
+	@mkdir -p $(3)
+	@echo "check: $(4) views with one LEF pin moved, which must fail"
+	@python3 tests/cases/handoff_bad.py move-pin $(HANDOFF)/$(2) ovp_lane $(3)/pin_moved
+	$$(call expect_failure,$$(call handoff_views_check,pin_moved,$(3)/pin_moved,$(2)),\
+	  $(3)/pin_moved.log,FAIL views pin_moved: pin out_ready: LEF shape .* is not on a GDS pin shape)
+	@echo "check: $(4) views with one port left out of the FF Liberty, which must fail"
+	@python3 tests/cases/handoff_bad.py drop-port $(HANDOFF)/$(2) ovp_lane $(3)/port_missing
+	$$(call expect_failure,$$(call handoff_views_check,port_missing,$(3)/port_missing,$(2)),\
+	  $(3)/port_missing.log,FAIL views port_missing: port out_ready is missing \(Liberty FF\))
+endef
+
+$(eval $(call handoff_bad_check,handoff-check-bad,ovp_lane,$(HANDOFF_BAD),the lane's))
+$(eval $(call handoff_bad_check,handoff-check-bad-fast,ovp_lane_fast,$(HANDOFF_BAD)_fast,the grade lane's))
 
 handoff-checks: $(foreach view,$(HANDOFF_VIEWS),handoff-check-$(view)) handoff-check-bad
 
-.PHONY: handoff-check-bad handoff-checks
+.PHONY: handoff-check-bad handoff-checks handoff-check-bad-fast
 
 # Build every level first, then read them in a second pass, whose prerequisites see the finished files
 handoff:
@@ -205,3 +220,12 @@ handoff:
 handoff-views: $(HANDOFF)/README.txt handoff-checks
 
 .PHONY: handoff handoff-views
+
+# Hand-off of the 1.1 GHz grade
+# The grade's sets are written into build/handoff/LEVEL_fast from its finished levels, which make fast builds,
+# and read back with the released sets' checks.
+handoff-checks-fast: $(foreach view,$(HANDOFF_FAST_VIEWS),handoff-check-$(view)) handoff-check-bad-fast
+
+handoff-fast: $(foreach view,$(HANDOFF_FAST_VIEWS),handoff-$(view)) handoff-checks-fast
+
+.PHONY: handoff-fast handoff-checks-fast

@@ -1,6 +1,8 @@
 # Hand-off view consistency
 
 import argparse
+import csv
+import json
 import os
 import re
 import sys
@@ -355,6 +357,27 @@ def check_gds(gds_file, cell, lef_pins, die, layer_map, report):
     return checked
 
 
+def check_budget_periods(budgets_file, design_file, report):
+    clocks = {clock["port"]: float(clock["period_ns"]) for clock in json.load(open(design_file))["clocks"]}
+    found = {}
+    with open(budgets_file, newline="") as stream:
+        for number, row in enumerate(csv.DictReader(stream), 2):
+            if row.get("mode") != "func" or row.get("clock") not in clocks:
+                continue
+            try:
+                period = float(row["period_ns"])
+            except (TypeError, ValueError):
+                raise ViewError(f"{budgets_file}:{number}: no period in '{row.get('period_ns')}'")
+            found.setdefault(row["clock"], set()).add(period)
+    for clock, period in clocks.items():
+        periods = found.get(clock)
+        if not periods:
+            report(f"no budget in func counts on {clock}", "budgets")
+        elif any(abs(value - period) > 0.0005 for value in periods):
+            report(f"{clock} has periods {sorted(periods)} ns in func, {period:g} ns in {design_file}", "budgets")
+    return {clock: sorted(periods) for clock, periods in found.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--set", required=True)
@@ -364,6 +387,7 @@ def main():
     parser.add_argument("--technology", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--design", help="design description whose clock periods the func budgets must have")
     arguments = parser.parse_args()
     name = arguments.set
     stem = os.path.join(arguments.dir, arguments.cell)
@@ -429,6 +453,13 @@ def main():
         layer_map = read_layer_map(arguments.technology)
         shapes = check_gds(files["GDS"], arguments.cell, lef_pins, die, layer_map, report)
         print(f"views {name}: {shapes} LEF pin shapes of {len(lef_pins)} pins held to the GDS", flush=True)
+
+        # Compare the budgets' periods with the design's clocks
+        if arguments.design:
+            periods = check_budget_periods(files["budgets"], arguments.design, report)
+            print(f"views {name}: budgets in func at " + ", ".join(
+                f"{clock} {' '.join(f'{value:g}' for value in values)} ns" for clock, values in sorted(periods.items())),
+                flush=True)
     except ViewError as error:
         report(str(error), "unread")
         return 1
