@@ -229,3 +229,6 @@ handoff-checks-fast: $(foreach view,$(HANDOFF_FAST_VIEWS),handoff-check-$(view))
 handoff-fast: $(foreach view,$(HANDOFF_FAST_VIEWS),handoff-$(view)) handoff-checks-fast
 
 .PHONY: handoff-fast handoff-checks-fast
+
+# Checks of the grade, whose rules name the hand-off sets above
+include checks_fast.mk
