@@ -3,13 +3,16 @@
 include tools/checks.mk
 
 # CHECK_BUILD names the build root that the checks read. build/eco_root is the ECO build by the frozen
-# levels' names, and CHECK_VARIANT=_eco then takes the patched RTL where a level has it. CHECK_PERIOD_NS
-# runs the reset check's bench at another core period than 1.0 ns.
+# levels' names, and CHECK_VARIANT=_eco then takes the patched RTL where a level has it. build/fast is the
+# 1.1 GHz grade, read with CHECK_VARIANT=_fast, its own constraints (CHECK_SDC_SUFFIX=_fast) and the reset
+# bench at its core period (CHECK_PERIOD_NS=0.909).
 CHECK_BUILD ?= build
 CHECK_OUT := $(CHECK_BUILD)/checks
 CHECK_VARIANT ?=
+CHECK_SDC_SUFFIX ?=
 CHECK_PERIOD_NS ?=
 check_rtl = $(call design_rtl,$(if $(design_file_$(1)$(CHECK_VARIANT)),$(1)$(CHECK_VARIANT),$(1)))
+check_sdc = constraints/$(1)$(CHECK_SDC_SUFFIX).sdc
 CHECK_LEVELS := ovp_lane ovp_map_cache taiko_ovp
 CHECK_PARTITIONS := ovp_lane ovp_map_cache
 CHECK_RUN = openroad -exit -no_init -no_splash
@@ -111,7 +114,7 @@ check-clock-$(1): $(if $(filter taiko_ovp,$(1)),$(foreach partition,$(CHECK_PART
 	@echo "check: clock insertion and skew of $(1) at $$(STAGE)"
 	@mkdir -p $(CHECK_OUT)/$(1)/clock
 	@status=0; for corner in SS FF; do \
-	  BUILD=$(CHECK_BUILD) LEVEL=$(1) CHECK_DEF=$(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def CHECK_SDC=constraints/$(1).sdc \
+	  BUILD=$(CHECK_BUILD) LEVEL=$(1) CHECK_DEF=$(CHECK_BUILD)/$(1)/$$(STAGE)/$$(STAGE).def CHECK_SDC=$(call check_sdc,$(1)) \
 	    CORNER=$$$$corner \
 	    CHECK_RESULT=$(CHECK_OUT)/$(1)/clock/$$$$corner.txt \
 	    $(CHECK_RUN) checks/clock_skew.tcl > $(CHECK_OUT)/$(1)/clock/$$$$corner.log 2>&1 || status=1; \
@@ -182,7 +185,7 @@ check-flat: $(CLOCK_GATE_VIEWS)
 	@echo "check: flat timing of taiko_ovp with its partitions' final netlists and parasitics"
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%/*}; corner=$${run#*/}; \
-	  BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$$mode CORNER=$$corner CHECK_SDC=constraints/taiko_ovp.sdc \
+	  BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$$mode CORNER=$$corner CHECK_SDC=$(call check_sdc,taiko_ovp) \
 	    CHECK_OUT=$(CHECK_OUT)/taiko_ovp/flat $(CHECK_STA) checks/flat_timing.tcl \
 	    > $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(flat|timed|PASS|FAIL|Error)' $(CHECK_OUT)/taiko_ovp/flat/$${mode}_$$corner.log; \
@@ -247,9 +250,10 @@ VIEW_SERIAL ?= 1
 VIEW_HANDOFF ?= build/handoff
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
-# The hand-off set of a level in the build that the checks read: the ECO's where it has one
-view_eco_sets := ovp_lane taiko_ovp
-view_set = $(VIEW_HANDOFF)/$(1)$(if $(and $(CHECK_VARIANT),$(filter $(view_eco_sets),$(1))),$(CHECK_VARIANT))
+# The hand-off set of a level in the build that the checks read: the variant's where it has one
+view_variant_sets_eco := ovp_lane taiko_ovp
+view_variant_sets_fast := ovp_lane ovp_map_cache taiko_ovp
+view_set = $(VIEW_HANDOFF)/$(1)$(if $(and $(CHECK_VARIANT),$(filter $(view_variant_sets$(CHECK_VARIANT)),$(1))),$(CHECK_VARIANT))
 VIEW_SETS = $(foreach level,$(CHECK_LEVELS),$(notdir $(call view_set,$(level))))
 view_block_env = BLOCK=$(1) BLOCK_SDC=$(call view_set,$(1))/$(1)_$(call view_mode,$(2)).sdc \
   BLOCK_LIB=$(call view_set,$(1))/$(1)_$(call view_corner,$(2)).lib BLOCK_NETLIST=$(call view_set,$(1))/$(1).v
@@ -271,12 +275,12 @@ view-run-$(1): view-handoff $(CLOCK_GATE_VIEWS) $(if $(and $(VIEW_SERIAL),$(filt
 	  exit 0; fi; \
 	rm -rf $(VIEW_TOP)/$(1)/deep_* $(VIEW_TOP)/$(1)/*.csv $(VIEW_TOP)/$(1)/deep_*.txt $(VIEW_TOP)/$(1)/done; \
 	$(call view_session,$(VIEW_TOP)/$(1)/views.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
-	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1),checks/view_inside.tcl); \
+	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=$(call check_sdc,taiko_ovp) RUN_DIR=$(VIEW_TOP)/$(1),checks/view_inside.tcl); \
 	$(call view_session,$(VIEW_TOP)/$(1)/flat.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
-	  CORNER=$(call view_corner,$(1)) SIDE=flat CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1) \
+	  CORNER=$(call view_corner,$(1)) SIDE=flat CHECK_SDC=$(call check_sdc,taiko_ovp) RUN_DIR=$(VIEW_TOP)/$(1) \
 	  VIEW_THREADS=$(VIEW_THREADS) $(call view_block_env,taiko_ovp,$(1)),checks/view_inside.tcl); \
 	$(call view_session,$(VIEW_TOP)/$(1)/views_deep.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=$(call view_mode,$(1)) \
-	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_TOP)/$(1) \
+	  CORNER=$(call view_corner,$(1)) SIDE=views CHECK_SDC=$(call check_sdc,taiko_ovp) RUN_DIR=$(VIEW_TOP)/$(1) \
 	  DEEP_LIST=$(VIEW_TOP)/$(1)/deep_pins.txt,checks/view_inside.tcl); \
 	date -u '+%Y-%m-%d %H:%M UTC' > $(VIEW_TOP)/$(1)/done
 
@@ -335,7 +339,7 @@ check-views-bad: view-run-func_SS $(CLOCK_GATE_VIEWS)
 	  --pin 'out_data[5]' --related clk --delta 20
 	@cp $(VIEW_TOP)/func_SS/flat_pins.csv $(VIEW_BAD)/flat_pins.csv
 	@$(call view_session,$(VIEW_BAD)/views.log,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp MODE=func CORNER=SS SIDE=views \
-	  CHECK_SDC=constraints/taiko_ovp.sdc RUN_DIR=$(VIEW_BAD) VIEW_LIBS=ovp_lane=$(VIEW_BAD)/ovp_lane_SS.lib,checks/view_inside.tcl)
+	  CHECK_SDC=$(call check_sdc,taiko_ovp) RUN_DIR=$(VIEW_BAD) VIEW_LIBS=ovp_lane=$(VIEW_BAD)/ovp_lane_SS.lib,checks/view_inside.tcl)
 	$(call expect_failure,python3 checks/view_compare.py compare --view ovp_lane --cell ovp_lane --inside $(VIEW_BAD) \
 	  --out-dir $(CHECK_OUT)/bad/views --quiet $(VIEW_NETS),$(CHECK_OUT)/bad/views.log,FAIL views: ovp_lane inside \
 the top in func at SS: u_lane1/out_data\[5\] setup \+[0-9.]+ ps more optimistic)

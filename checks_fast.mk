@@ -1,6 +1,46 @@
 # Project checks of the 1.1 GHz grade
 
-FAST_CHECK_OUT := build/fast/checks
+# The grade's checks are the released block's, run on build/fast, where each grade folder stands under its
+# released level's name. They read the grade's constraints and patched RTL, and the reset bench runs at the
+# grade's core period. The lane-pin lookup check runs the grade's top alone.
+FAST_CHECK_ROOT := build/fast
+FAST_CHECK_OUT := $(FAST_CHECK_ROOT)/checks
+FAST_PERIOD_NS := 0.909
+FAST_CHECK_FLAGS := CHECK_BUILD=$(FAST_CHECK_ROOT) CHECK_VARIANT=_fast CHECK_SDC_SUFFIX=_fast \
+  CHECK_PERIOD_NS=$(FAST_PERIOD_NS) LANE_LOOKUP_RUNS=taiko_ovp_fast:designs/taiko_ovp_fast.json:$(FAST_PERIOD_NS)
+FAST_CHECKS := $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
+  check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-lane-lookup
+
+# The reset check must read the grade's RTL, never fall back to the released RTL.
+$(foreach level,$(CHECK_LEVELS),$(eval design_file_$(level)_fast ?= designs/$(level)_fast.json))
+
+checks-fast: eco-src $(FAST_CHECK_ROOT)/links
+	@$(MAKE) --no-print-directory $(FAST_CHECK_FLAGS) $(FAST_CHECKS) margins-fast check-top-pins-fast \
+	  check-top-pins-fast-bad
+
+.PHONY: checks-fast
+
+# Worst paths of each grade level at sign-off
+# flow/margins.tcl on the parasitics of the grade's sign-off, with the grade's constraints and views.
+define fast_margins
+margins-$(1)_fast:
+	@mkdir -p $(FAST_CHECK_OUT)/margins
+	@for corner in SS FF; do \
+	  LEVEL=$(1) CORNER=$$$$corner BUILD=$(FAST_CHECK_ROOT) SPEF=build/signoff/$(1)_fast/parasitics/$$$$corner.spef \
+	    SDC=constraints/$(1)_fast.sdc REPORT=$(FAST_CHECK_OUT)/margins/$(1)_$$$$corner.txt \
+	    $(CHECK_STA) flow/margins.tcl > $(FAST_CHECK_OUT)/margins/$(1)_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $(FAST_CHECK_OUT)/margins/$(1)_$$$$corner.log; exit 1; }; \
+	  tail -n 1 $(FAST_CHECK_OUT)/margins/$(1)_$$$$corner.log; \
+	done
+
+.PHONY: margins-$(1)_fast
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call fast_margins,$(level))))
+
+margins-fast: $(foreach level,$(CHECK_LEVELS),margins-$(level)_fast)
+
+.PHONY: margins-fast
 
 # Pins of the grade's top
 # The grade stands in for the released block, so its top's pins must equal the released top's in name,
