@@ -29,6 +29,22 @@ ovp_lane_eco,setup_slack_ns,0.001624
 ovp_lane_eco,synth_cells,27834
 ovp_lane_eco,timed_endpoints,42089
 ovp_lane_eco,wire_length_um,335790
+ovp_lane_fast,bench_drop_stream_mpps,137.5
+ovp_lane_fast,bench_drops_counted,70001
+ovp_lane_fast,bench_mpps,137.5
+ovp_lane_fast,cell_area_um2,6521.47
+ovp_lane_fast,core_area_um2,14946.5
+ovp_lane_fast,die_area_um2,15211.8
+ovp_lane_fast,excepted_endpoints,1640
+ovp_lane_fast,exceptions,11
+ovp_lane_fast,hold_slack_ns,0.006834
+ovp_lane_fast,max_delays_ns,1.518
+ovp_lane_fast,period_ns,0.909
+ovp_lane_fast,power_mw,30.5385
+ovp_lane_fast,setup_slack_ns,0.021537
+ovp_lane_fast,synth_cells,27865
+ovp_lane_fast,timed_endpoints,42092
+ovp_lane_fast,wire_length_um,327625
 ovp_map_cache,bench_cycles,25322
 ovp_map_cache,bench_lookup_latency_cycles,8
 ovp_map_cache,bench_mpps,500
@@ -45,6 +61,22 @@ ovp_map_cache,setup_slack_ns,0.031896
 ovp_map_cache,synth_cells,9786
 ovp_map_cache,timed_endpoints,15476
 ovp_map_cache,wire_length_um,366514
+ovp_map_cache_fast,bench_cycles,26478
+ovp_map_cache_fast,bench_lookup_latency_cycles,7
+ovp_map_cache_fast,bench_mpps,550
+ovp_map_cache_fast,cell_area_um2,2375.04
+ovp_map_cache_fast,core_area_um2,23340.2
+ovp_map_cache_fast,die_area_um2,23674.1
+ovp_map_cache_fast,excepted_endpoints,2150
+ovp_map_cache_fast,exceptions,11
+ovp_map_cache_fast,hold_slack_ns,0.002109
+ovp_map_cache_fast,max_delays_ns,1.518
+ovp_map_cache_fast,period_ns,0.909
+ovp_map_cache_fast,power_mw,74.9417
+ovp_map_cache_fast,setup_slack_ns,0.015477
+ovp_map_cache_fast,synth_cells,9963
+ovp_map_cache_fast,timed_endpoints,15475
+ovp_map_cache_fast,wire_length_um,367728
 taiko_ovp,bench_latency_cycles,26
 taiko_ovp,bench_mpps,500
 taiko_ovp,cell_area_um2,3907.48
