@@ -207,7 +207,7 @@ signoff-checks: all
 	$(MAKE) --no-print-directory checks checks-bad
 
 signoff-checks-eco: all
-	$(MAKE) --no-print-directory checks-eco
+	$(MAKE) --no-print-directory checks-eco check-released check-released-bad
 
 signoff: signoff-taiko_ovp signoff-checks signoff-taiko_ovp_eco signoff-checks-eco
 

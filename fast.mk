@@ -150,6 +150,10 @@ signoff-taiko_ovp_fast: final-taiko_ovp_fast signoff/taiko_ovp_fast_bumps.toml p
   signoff-ovp_map_cache_fast
 	signoff run signoff/taiko_ovp_fast.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
-signoff-fast: signoff-taiko_ovp_fast
+# The grade's project checks read sign-off's parasitics for the margins, so they follow the three runs.
+signoff-checks-fast: signoff-taiko_ovp_fast signoff-ovp_lane_fast signoff-ovp_map_cache_fast
+	$(MAKE) --no-print-directory checks-fast
 
-.PHONY: signoff-fast $(foreach level,$(FAST_LEVELS),signoff-$(level))
+signoff-fast: signoff-taiko_ovp_fast signoff-checks-fast
+
+.PHONY: signoff-fast signoff-checks-fast $(foreach level,$(FAST_LEVELS),signoff-$(level))

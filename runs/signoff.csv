@@ -107,3 +107,18 @@ taiko_ovp_eco,setup_slack_ns,0.11064
 taiko_ovp_eco,synth_cells,17255
 taiko_ovp_eco,timed_endpoints,25753
 taiko_ovp_eco,wire_length_um,235784
+taiko_ovp_fast,bench_latency_cycles,26
+taiko_ovp_fast,bench_mpps,550.1
+taiko_ovp_fast,cell_area_um2,3960.66
+taiko_ovp_fast,core_area_um2,39242.8
+taiko_ovp_fast,die_area_um2,103056
+taiko_ovp_fast,excepted_endpoints,234
+taiko_ovp_fast,exceptions,11
+taiko_ovp_fast,hold_slack_ns,0.009643
+taiko_ovp_fast,max_delays_ns,0.909
+taiko_ovp_fast,period_ns,0.909
+taiko_ovp_fast,power_mw,208.433
+taiko_ovp_fast,setup_slack_ns,0.101393
+taiko_ovp_fast,synth_cells,17100
+taiko_ovp_fast,timed_endpoints,25753
+taiko_ovp_fast,wire_length_um,238289
