@@ -355,6 +355,56 @@ A dropped window keeps its place in the lane's order and is removed at the egres
 
 For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 569 cells to the lane, removes 76, sizes 618 frozen cells in place and moves 267, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_closure.rst``). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, against +19.2 ps and +5.9 ps for the frozen lane, and the ECO block meets setup by +110.6 ps and hold by +10.7 ps. Flat timing of the ECO block with every partition gives setup +20.4 ps (inside lane 2) and hold +4.2 ps (a scan link inside lane 0) at worst, against +66.1 ps and +7.5 ps for the frozen block (``make checks-eco``). The lane's setup margin is on its ``out_ready`` budget, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
 
+The 1.1 GHz grade
+-----------------
+
+The grade is the same block for ingress pipelines at 1.1 GHz: ``clk`` runs at 0.909 ns in ``func``, and each lane carries 137.5 Mpps and the block 550 Mpps. It is a drop-in for the released block, so you place it on the same footprint with the same pins. Its function is that of the ECO build (the late change included), and its hand-off views are in ``build/handoff/taiko_ovp_fast`` and the partitions' in ``build/handoff/ovp_lane_fast`` and ``build/handoff/ovp_map_cache_fast`` (``make handoff-fast``). Each folder holds the same files as the released ones, named after the cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released block
+     - grade
+   * - ``clk`` in ``func``
+     - 1.0 ns
+     - 0.909 ns, with the same 30 ps of setup and 8 ps of hold uncertainty and 5% OCV
+   * - ``clk`` in ``shift``, ``ring_clk``
+     - 10.0 ns, 10.0 ns
+     - the same
+   * - die, abstract, pins (name, position, layer and order), supply straps
+     - see `Placing the block`_ and `Power`_
+     - identical
+   * - I/O delays outside the block
+     - 400 ps in and 450 ps out on ``clk``, 4.5 ns on ring and scan ports
+     - the same absolute delays, so 509 ps and 459 ps are left inside at 0.909 ns
+   * - crossing and raw-reset bound
+     - 1.0 ns
+     - 0.909 ns
+   * - latency
+     - 32 cycles first beat in to out, 9 cycles at a lane's lookup pins
+     - the same, in cycles
+   * - SRAM power at full rate
+     - 3 mW (``fakeram_256x64``), 5 mW (``fakeram_256x128``)
+     - 3.3 mW and 5.5 mW
+
+The reset minimums are the same counts at both periods, because the interface states each one as the longer of a count and a bound that holds from 0.909 to 1.0 ns (see `Resets`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum at 1.0 ns
+     - minimum at 0.909 ns
+   * - ``rst_n``
+     - 40 ``clk`` cycles (40 ns), 3R + 2T = 32.0 ns
+     - 40 ``clk`` cycles (36.4 ns), 3R + 2T = 31.8 ns
+   * - ``ring_rst_n``
+     - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 42.0 ns
+     - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 41.8 ns
+
+Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +21.5 ps and hold by +6.8 ps and draws 30.5 mW with a static drop of 0.47%, and the map-cache meets setup by +15.5 ps and hold by +2.1 ps and draws 74.9 mW with a drop of 0.30% (``runs/2026-12-25_grade_closure.rst``). SLVT, which the released block does not use, is spent by setup repair on the paths that needed it, on 4.2% of the lane's cells and 14.3% of the map-cache's.
+
 What was not checked
 --------------------
 

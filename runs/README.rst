@@ -336,6 +336,46 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      -
      -
      - 2026-12-24_benches_both_periods.rst
+   * - 7c491cf, grade
+     - lane
+     - final, sign-off
+     - +21.5 (sign-off), +20.1 (``func``)
+     - 0
+     - +6.8 (sign-off), +7.8
+     - 0, 0
+     - 0
+     - 6,521.5
+     - 2026-12-25_grade_closure.rst
+   * - 7c491cf, grade
+     - map-cache
+     - place
+     - -136.9 (``func``)
+     - -1,032
+     -
+     -
+     -
+     - 2,071.1
+     - 2026-12-25_grade_closure.rst
+   * - 7c491cf, grade
+     - map-cache
+     - final, sign-off
+     - +15.5 (sign-off), +19.2 (``func``)
+     - 0
+     - +2.1 (sign-off), +6.5
+     - 7, 6
+     - 0
+     - 2,375.0
+     - 2026-12-25_grade_closure.rst
+   * - 7c491cf, grade
+     - top
+     - final, sign-off
+     - +101.4 (sign-off), +99.7 (``func``)
+     - 0
+     - +9.6 (sign-off), +10.2
+     - 0, 0
+     - 0
+     -
+     - 2026-12-25_grade_closure.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -356,3 +396,5 @@ The flat row of this record holds no new layout. It is ``check-flat`` and the ti
 The release 1.2 row is the one ``make signoff`` with the release bars on a fresh clone, followed by ``make handoff``, both exiting 0. It gave SIGNOFF PASS on all five configurations, and every level's netlists, DEF and SPEF came out byte-identical to release 1.1's, so it repeated the release 1.1 row and the flat row of commit 5036ba7, which are not listed twice. Before it, the records of the top, the ECO lane and the ECO top were renewed with ``signoff run --only timing --record`` at commit 6676fd4.
 
 The benches row holds no layout. It is the benches of every level revised to hold at 0.909 ns as well as 1.0 ns, run under sign-off at both periods with the function checks of every released configuration, and the reset runs of every bench at 13 core periods.
+
+The grade rows are the 1.1 GHz grade's first pass at a 0.909 ns ``clk``, on 4 router threads a run. The map-cache's placed row is its first placement, before the setup repair of the placed cones that its settings then asked for, which brought its placed ``func`` WNS to -9.9 ps. The lane and the top were placed once, at +5.1 ps and +0.1 ps. Each finished level was signed off once with ``--record``.

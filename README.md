@@ -34,8 +34,36 @@ A 1.1 GHz grade of the block, at a 0.909 ns `clk`, is planned as a drop-in for t
 
 - Resets. The interface gives each reset's minimum as the longer of a count and a bound in both clock periods (`rst_n` 40 `clk` cycles and 3R + 2T, `ring_rst_n` 6 `ring_clk` cycles and 4R + 2T), and gives a table command's outcome by the ring edge at which it is written. Every statement holds for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, and the plan derives each bound. The released 40 and 6 cycles stand at both periods. A table write crossing when a 40-cycle `rst_n` falls was run at every `clk` cycle at 0.909 ns: no command ended aborted with its entry written after the clear, and none ended on an earlier acknowledge. Below about 23 cycles that fault appears, and `make reset-sweep-bad` keeps one such run as a bad case.
 - Benches. Every bench computes its reset lengths at the period that it runs at, holds each reset at exactly its minimum, sweeps it one `clk` cycle a step across table writes and reads, and runs `ring_clk` 0.3% slow so that its edges drift across `clk`. The map-cache's case of a command written just after `rst_n` rises now accepts either outcome that the interface allows and checks the entry against it. `make reset-sweep` passed all 351 reset runs of the five benches at 13 core periods from 0.90 to 1.01 ns.
-- Lookup bound. The grade's limits ask for the lookup latency at the lanes' pins from the top's bench, which sign-off does not let observe the lanes' pins. `make check-lane-lookup` measures it outside sign-off, and the goal is a tool row in `signoff/pending`.
+- Lookup bound. A bench of the top cannot observe the lanes' pins, so the grade's top limits carry no goal on the lookup latency there. `make check-lane-lookup` measures it outside sign-off as the project's own check.
 - Figures. The benches are final at commit 7316509. Each released configuration passed `design`, `bench`, `coverage` and `mutants` at 1.0 ns with the mutants caught as released, and the bench figures that moved were recorded with `--record` (the top's latency 25 to 26 cycles, the map-cache's `bench_cycles`). The grade's configurations passed `lock`, `design` and `bench` at 0.909 ns: 137.5 Mpps a lane and in the drop stream, 550 Mpps at the map-cache with a 7-cycle worst lookup (8 at 1.0 ns), and 550.1 Mpps at the top with a 26-cycle latency.
+
+## The 1.1 GHz grade
+
+The grade is the block at a 0.909 ns `clk` (1.1 GHz) in `func`, a drop-in for the released block with the late change's function, the same outlines, top pins, I/O delays and latency bounds in cycles (the plan, The 1.1 GHz grade). It is synthesized afresh for 0.909 ns and laid out by the released stage scripts with its own constraints (`constraints/LEVEL_fast.sdc`) and settings (`flow/settings/LEVEL_fast.tcl`) into `build/LEVEL_fast` (`make fast`, rules in `fast.mk`). Each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps. SLVT is opened to setup repair alone. The released five configurations build byte-identical to release 1.2, which `make check-released` holds against recorded hashes.
+
+All three grade configurations gave SIGNOFF PASS at their first layout, with no pending row of theirs (`runs/2026-12-25_grade_closure.rst`). The figures below come from that pass, signed off with `--record` on the work build of commit 7c491cf (`runs/signoff.csv`). Slack is at SS with 5% OCV and 30 ps of setup uncertainty, hold at FF.
+
+| target | limit | lane | map-cache | top | from |
+|---|---|---|---|---|---|
+| sign-off (`signoff run signoff/LEVEL_fast.toml`) | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 29 checks | `make signoff-fast` |
+| setup and hold at sign-off, every mode and corner | met at 0.909 ns | +21.5 ps, +6.8 ps | +15.5 ps, +2.1 ps | +101.4 ps, +9.6 ps | sign-off `slack` |
+| placed `func` WNS before the tree | -45 ps or better | +5.1 ps | -9.9 ps (-136.9 ps before the placed cones were repaired) | +0.1 ps | `place_func.rpt` |
+| routed `func` setup and hold, flow's report | met | +20.1 ps, +7.8 ps | +19.2 ps, +6.5 ps | +99.7 ps, +10.2 ps | `final.rpt` |
+| global-route overflow, first and repair route; router DRC | none | 0, 0; 0 | 7, 6 gcells at capacity or one over; 0 | 0, 0; 0 | `route.rpt` |
+| die area | 15,212, 23,675 and 103,056 um2 at most | 15,211.8 um2 | 23,674.1 um2 | 103,055.6 um2 | sign-off `goals` |
+| top pins: name, position, layer, order | as released | | | 1,344 pins equal in the final DEF and the hand-off LEF | `make check-top-pins-fast` |
+| SLVT share | 28% at most | 4.2% | 14.3% | 1.7% | `make check-slvt-LEVEL` on the grade's build |
+| static IR drop | 0.5%, 0.5%, 2.5% | 0.47% | 0.30% | 1.37% | sign-off `ir` |
+| power at full rate, TT; SRAMs at 3.3 and 5.5 mW | recorded | 30.5 mW | 74.9 mW | 208.4 mW with its partitions | sign-off `power` |
+| throughput | 137.5 Mpps a lane, 550 a block | 137.5, drop stream 137.5 | 550 | 550.1 | benches at 0.909 ns |
+| latency | 32 cycles; 9 at the lanes' lookup pins | | worst lookup 7 cycles | 26 cycles; 7 at every lane's pins, no cycle added by a link | benches; `make check-lane-lookup` |
+| cells at synthesis | | 27,865 | 9,963 | 17,100 | sign-off `size` |
+| coverage, lines and branches | 90% | 100%, 99.2% | 100%, 98.8% | 99.7%, 99.7% | sign-off `coverage` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 20 | 29, 20 | 29, 17 | sign-off `mutants` |
+
+![Floorplan of the grade's top](doc/taiko_ovp_fast.png)
+
+*The grade's top, drawn like the released one by `flow/floorplan_picture.py` from its final DEF (`make picture-fast`). The partitions' pictures are `doc/ovp_lane_fast.png` and `doc/ovp_map_cache_fast.png`.*
 
 ## Targets and results
 
@@ -104,7 +132,7 @@ Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level
 | item | state |
 |---|---|
 | specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading, the late change (rows E1 to E5) and the plan of the 1.1 GHz grade (rows G1 to G3), each with its covering run |
-| the 1.1 GHz grade | planned, not built: its limits, design descriptions and configurations are in, and its benches pass at 0.909 ns; no synthesis, constraints or layout yet |
+| the 1.1 GHz grade | laid out and signed off at every level: SIGNOFF PASS at `ovp_lane_fast`, `ovp_map_cache_fast` and `taiko_ovp_fast` with `--record` (above). Open: the map-cache's 6 global-route gcells at capacity, which the detailed router cleared, and its thin hold (+2.1 ps at FF) |
 | resets at both core periods | closed: the interface states every reset minimum and cross-clock statement for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, every bench takes its reset lengths at its period, and `make reset-sweep` passes from 0.90 to 1.01 ns |
 | the lookup latency at the lanes' pins | held by the project's own check, `make check-lane-lookup`, with its bad case: a bench of the top cannot observe the lanes' pins, so the grade's top limits carry no goal on it, and the map-cache's bench holds its own pins to 9 under sign-off |
 | RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2 |
@@ -147,6 +175,11 @@ Sign-off's own commands are the sign-off. The project's own checks in `checks/` 
 | `make check-mutant-kills` | bench runs that kill surviving mutants, each run on the mutant and on the unmutated RTL, with `make check-mutant-kills-bad` (the checks README, Surviving mutants) |
 | `make checks-eco` | the project's checks on the ECO build, and the ECO top's compare with the frozen top (`checks/README.rst`, The ECO build) |
 | `make handoff` | every level and the ECO built if needed, then the hand-off views of the lane, the ECO lane, the map-cache, the top and the ECO top in `build/handoff` (`doc/integration.rst`), each checked for consistency with its bad cases (`make handoff-checks` alone) |
+| `make fast`, `make final-LEVEL_fast` | the 1.1 GHz grade's levels to their finished layouts and GDS in `build/LEVEL_fast` |
+| `make signoff-fast` | the grade's three sign-offs (partitions first), then `make checks-fast` |
+| `make checks-fast` | the project's checks on the grade's build, with its constraints, its patched RTL at 0.909 ns, its hand-off sets for the view checks, its margins and the compare of its top's pins with the released top's (`make check-top-pins-fast`, with its bad case) |
+| `make handoff-fast` | the grade's hand-off views in `build/handoff/LEVEL_fast`, read back as the released sets are |
+| `make check-released` | the released netlists, DEF and SPEF of both builds against release 1.2's recorded hashes (`checks/release_1.2.sha256`), with `make check-released-bad` |
 | `signoff run signoff/NAME.toml` | sign-off of one configuration: `ovp_lane`, `ovp_map_cache`, `taiko_ovp`, `ovp_lane_eco` or `taiko_ovp_eco`; the grade's `ovp_lane_fast`, `ovp_map_cache_fast` and `taiko_ovp_fast` with `--only lock,design,bench` |
 
 The sign-off command `signoff` is a tool that the project needs, beside the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, OpenROAD, KLayout and Verilator. Build results go to `build/`, which you can make a link to a folder on a large disk.
