@@ -403,7 +403,7 @@ The reset minimums are the same counts at both periods, because the interface st
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 42.0 ns
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 41.8 ns
 
-Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +21.5 ps and hold by +6.8 ps and draws 30.5 mW with a static drop of 0.47%, and the map-cache meets setup by +15.5 ps and hold by +2.1 ps and draws 74.9 mW with a drop of 0.30% (``runs/2026-12-25_grade_closure.rst``). SLVT, which the released block does not use, is spent by setup repair on the paths that needed it, on 4.2% of the lane's cells and 14.3% of the map-cache's.
+Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +21.5 ps and hold by +6.8 ps and draws 30.5 mW with a static drop of 0.47%, and the map-cache meets setup by +15.5 ps and hold by +2.1 ps and draws 74.9 mW with a drop of 0.30% (``runs/2026-12-25_grade_closure.rst``). The block meets every budget at its own pins with +101.4 ps of setup and +9.6 ps of hold slack at sign-off, and draws 208.4 mW at TT with the sustained workload's activity, of which 197.1 mW in its partitions and SRAMs, against 189.9 mW for the released block. Its static drop is 1.37% within its 2.5% share, and the lane's 0.47% and the map-cache's 0.30% add to it. SLVT, which the released block does not use, is spent by setup repair on the paths that needed it, on 4.2% of the lane's cells and 14.3% of the map-cache's.
 
 What was not checked
 --------------------

@@ -127,12 +127,13 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds one row, the untimed reset bypass (below). The closed and open items:
+Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds the untimed reset bypass, the grade top's view at its reset pins (`views-fast-reset-pins`, below), and four cases that the locked benches leave unchecked or hold narrower or wider than the interface (`tb-*`). The closed and open items:
 
 | item | state |
 |---|---|
 | specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading, the late change (rows E1 to E5) and the plan of the 1.1 GHz grade (rows G1 to G3), each with its covering run |
-| the 1.1 GHz grade | laid out and signed off at every level: SIGNOFF PASS at `ovp_lane_fast`, `ovp_map_cache_fast` and `taiko_ovp_fast` with `--record` (above). Open: the map-cache's 6 global-route gcells at capacity, which the detailed router cleared, and its thin hold (+2.1 ps at FF) |
+| the 1.1 GHz grade | laid out and signed off at every level: SIGNOFF PASS at `ovp_lane_fast`, `ovp_map_cache_fast` and `taiko_ovp_fast` with `--record` (above). Open: the grade top's hand-off view reads `rst_n` and `ring_rst_n` 34 ps more optimistic than flat timing at FF, over the view check's tolerance (`views-fast-reset-pins` in `signoff/pending`), while every other pin of the three grade views passes; the map-cache's 6 global-route gcells at capacity, which the detailed router cleared; and the map-cache's thin hold (+2.1 ps at FF) |
+| interface points settled for the grade | the ring words' fate by the `ring_clk` edge at which a node takes them around `ring_rst_n` (the 4th edge after the rise is served, the 3rd either way), what READ0 to READ7 hold after aborted, error and write commands, and the `rst_n` command cases while `ring_rst_n` is held, each taken from what the locked benches check; the cases they leave unchecked are the `tb-*` rows of `signoff/pending` |
 | resets at both core periods | closed: the interface states every reset minimum and cross-clock statement for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, every bench takes its reset lengths at its period, and `make reset-sweep` passes from 0.90 to 1.01 ns |
 | the lookup latency at the lanes' pins | held by the project's own check, `make check-lane-lookup`, with its bad case: a bench of the top cannot observe the lanes' pins, so the grade's top limits carry no goal on it, and the map-cache's bench holds its own pins to 9 under sign-off |
 | RTL of every unit at full size, SRAM models and wrappers | frozen at commit a7632f3; `REQUEST_QUEUE_DEPTH` is 2 |
