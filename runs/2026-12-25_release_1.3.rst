@@ -37,6 +37,10 @@ Verdicts
      - SIGNOFF PASS (release)
      - 30
      - antenna, rebuilt, levels, faults
+   * - ``signoff/taiko_ovp_eco.toml``
+     - SIGNOFF PASS (release)
+     - 31
+     - antenna, rebuilt, faults
    * - ``signoff/ovp_lane_fast.toml``
      - SIGNOFF PASS (release)
      - 29
@@ -45,8 +49,12 @@ Verdicts
      - SIGNOFF PASS (release)
      - 29
      - frozen, antenna, rebuilt, levels, faults
+   * - ``signoff/taiko_ovp_fast.toml``
+     - SIGNOFF PASS (release)
+     - 30
+     - frozen, antenna, rebuilt, faults
 
-Every ``record`` check passed, so every figure lies within 2% of ``runs/signoff.csv``. The grade's figures repeated the first pass exactly::
+The eight sign-offs ended by 07:59 UTC, 195 minutes after the start. Every ``record`` check passed, so every figure lies within 2% of ``runs/signoff.csv``. The grade's figures repeated the first pass exactly::
 
     ovp_map_cache_fast  bench_mpps=550 bench_lookup_latency_cycles=7 power_mw=74.942 period_ns=0.909 setup_slack_ns=0.015477 hold_slack_ns=0.002109
     ovp_map_cache       bench_mpps=500 bench_lookup_latency_cycles=8 power_mw=68.437 period_ns=1 setup_slack_ns=0.031896 hold_slack_ns=0.008908
