@@ -64,10 +64,16 @@ Project checks
 --------------
 
 - ``check-released``: ``PASS released: all 21 files equal the record``, and its bad case, a build with the map-cache's netlist changed by one line, was rejected (``FAIL released: ... ovp_map_cache/synth/synth.v differs from the record``).
-- The released block's checks (``make checks``, ``checks-bad``, ``checks-eco``) gave the figures of release 1.2: flat timing of the frozen top ``func`` setup +66.1 ps at SS and hold +7.5 ps at FF, of the ECO top +20.4 ps and +4.2 ps, every view within its tolerance, and every bad case rejected.
-- The grade's checks (``make checks-fast``) on the work build of the same layouts, recorded in ``runs/2026-12-25_grade_closure.rst``: scan, reset at 0.909 ns, clock, SLVT, outline and channels, lookup links, flat timing (49,094 of 49,094 clock pins clocked in both modes, ``func`` setup +55.5 ps at SS and hold +7.8 ps at FF), the lane's and the map-cache's views, the lane-pin lookup (7 cycles, no cycle added by a link), margins and the compare of the grade top's 1,344 pins with the released top's in its DEF and LEF all pass. The grade top's own view fails at FF on ``rst_n`` and ``ring_rst_n`` (``views-fast-reset-pins`` in ``signoff/pending``).
+- The released block's checks (``make checks``, ``checks-bad``, ``checks-eco``) in the release run gave the figures of release 1.2: flat timing of the frozen top ``func`` setup +66.1 ps at SS and hold +7.5 ps at FF, of the ECO top +20.4 ps and +4.2 ps, every view within its tolerance, and every bad case rejected.
+- The grade's checks (``make checks-fast``) in the release run, and then ``make handoff handoff-fast``, were still running at 08:05 UTC, when this record was written. Their figures here come from the work build of the same layouts, recorded in ``runs/2026-12-25_grade_closure.rst``: scan, reset at 0.909 ns, clock, SLVT, outline and channels, lookup links, flat timing (49,094 of 49,094 clock pins clocked in both modes, ``func`` setup +55.5 ps at SS and hold +7.8 ps at FF), the lane's and the map-cache's views, the lane-pin lookup (7 cycles, no cycle added by a link), margins and the compare of the grade top's 1,344 pins with the released top's in its DEF and LEF all pass. The grade top's own view fails at FF on ``rst_n`` and ``ring_rst_n`` (``views-fast-reset-pins`` in ``signoff/pending``).
 
 CI
 --
 
 ``.ci/run`` on a fresh clone of commit 930439d, with an empty HOME and at a lower priority beside the release run, passed all 12 items in 3,827 s. It exceeds the 20-minute aim because it shared the machine with five sign-off runs; the last idle clone run took 1,069 s.
+
+What was not run or is open
+---------------------------
+
+- The release run's ``make checks-fast`` and ``make handoff handoff-fast`` had not ended when this record was written, so their exit codes are not recorded here. The grade top's view check is expected to fail there as in the work build (``views-fast-reset-pins``), which makes ``make signoff-fast`` exit non-zero. ``make handoff-fast`` exited 0 on the work build, with every grade set read back.
+- The survivors' equivalence proofs (``make mutants-prove``) were not run.

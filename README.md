@@ -23,7 +23,7 @@ Release 1.3 is commit 930439d. It adds the 1.1 GHz grade, laid out and signed of
 | `signoff/ovp_map_cache_fast.toml` | the grade's map-cache | SIGNOFF PASS (release), 29 checks |
 | `signoff/taiko_ovp_fast.toml` | the grade's top | SIGNOFF PASS (release), 30 checks |
 
-The grade's figures under the release bars repeated its first pass exactly (the table under The 1.1 GHz grade). The released build's netlists, DEF and SPEF equal release 1.2's hashes (`make check-released`, 21 files). Of the project's checks, every check of the released build passed and rejected its bad case, and on the grade every check passed but the grade top's view at its reset pins at FF, which is open in `signoff/pending`. CI (`.ci/run`) on a fresh clone of the release commit with an empty HOME passed 12 of 12. The record says which steps of the run ended after this README was written.
+The grade's figures under the release bars repeated its first pass exactly (the table under The 1.1 GHz grade). The released build's netlists, DEF and SPEF equal release 1.2's hashes (`make check-released`, 21 files). In the release run, every project check of the released and the ECO build passed and rejected its bad case, views included. The grade's checks (`make checks-fast`) and both hand-off commands were still running when this README was written, so the grade's check figures here come from the work build of the same layouts, where every check passed but the grade top's view at its reset pins at FF, which is open in `signoff/pending`. Because that check fails, `make signoff-fast` cannot exit 0 until it is closed. CI (`.ci/run`) on a fresh clone of the release commit with an empty HOME passed 12 of 12.
 
 ## Release 1.2
 
