@@ -144,7 +144,7 @@ The ECO lane's setup margin is the same `out_ready` port path as the frozen lane
 
 ## Status
 
-Both builds are signed off: the release 1.2 run gave SIGNOFF PASS at every level of the frozen and the ECO builds, and every project check passed and rejected its bad case, the timing-view check at every level's pins in both modes included. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds the untimed reset bypass, the grade top's view at its reset pins (`views-fast-reset-pins`, below), and four cases that the locked benches leave unchecked or hold narrower or wider than the interface (`tb-*`). The closed and open items:
+The frozen build, the ECO build and the 1.1 GHz grade are signed off: the release 1.3 run gave SIGNOFF PASS at every level of all three under the release bars, and every project check of the frozen and the ECO build passed and rejected its bad case, the timing-view check at every level's pins in both modes included. On the grade, the top's view check at its reset pins is open. The benches were revised after release 1.2 to hold at both core periods, and every released configuration passed its function checks again with them. `signoff/pending` holds the untimed reset bypass, the grade top's view at its reset pins (`views-fast-reset-pins`, below), and four cases that the locked benches leave unchecked or hold narrower or wider than the interface (`tb-*`). The closed and open items:
 
 | item | state |
 |---|---|
