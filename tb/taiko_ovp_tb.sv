@@ -181,6 +181,8 @@ module taiko_ovp_tb;
     if (finished)
       return;
     finished = 1;
+    if (master.stray_words != 0)
+      fail($sformatf("%0d ring words came back that no word sent explains", master.stray_words));
     if (error_count == 0) begin
       $display("%0d errors", error_count);
       $display("BENCH PASS");
@@ -1423,13 +1425,18 @@ module taiko_ovp_tb;
   endtask
 
   // wait out the ring's idle time after ring_rst_n, then forget words in flight. Until the 4th ring_clk
-  // edge after ring_rst_n falls the ring's output is undefined (interface, Resets), so words that came
-  // out then, from whatever state the flops powered up in, are not stray: count from here.
+  // edge after ring_rst_n falls at power-up the ring's output is undefined (interface, Resets), and the
+  // noise source drives words that no master sent, so count stray words from the first settle after
+  // power-up or after noise, and clear the count at no other time.
+  bit count_strays_from_settle = 1;
+
   task automatic settle_ring();
     wait (ring_rst_n === 1'b1);
     wait_ring_send_allowed();
     master.flush();
-    master.stray_words = 0;
+    if (count_strays_from_settle)
+      master.stray_words = 0;
+    count_strays_from_settle = 0;
   endtask
 
   // a word sent in the first cycle at which the master may send is served
@@ -3130,6 +3137,7 @@ module taiko_ovp_tb;
     // some state when both resets fall at a random time
     checking = 0;
     noise_on = 1'b1;
+    count_strays_from_settle = 1;
     repeat ($urandom_range(200, 400)) begin
       @(negedge clk);
       in_valid = 4'($urandom);
