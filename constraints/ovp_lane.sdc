@@ -29,11 +29,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM models have a typical view alone, so they get 10% on each side to stand in for the corners.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Stand in for the SRAMs' corners
+source [file join [file dirname [info script]] sram_corner.sdc]
 
 # Hold the test controls
 if {$sdc_mode eq "func"} {

@@ -29,6 +29,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Stand in for the SRAMs' corners
+source [file join [file dirname [info script]] sram_corner.sdc]
+
 # Hold the test controls
 if {$sdc_mode eq "func"} {
   # Functional mode: no scan shift and no test bypass.
