@@ -397,7 +397,8 @@ signoff-taiko_ovp_eco: eco-taiko_ovp $(TOP_ECO_DIR)/frozen/start.odb signoff-ovp
 design_file_taiko_ovp_eco := designs/taiko_ovp_eco.json
 ECO_CHECKS := check-scan-ovp_lane check-scan-taiko_ovp check-reset-ovp_lane check-reset-taiko_ovp \
   check-clock-taiko_ovp check-slvt-ovp_lane check-slvt-taiko_ovp check-outline-taiko_ovp check-flat \
-  check-lookup-taiko_ovp check-views-ovp_lane check-views-ovp_map_cache check-views-taiko_ovp
+  check-lookup-taiko_ovp check-views-ovp_lane check-views-ovp_map_cache check-views-taiko_ovp check-sram-ovp_lane \
+  check-sram-taiko_ovp
 
 checks-eco: eco eco-src check-frozen-taiko_ovp_eco check-frozen-bad
 	@$(MAKE) --no-print-directory CHECK_BUILD=$(ECO_ROOT) CHECK_VARIANT=_eco CHECK_STAGE=final $(ECO_CHECKS)

@@ -198,6 +198,37 @@ check-flat-bad: $(CLOCK_GATE_VIEWS)
 	  CHECK_SDC=tests/cases/flat_bad.sdc CHECK_OUT=$(CHECK_OUT)/bad/flat $(CHECK_STA) checks/flat_timing.tcl,\
 	  $(CHECK_OUT)/bad/flat.log,FAIL flat: hold in func at FF)
 
+# SRAM corner stand-in
+# checks/sram_corner.tcl compares, for one instance of each SRAM model, the clock-to-output delay and the setup
+# and hold checks that the timer applies at SS and at FF with the stand-in that the integration guide states. A
+# partition is read alone and the top flat with its partitions, each with its own constraints in func. The bad
+# cases are the lane's constraints and the top's with the SRAMs at the global derates and no derate on the checks.
+define sram_check
+check-sram-$(1): $(CLOCK_GATE_VIEWS)
+	@mkdir -p $(CHECK_OUT)/$(1)/sram
+	@echo "check: SRAM corner stand-in in $(1)'s timing session"
+	@status=0; for corner in SS FF; do \
+	  BUILD=$(CHECK_BUILD) LEVEL=$(1) CORNER=$$$$corner CHECK_SDC=$(call check_sdc,$(1)) $(CHECK_STA) checks/sram_corner.tcl \
+	    > $(CHECK_OUT)/$(1)/sram/$$$$corner.log 2>&1 || status=1; \
+	  grep -E '^(sram|PASS|FAIL|Error)' $(CHECK_OUT)/$(1)/sram/$$$$corner.log; \
+	done; exit $$$$status
+
+.PHONY: check-sram-$(1)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call sram_check,$(level))))
+
+check-sram-bad: $(CLOCK_GATE_VIEWS)
+	@mkdir -p $(CHECK_OUT)/bad
+	@echo "check: SRAM stand-in of the lane with tests/cases/sram_corner_lane_bad.sdc, which must fail"
+	$(call expect_failure,BUILD=$(CHECK_BUILD) LEVEL=ovp_lane CORNER=SS CHECK_SDC=tests/cases/sram_corner_lane_bad.sdc \
+	  $(CHECK_STA) checks/sram_corner.tcl,$(CHECK_OUT)/bad/sram_lane.log,FAIL sram: .* delay_late at SS)
+	@echo "check: SRAM stand-in of the top flat with tests/cases/sram_corner_top_bad.sdc, which must fail"
+	$(call expect_failure,BUILD=$(CHECK_BUILD) LEVEL=taiko_ovp CORNER=FF CHECK_SDC=tests/cases/sram_corner_top_bad.sdc \
+	  $(CHECK_STA) checks/sram_corner.tcl,$(CHECK_OUT)/bad/sram_top.log,FAIL sram: .* delay_early at FF)
+
+.PHONY: check-sram-bad
+
 # Timing coverage on a register behind a clock gate and one on ring_clk
 # In shift the case must pass with the clock gate views, and fail with ring_clk left undefined or with the
 # kit's own view of the gate.
@@ -459,7 +490,7 @@ check-released-bad:
 .PHONY: release-record check-released check-released-bad
 
 # Every check and every bad case
-CHECK_NAMES := scan reset clock slvt outline
+CHECK_NAMES := scan reset clock slvt outline sram
 
 checks: $(foreach name,$(CHECK_NAMES),$(foreach level,$(CHECK_LEVELS),check-$(name)-$(level))) check-flat \
   check-lookup-taiko_ovp $(foreach level,$(CHECK_LEVELS),check-views-$(level)) check-mutant-kills check-lane-lookup
