@@ -207,7 +207,7 @@ At power-up you must assert both, because each node's command handshake is defin
 
 #. Start ``clk`` and ``ring_clk`` and hold ``scan_en`` and ``test_mode`` at 0.
 #. Assert ``rst_n`` and ``ring_rst_n``, and hold each for at least its minimum.
-#. Release both. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
+#. Release both, ``rst_n`` no later than ``ring_rst_n``. The upstream pipeline shares ``rst_n`` and restarts at a window boundary.
 #. Wait four ``ring_clk`` cycles after ``ring_rst_n`` rises before the ring master sends a word.
 #. Load the tables and the port registers over the ring. A command sent during the table clear waits until the clear ends and then runs on the cleared table.
 #. Send traffic. An overlay window that arrives before its instance is loaded leaves unchanged with status 2 (unknown instance).
@@ -235,7 +235,7 @@ To write a table entry, you stage it and then start a command on the node that h
      - 2 words for an instance entry, 4 for a template, 8 for a map-cache way
    * - 3
      - write COMMAND (0x01) with opcode 1 in [3:0], the table in [7:4] and the index in [15:8]
-     - a command normally takes three ``ring_clk`` cycles
+     - A STATUS read that the node takes from the 4th ``ring_clk`` edge after the edge that takes its COMMAND write reads the end, or from the 5th at the map-cache while lookups queue ahead of the command.
    * - 4
      - read STATUS until busy is 0
      - done (bit 1) must be 1 and error (bit 3) 0

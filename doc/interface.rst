@@ -100,7 +100,7 @@ Top-level ports
 Ingress
 -------
 
-The upstream pipeline sends each window as exactly eight beats, with ``in_last`` on the eighth. The lane stores the beats of a window in arrival order. If ``in_last`` comes early, the window ends there and its missing bytes read as zero. Beats after the eighth are dropped up to and including the next ``in_last``. The upstream pipeline may pause between beats, and ``in_ready`` may fall at any beat.
+The upstream pipeline sends each window as exactly eight beats, with ``in_last`` on the eighth. The lane stores the beats of a window in arrival order. If ``in_last`` comes early, the window ends there and its missing bytes read as zero. Beats after the eighth are dropped up to and including the next ``in_last``. The upstream pipeline may pause between beats, and ``in_ready`` may fall at any beat. ``in_valid`` may fall before its beat is taken.
 
 Each lane keeps four windows in flight. With the map-cache answering within its bound and ``out_ready`` held at 1, a lane accepts one window every eight cycles indefinitely, which is 125 Mpps a lane and 500 Mpps for the block.
 
@@ -126,13 +126,13 @@ Latency is counted from the edge at which a window's first beat is accepted to t
      - condition
    * - top, west pins to east pins
      - 32 cycles
-     - every window of the sustained workload, ``out_ready`` at 1
+     - windows of eight beats sent without pauses, one every eight cycles on each lane, with ring table commands alongside, ``out_ready`` at 1
    * - lane, ``in_*`` to ``out_*`` pins
      - 26 cycles
      - as above, with each lookup answered within 9 cycles
    * - lane ``lookup_req`` pins to ``lookup_rsp`` pins
      - 9 cycles
-     - from the edge that accepts the request to the edge that samples the response, at the lane's pins, with four lanes and ring table commands at full rate
+     - from the edge that accepts the request to the edge that samples the response, at the lane's pins, with four lanes, each lane requesting at most once every eight cycles, and ring table commands at full rate
    * - map-cache, uncontended
      - 4 cycles
      - no other request or table access waiting
@@ -347,11 +347,11 @@ The map-cache carries the egress of lanes 0 and 2 from ``feedthrough_in_*`` (sli
 Register ring
 -------------
 
-The ring carries 46-bit words on ``ring_clk``: ``valid``, ``write``, ``ack``, ``node[2:0]``, ``address[7:0]`` and ``data[31:0]``. It has no ready. A ring master outside the block sends words into ``ring_in_*`` and reads them back from ``ring_out_*``.
+The ring carries 46-bit words on ``ring_clk``: ``valid``, ``write``, ``ack``, ``node[2:0]``, ``address[7:0]`` and ``data[31:0]``. It has no ready. A ring master outside the block sends words into ``ring_in_*`` and reads them back from ``ring_out_*``. The master sends every word with ``ack`` at 0.
 
-Each node adds one ``ring_clk`` register. Nodes in ring order are the top (0), lane 0 (1), lane 2 (3), the map-cache (5), lane 3 (4) and lane 1 (2), so a word comes out six ``ring_clk`` cycles after it goes in. Each partition takes its number from its ``ring_node`` input, which the top ties.
+Each node adds one ``ring_clk`` register. Nodes in order from ``ring_in_*`` to ``ring_out_*`` are the top (0), lane 0 (1), lane 2 (3), the map-cache (5), lane 3 (4) and lane 1 (2), the top taking a word at the first ``ring_clk`` edge after it is presented. A word therefore comes out six ``ring_clk`` cycles after it goes in. Each partition takes its number from its ``ring_node`` input, which the top ties.
 
-The node named by ``node`` serves a valid word: a write sets its register, a read replaces ``data`` with the register's value, and either sets ``ack`` to 1. Other nodes pass the word unchanged. A word that no node serves comes back with ``ack`` at 0, as does a write that a busy node ignores (see below). A word for an address that the node does not decode is acknowledged, writes are dropped, and reads return 0.
+The node named by ``node`` serves a valid word: a write sets its register, a read replaces ``data`` with the register's value, and either sets ``ack`` to 1. Other nodes pass the word unchanged. A word that no node serves comes back with ``ack`` at 0, as does a write that a busy node ignores (see below). A word for an address that the node does not decode is acknowledged, writes are dropped, and reads return 0. A write to INFO, STATUS or READ0 to READ7 is acknowledged and dropped.
 
 .. list-table:: Registers of every node
    :header-rows: 1
@@ -363,11 +363,11 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
    * - 0x00
      - INFO
      - read
-     - node number in [2:0], node kind in [11:8] (0 top, 1 lane, 2 map-cache)
+     - node number in [2:0], node kind in [11:8] (0 top, 1 lane, 2 map-cache). Other bits read 0.
    * - 0x01
      - COMMAND
      - write
-     - starts a table command: opcode in [3:0], table in [7:4], index in [15:8]. Reads return the last command.
+     - starts a table command: opcode in [3:0], table in [7:4], index in [15:8]. The table field of opcodes 3 and 4 and bits [31:16] are ignored. Reads return the last command, with 0 above bit 15.
    * - 0x02
      - STATUS
      - read
@@ -408,7 +408,7 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
      - registers
    * - lane
      - 0 instance way 0, 1 instance way 1 (64 bits, STAGE0 and STAGE1), 2 template (128 bits, STAGE0 to STAGE3)
-     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0], read and write); 16 to 22 windows sent with status 0 to 6 (read)
+     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0] from STAGE0[15:0], read and write, and READ0[31:16] reads 0); 16 to 22 windows sent with status 0 to 6 (read)
    * - map-cache
      - 0 to 3, way 0 to 3 (256 bits, STAGE0 to STAGE7)
      - 16 lookups, 17 hits (read)
@@ -416,7 +416,7 @@ The node named by ``node`` serves a valid word: a write sets its register, a rea
      - none
      - 16 to 19 windows accepted by lane 0 to 3, 20 to 23 windows sent by lane 0 to 3 (read)
 
-The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode.
+The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode, except that while the node is busy, a write to them comes back with ``ack`` at 0, as one to STAGE0 does.
 
 A lane counts a window by its status when its last beat leaves. The top counts a window at its west pins when a beat with ``in_last`` is accepted, and at its east pins when a beat with ``out_last`` leaves. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
 
@@ -427,7 +427,7 @@ Table commands
 
 A command crosses from ``ring_clk`` to ``clk`` as a request and an acknowledge, each through a two-flop synchronizer. The staged data and the command are held on the ring side until the acknowledge returns, and read data is held on the ``clk`` side until the ring side has copied it. STATUS reads busy from the write of COMMAND until the command ends. It then reads done, or aborted if the ``clk`` domain was in reset. Writing COMMAND clears done, aborted and error.
 
-While a node is busy, it ignores writes to COMMAND and STAGE0 to STAGE7 and passes them with ``ack`` at 0. Reads are served as usual. The master must therefore read STATUS until busy is 0 before it stages the next entry, and resend any write that came back with ``ack`` at 0. A command normally takes three ``ring_clk`` cycles. During the table clear after ``rst_n`` it waits until the clear ends.
+While a node is busy, it ignores writes to COMMAND and STAGE0 to STAGE7 and passes them with ``ack`` at 0. Reads are served as usual. The master must therefore read STATUS until busy is 0 before it stages the next entry, and resend any write that came back with ``ack`` at 0. A STATUS read that the node takes from the 4th ``ring_clk`` edge after the edge that takes its COMMAND write reads the end, or from the 5th at the map-cache while lookups queue ahead of the command. During the table clear after ``rst_n`` a command waits until the clear ends.
 
 Registers that the ``clk`` domain uses, the overlay ports among them, are ``clk``-domain registers written by this command path, so a setting changes between two windows and is never seen half-written.
 

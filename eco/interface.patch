@@ -87,14 +87,14 @@ diff --git a/doc/interface.rst b/doc/interface.rst
       - registers
     * - lane
       - 0 instance way 0, 1 instance way 1 (64 bits, STAGE0 and STAGE1), 2 template (128 bits, STAGE0 to STAGE3)
--     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0], read and write); 16 to 22 windows sent with status 0 to 6 (read)
-+     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0], read and write); 16 to 22 windows sent with status 0 to 6, 23 windows dropped (read)
+-     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0] from STAGE0[15:0], read and write, and READ0[31:16] reads 0); 16 to 22 windows sent with status 0 to 6 (read)
++     - 0 VXLAN-GPE UDP port, 1 LISP-GPE UDP port (bits [15:0] from STAGE0[15:0], read and write, and READ0[31:16] reads 0); 16 to 22 windows sent with status 0 to 6, 23 windows dropped (read)
     * - map-cache
       - 0 to 3, way 0 to 3 (256 bits, STAGE0 to STAGE7)
       - 16 lookups, 17 hits (read)
 @@ -418,7 +445,9 @@
  
- The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode.
+ The top's node has no tables, so it decodes STAGE0 alone. Its STAGE1 to STAGE7 behave as addresses that it does not decode, except that while the node is busy, a write to them comes back with ``ack`` at 0, as one to STAGE0 does.
  
 -A lane counts a window by its status when its last beat leaves. The top counts a window at its west pins when a beat with ``in_last`` is accepted, and at its east pins when a beat with ``out_last`` leaves. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
 +A lane counts a window by its status when its last beat leaves. It counts a dropped window once in register 23, in the cycle in which the window is removed, and never by status. The top counts a window at its west pins when a beat with ``in_last`` is accepted, and at its east pins when a beat with ``out_last`` leaves. A window that a lane drops is counted at the west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. The map-cache counts a lookup when its response leaves, and a hit when that response hits. Counters are 32 bits, run on ``clk``, wrap, and return to 0 on ``rst_n``. A read copies the whole count in one ``clk`` cycle, so a count read over the ring is never torn.
