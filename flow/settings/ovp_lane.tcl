@@ -34,6 +34,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Timing repair (ps)
+# Setup repair may swap cells to SLVT on the paths that it repairs. The out_ready paths into the egress and
+# landing registers ran 10 to 20 ps short in LVT and RVT, once the tree clocked those registers 35 to 40 ps
+# before the budget's mean arrival. Placement repair, the tree and hold repair keep to LVT and RVT.
+set setup_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
 # Hold repair may add buffers up to a quarter of the cell count, because the SRAM inputs need about 50 ps
 # of hold.
 set setup_margin 5
