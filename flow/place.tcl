@@ -3,6 +3,21 @@
 source $::env(FLOW_DIR)/platform.tcl
 load_stage power
 
+# Swap the clock gates' threshold voltage
+# A level's settings may name a faster clock gate, whose shorter setup and clock-to-output delay serve enables
+# timed from ports.
+if {[info exists gate_master]} {
+  set master [[ord::get_db] findMaster $gate_master]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $gate_master} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  puts "clock gates swapped to $gate_master: $swapped"
+}
+
 # Keep logic out of the channels
 # Soft blockages over the north and south channels, along the map-cache's width, keep the global placer's
 # bulk of staging logic out of them, so that their tracks stay free for the wires that cross. Rows and taps
@@ -16,6 +31,21 @@ if {$level eq "taiko_ovp"} {
     set channel_top [expr {$channel_bottom + $channel_height}]
     create_blockage -soft -region [list $channel_left $channel_bottom $channel_right $channel_top]
   }
+}
+
+# Clock the gates early
+# The tree clocks each clock gate ahead of the registers behind it by their subtree's insertion. A level's
+# settings may give that lead in ps, so that placement and its repair time the gates' enables as the tree will.
+# The latency lives in this session alone.
+if {[info exists gate_clock_lead]} {
+  set gate_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  puts "clock gates clocked $gate_clock_lead ps early: [llength $gate_pins]"
+  set_clock_latency -$gate_clock_lead $gate_pins
 }
 
 # Spread the cells
