@@ -320,7 +320,7 @@ Between the partitions inside the block, in ``func``:
 Estimated views
 ---------------
 
-The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view, and the constraints derate the SRAM cells' delays by 10% on each side (0.90 early, 1.10 late) to stand in for the slow and fast corners. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's 189.9 mW.
+The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view. To stand in for the slow and fast corners, the constraints of every level derate the SRAM cells' delays by 10% on each side with the 5% OCV of every cell on top (1.10 x 1.05 = 1.155 late, 0.90 x 0.95 = 0.855 early), and their setup and hold checks by 10% (1.10 on both). The stand-in is one file, ``constraints/sram_corner.sdc``, which each level's SDC sources, and the hand-off SDC carries it. If you time the block flat with your own SDC, give the SRAM cells the same derates, because a derate on a library cell replaces the global one for that cell. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners, and every slack of this block is an estimate that rests on the SRAM model. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's 189.9 mW.
 
 The timing views are models of the routed layouts. They leave out path exceptions that are given with ``-through`` or ``-to``, so they may be tighter than the layout. For a flat run of the block, read the netlists and SPEF files of all three levels, each partition's once for each of its instances, with the block's own SDC.
 
