@@ -218,16 +218,16 @@ estimate_parasitics -global_routing
 report_corners eco_placed
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 # Lend clock time to the slot flags
 # The out_ready budget leaves 300 ps inside the lane, and the drop term adds logic to the cone of the landing
-# buffer's slot flags, which sizing alone left a few ps short. Registers that still miss setup from an input
-# port while their outputs have over 200 ps to spare get a clock buffer of their own (about 15 ps at SS),
-# and setup is repaired again.
+# buffer's slot flags, which sizing alone left a few ps short. Registers whose setup from an input port still
+# falls short of the repair's margin, while their outputs have over 200 ps to spare, get a clock buffer of their
+# own (about 15 ps at SS), and setup is repaired again. The margin covers what the detailed routes take back.
 estimate_parasitics -global_routing
 set lent {}
-foreach path [find_timing_paths -from [all_inputs] -path_delay max -slack_max 0 -group_path_count 2000 \
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -slack_max $setup_margin -group_path_count 2000 \
   -endpoint_path_count 1] {
   set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
   if {$cell eq "" || [get_full_name $cell] in $lent} {
@@ -249,7 +249,7 @@ foreach name $lent {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/CLK] -buffer_name lend -net_name lend
 }
 puts "eco: [llength $lent] registers lent clock time: [join $lent {, }]"
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 # Hold is repaired to just under 0 here, because a margin of 0 or more pads every end that meets hold
 # narrowly. The frozen scan links under 10 ps then took 650 to 690 buffers, where the change needs a few.
 repair_timing -hold -hold_margin -0.1
@@ -283,7 +283,12 @@ check_antennas -report_file $stage_dir/antenna.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_corners eco_routed
 global_route -start_incremental
+# Setup repair may take SLVT here too, as the lane's settings allow.
+unset_dont_use $dont_use
+set_dont_use $setup_dont_use
 repair_timing -setup -setup_margin $setup_margin {*}[eco_post_route_options]
+unset_dont_use $setup_dont_use
+set_dont_use $dont_use
 repair_timing -hold -hold_margin -0.1
 lock_unchanged
 detailed_placement
