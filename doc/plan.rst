@@ -250,7 +250,7 @@ Partitions carry M1 and M2 rails and M5 and M6 straps, with power pins on M6. Th
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT and RVT cells. SLVT is used only where a path needs it, on at most 28% of the cells at every level, and the share is recorded with each placed run.
+Synthesis maps to LVT and RVT cells. SLVT is used only where a path needs it, on at most 28% of the cells at every level, and the share is recorded with each placed run. In the lane, setup repair alone may swap a cell to SLVT, after the clock tree, on the global routes and in the late change's repairs, because its ``out_ready`` paths into the egress and landing registers are a few ps short in LVT and RVT once the tree clocks those registers ahead of the budget's mean arrival. Placement repair, the clock trees and hold repair keep to LVT and RVT.
 
 The late change
 ---------------
