@@ -3,7 +3,7 @@ Taiko-OVP integration guide
 
 Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes at 1.0 GHz. You receive it as one hard block, ``taiko_ovp``, built on ASAP7 with four lanes (``ovp_lane``) and one map-cache (``ovp_map_cache``) hardened inside it, and you place it eight times on your die. What the block does at its ports and registers is specified in the Taiko-OVP interface, and how its figures were derived in the Taiko-OVP plan.
 
-The sign-off figures in this guide come from the release run of release 1.2 (commit ac5d485): one ``make signoff`` with the release bars on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, and at the ECO lane and the ECO top, followed by ``make handoff`` (``runs/2026-12-24_release_1.2.rst``). Every level's layout came out byte-identical to release 1.1 (commit e220895), whose top was laid out again to clear its last global-route overflow (``runs/2026-12-24_top_overflow.rst``). Release 1.2 changes the ``shift`` constraints and the hand-off's reference registers, not the layouts. The figures are recorded in ``runs/signoff.csv``.
+The sign-off figures in this guide come from release 1.4 (the build of commit 9bcaba7): one ``make signoff signoff-fast`` on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, at the ECO lane and the ECO top, and at the three levels of the 1.1 GHz grade, followed by ``make handoff handoff-fast`` (``runs/2026-12-25_release_1.4.rst``). The figures are recorded in ``runs/signoff.csv``. Every slack and timing figure rests on the SRAMs' typical model and its corner stand-in (Estimated views).
 
 Hand-off views
 --------------
@@ -128,7 +128,7 @@ The bump plan is in ``signoff/taiko_ovp_bumps.toml``, which sign-off's drop anal
 
 You must put each instance's pads at these points, transformed by the instance's orientation.
 
-Sign-off gives the power at full rate below, at TT with the activity of each level's sustained bench run. The top's figure includes its partitions, whose own sign-off figures add up to 179.6 mW, so the top's own logic draws about 10.3 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
+Sign-off gives the power at full rate below, at TT with the activity of each level's sustained bench run. The top's figure includes its partitions, whose own sign-off figures add up to 179.9 mW, so the top's own logic draws about 10.5 mW. All of it is drawn from ``VDD`` and returned on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -137,19 +137,19 @@ Sign-off gives the power at full rate below, at TT with the activity of each lev
      - power at full rate
      - static drop, against its share
    * - block (``taiko_ovp``)
-     - 189.9 mW, 1,518.9 mW for eight blocks
-     - 1.22% on ``VDD`` and 0.99% on ``VSS``, against 2.5%
+     - 190.4 mW, 1,523.3 mW for eight blocks
+     - 1.21% on the worse rail, against 2.5%
    * - lane, each of four
-     - 27.8 mW
+     - 27.9 mW
      - 0.43%, against 0.5%
    * - map-cache
-     - 68.5 mW
+     - 68.3 mW
      - 0.30%, against 0.5%
    * - ECO block (``taiko_ovp`` with the late change)
-     - 189.4 mW, 1,515.5 mW for eight blocks
-     - 1.22% on ``VDD`` and 0.99% on ``VSS``, against 2.5%
+     - 189.9 mW, 1,518.9 mW for eight blocks
+     - 1.21% on the worse rail, against 2.5%
    * - ECO lane, each of four
-     - 27.7 mW
+     - 27.8 mW
      - 0.43%, against 0.5%
 
 The top's 2.5% and a partition's 0.5% add up to the 3% per rail that the Taiko-OVP plan allows, under Power, because the drops of the two levels add.
@@ -403,19 +403,19 @@ The reset minimums are the same counts at both periods, because the interface st
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 42.0 ns
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 41.8 ns
 
-Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +21.5 ps and hold by +6.8 ps and draws 30.5 mW with a static drop of 0.47%, and the map-cache meets setup by +15.5 ps and hold by +2.1 ps and draws 74.9 mW with a drop of 0.30% (``runs/2026-12-25_grade_closure.rst``). The block meets every budget at its own pins with +101.4 ps of setup and +9.6 ps of hold slack at sign-off, and draws 208.4 mW at TT with the sustained workload's activity, of which 197.1 mW in its partitions and SRAMs, against 189.9 mW for the released block. Its static drop is 1.37% within its 2.5% share, and the lane's 0.47% and the map-cache's 0.30% add to it. SLVT, which the released block does not use, is spent by setup repair on the paths that needed it, on 4.2% of the lane's cells and 14.3% of the map-cache's.
+Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +35.1 ps and hold by +5.6 ps and draws 30.2 mW with a static drop of 0.47%, and the map-cache meets setup by +12.3 ps and hold by +16.1 ps and draws 74.8 mW with a drop of 0.33%. The block meets every budget at its own pins with +103.8 ps of setup and +11.6 ps of hold slack at sign-off, and draws 206.8 mW at TT with the sustained workload's activity, against 190.4 mW for the released block. Its static drop is 1.34% within its 2.5% share, and the lane's 0.47% and the map-cache's 0.33% add to it. SLVT is spent by setup repair on the paths that needed it, on 1.6% of the lane's cells and 9.3% of the map-cache's, whose clock gates are SLVT too.
 
 What was not checked
 --------------------
 
-Release 1.2 is signed off in the frozen and the ECO build, and ``make handoff`` read every folder back in the same run. ``signoff/pending`` holds one row, the untimed reset bypass. Before you accept the block, note these:
+Release 1.4 is signed off in the frozen, the ECO and the grade's build, and ``make handoff handoff-fast`` read every folder back on the same build. ``signoff/pending`` holds the untimed reset bypass and four cases that the benches leave unchecked. Before you accept the block, note these:
 
-- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Every view passes at every partition pin inside the block and at its own pins in both modes. In release 1.1 the views failed at their own pins in ``shift``, for the two causes of the next items, which release 1.2 closes.
+- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Every view of the released and the ECO block passes at every partition pin inside the block and at its own pins in both modes. The grade's views pass as well. The views give ``rst_n`` and ``ring_rst_n`` as setup arcs less the top's clock insertion, so their error on that latency-free bound follows the top's tree: this block's grade view reads them 23 to 32 ps pessimistic at FF, and an earlier layout read them up to 34 ps optimistic.
 - In ``shift`` the tester must hold ``rst_n`` and ``ring_rst_n`` at 1, as the interface specification states under Scan, and the ``shift`` constraints hold them by case analysis. The views give the raw resets only as setup arcs of their latency-free ``func`` bound, with the clock insertion taken off, so never time a reset pulse through a view. The path from the raw pins through the test bypass is timed in no mode.
 - OpenSTA passes no rising edge through the kit's ``ICGx1`` while its test enable is held at 1, so with the kit's Liberty it leaves every register behind a clock gate unclocked in ``shift``. The project's OpenSTA sessions read a copy of the kit's sequential Liberty with the gate's rise arc conditioned as the cell works (the checks README, Clock gates in shift), and each session fails on a register that no clock reaches. The hand-off SDC counts every budget from a register that no clock gate feeds, so your timer keeps every budget with either view, but paths that start or end at a gated register stay untimed in ``shift`` with the kit's view (262 port checks of the lane).
-- ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report, 1.7 ps from its setup.
-- The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from sign-off's figures, by up to 14.8 ps in the map-cache's feedthroughs at FF in release 1.2 (16.1 ps in release 1.1).
-- The ECO lane meets setup by +1.6 ps at sign-off. In release 1.1 the router's timer, counting the ``out_ready`` budget from the gated register that the SDC named, read -0.4 ps on one path into the egress head. From the ungated reference of release 1.2's SDC it reads +2.3 ps. The lane's own layout constraints still count that budget from the gated register, so the flow's own mode in ``final.rpt`` reads -0.4 ps there.
-- The map-cache's placed WNS before the clock tree is -57.0 ps, 7 ps over the -50 ps bound. It closes after the tree and signs off at +31.9 ps.
+- ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report.
+- The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from sign-off's figures.
+- The ECO lane meets setup by +7.0 ps at sign-off. The lane's own layout constraints count the ``out_ready`` budget from a gated register, so the flow's own mode in ``final.rpt`` reads -0.4 ps on one path into the egress head, where the ungated reference of the hand-off SDC reads +1.5 ps.
+- The map-cache's placed WNS before the clock tree is -57.8 ps, 7.8 ps over the -50 ps bound. It closes after the tree and signs off at +14.3 ps.
 - Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.
 - The views were not read back into a chip-level run with eight blocks, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS. The top's own power is known only as the block's figure less its partitions'.

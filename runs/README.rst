@@ -376,6 +376,116 @@ Each row is one run that decided something, newest last. Setup is at SS with 5% 
      - 0
      -
      - 2026-12-25_grade_closure.rst
+   * - f975fe0
+     - lane
+     - final
+     - -13.5 (``func``)
+     - -
+     - +6.8
+     - 3, 2
+     - 0
+     - -
+     - 2026-12-25_sram_stand_in.rst
+   * - f975fe0, grade
+     - map-cache
+     - final
+     - -54.1 (``func``)
+     - -
+     - +5.8
+     - 2, 0
+     - 0
+     - -
+     - 2026-12-25_sram_stand_in.rst
+   * - f975fe0
+     - ECO lane
+     - final
+     - -60.2 (``func``)
+     - -
+     - +7.4
+     - -
+     - -
+     - -
+     - 2026-12-25_sram_stand_in.rst
+   * - 9bcaba7, release 1.4
+     - lane
+     - final, sign-off
+     - +20.6 (sign-off), +14.1 (``func``)
+     - 0
+     - +6.2 (sign-off), +6.4
+     - 5, 0
+     - 0
+     - 6,434.4
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4
+     - map-cache
+     - final, sign-off
+     - +14.3 (sign-off), +14.2 (``func``)
+     - 0
+     - +13.3 (sign-off), +13.4
+     - 0, 5
+     - 0
+     - 2,384.7
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4
+     - top
+     - final, sign-off
+     - +87.7 (sign-off), +80.2 (``func``)
+     - 0
+     - +13.1 (sign-off), +13.9
+     - 0, 0
+     - 0
+     - 4,074.4
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4
+     - ECO lane
+     - final, sign-off
+     - +7.0 (sign-off), +1.5 (``func``)
+     - 0
+     - +6.2 (sign-off), +6.2
+     - -
+     - 0
+     - 6,473.3
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4, grade
+     - lane
+     - final, sign-off
+     - +35.1 (sign-off), +31.9 (``func``)
+     - 0
+     - +5.6 (sign-off), +5.3
+     - 1, 1
+     - 0
+     - 6,436.3
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4, grade
+     - map-cache
+     - final, sign-off
+     - +12.3 (sign-off), +13.2 (``func``)
+     - 0
+     - +16.1 (sign-off), +15.1
+     - 10, 4
+     - 0
+     - 2,374.8
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4, grade
+     - top
+     - final, sign-off
+     - +103.8 (sign-off), +103.6 (``func``)
+     - 0
+     - +11.6 (sign-off), +12.6
+     - 0, 0
+     - 0
+     - 3,881.9
+     - 2026-12-25_release_1.4.rst
+   * - 9bcaba7, release 1.4
+     - ECO top
+     - final, sign-off
+     - +87.7 (sign-off)
+     - 0
+     - +13.1 (sign-off)
+     - 0, 0
+     - 0
+     - 4,074.4
+     - 2026-12-25_release_1.4.rst
 
 The rows of commit 11473df come from one rebuild of every level (``make final-taiko_ovp``, on 4 threads, about 5 minutes). Its final setup figures are in the flow's own mode. The map-cache's 16 overflow markers are single tracks around x 70 to 104 um, at the channel mouths of ways 1 and 2, and the router cleared them all. The top's two markers lie outside its channels.
 
@@ -398,3 +508,5 @@ The release 1.2 row is the one ``make signoff`` with the release bars on a fresh
 The benches row holds no layout. It is the benches of every level revised to hold at 0.909 ns as well as 1.0 ns, run under sign-off at both periods with the function checks of every released configuration, and the reset runs of every bench at 13 core periods.
 
 The grade rows are the 1.1 GHz grade's first pass at a 0.909 ns ``clk``, on 4 router threads a run. The map-cache's placed row is its first placement, before the setup repair of the placed cones that its settings then asked for, which brought its placed ``func`` WNS to -9.9 ps. The lane and the top were placed once, at +5.1 ps and +0.1 ps. Each finished level was signed off once with ``--record``.
+
+The rows of commit f975fe0 are the first layouts with the SRAM stand-in, in the flow's final report, where three levels missed setup. The release 1.4 rows are the one run of ``make signoff signoff-fast`` with ``--record`` on a fresh clone, whose ECO lane and top were laid out again at commit 9bcaba7 and signed off by hand on the same build (the record says why). The ECO lane has no route stage of its own, so its overflow is not counted, and the ECO top's layout is the frozen top's.
