@@ -10,7 +10,7 @@ The run
 - Every layout was written by 16:58. The ECO lane's layout missed ``func`` setup by 10.4 ps there, and the fix (commit cb217e6, the ECO stage's script alone) was tried in a scratch worktree. At 17:14 the clone was moved to commit 9bcaba7 and ``make eco`` laid out the ECO lane and top again, while the first make went on with the partitions' sign-offs. No other stage's inputs differ between 8852799 and 9bcaba7, so make redid no other stage, and every layout of the build is what commit 9bcaba7 builds.
 - Two results of the first make were taken while files under them were being rewritten, and were run again. ``make checks-eco`` ran while ``make eco`` and a first ``make handoff`` replaced the ECO lane and the hand-off sets, and its view checks of the ECO lane and the map-cache failed. The ECO lane's sign-off read a [frozen] table written from the first ECO layout, and failed ``frozen`` on 119 unlisted changes and 50 listed cells that no longer changed. The table was written again from the final ECO layout (``make signoff/ovp_lane_eco_frozen.toml``), and the ECO lane and the ECO top were signed off with ``signoff run signoff/LEVEL.toml --record``, side by side. The ECO top's ``power``, ``ir`` and ``levels`` then failed, since they read the ECO lane's report while its own run had emptied that folder, which is why the make rules run them one after the other. The ECO top was signed off once more, alone (``-j 6``), and passed every check.
 - Then, on the same build: ``make -k -j 3 handoff handoff-fast`` and ``make -k -j 2 checks checks-bad checks-eco check-released check-released-bad`` after the layouts were final, and ``make -k handoff handoff-fast`` again once every sign-off had written its report, since each set's check compares with it. ``make checks-fast`` ran inside the first make, after the grade's sign-offs.
-- ``.ci/run`` on a second fresh clone of commit 9bcaba7, with an empty HOME and at the lowest priority beside the sign-offs, passed 12 of 12 in 1,723 s.
+- ``.ci/run`` on a second fresh clone of commit 9bcaba7, with an empty HOME and at the lowest priority beside the sign-offs, passed 12 of 12 in 1,723 s, and on a fresh clone of commit 2853c12 (the records and documents of this release) on an idle machine in 671 s.
 
 Sign-off ran with ``--record``, which wrote ``runs/signoff.csv``, because every figure had moved with the constraints. No run under ``--release`` was made on this build.
 

@@ -29,7 +29,7 @@ The run started on a fresh clone of commit 8852799 with an empty build folder: `
 
 Each count leaves out the checks that had nothing to judge and `record`, which `--record` writes rather than judges. The top testbench counts every stray ring word and fails a run that ends with one, except after power-up and after the noise phase of `both_resets`. It passed on the RTL and on the synthesized netlists of all three top configurations, under sign-off's `bench` and `gatesim`.
 
-On the same build every project check of the released, ECO and grade builds passed and rejected its bad case (`make checks checks-bad checks-eco checks-fast`), the SRAM check and every timing view included, `make handoff handoff-fast` read all eight hand-off sets back, and `make check-released` passed against the new record. CI (`.ci/run`) on a fresh clone of commit 9bcaba7 with an empty HOME passed 12 of 12.
+On the same build every project check of the released, ECO and grade builds passed and rejected its bad case (`make checks checks-bad checks-eco checks-fast`), the SRAM check and every timing view included, `make handoff handoff-fast` read all eight hand-off sets back, and `make check-released` passed against the new record. CI (`.ci/run`) on a fresh clone of commit 2853c12 with an empty HOME passed 12 of 12 in 671 s on an idle machine.
 
 ## Earlier releases
 
@@ -146,7 +146,7 @@ The frozen build, the ECO build and the 1.1 GHz grade are signed off in release 
 | hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top, and for the grade's three levels (`make handoff-fast`). The SDC carries the SRAM stand-in. Every folder is read back (the checks README, Hand-off views): the views agree in die, ports and pins in all eight sets, and each set's SDC, timed afresh in the router's timer with its netlist and SPEF, gives the `func` figures of the level's `final.rpt` within 2 ps at SS and FF (the ECO top against the frozen top's report), with both bad cases rejected |
 | timing views against flat timing (`check-views-LEVEL`) | every view of the frozen and the ECO build passes at every partition pin inside the block and at its own pins in `func` and `shift` at SS and FF, with the bad case rejected. On the grade, every view passes too, the top's at its reset pins included (read 23 to 32 ps pessimistic at FF on this layout, where release 1.3's top read them 34 ps optimistic) |
 | surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other. It found the ring-node mutants different under resets shorter than the interface allows (the ECO lane's also under a clock order that the interface excludes), and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane, and `make check-mutant-kills` shows it (the record Proofs of the surviving mutants). Open: six not proved |
-| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check with its bad case, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 9bcaba7 with an empty HOME passed all 12 items in 1,723 s, at the lowest priority beside the release 1.4 run's sign-offs |
+| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check with its bad case, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 2853c12 with an empty HOME passed all 12 items in 671 s on an idle machine, and on commit 9bcaba7 in 1,723 s at the lowest priority beside the release 1.4 run's sign-offs |
 | margins | thin on the `out_ready` paths of the ECO lane: +7.0 ps, +6.2 ps at sign-off, and -0.4 ps in the flow's own mode, which counts that budget from a gated register. The map-cache's placed WNS before the tree is -57.8 ps, 7.8 ps over the -50 ps bound (open); it closes after the tree |
 | every register timed in every mode | closed: the project's OpenSTA sessions (`check-flat`, both sides of `check-views`, the hand-off timing and the placed mode reports) read the generated clock gate views and fail on an unclocked register or SRAM clock pin and on an untimed endpoint, with `make check-timed-bad` rejected on `ring_clk` left undefined and on the kit's own gate view |
 | resets in `shift` | held at 1 by the tester (the interface, Scan) and by case analysis in the `shift` constraints; the scan check shifts every chain with them held. Open in `signoff/pending` (`reset-bypass-untimed`): the raw resets through the test bypass are timed in no sign-off mode, since the specification defines no capture mode; the layout flow bounds that path |
