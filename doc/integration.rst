@@ -3,12 +3,12 @@ Taiko-OVP integration guide
 
 Taiko-OVP parses and rewrites VXLAN-GPE and LISP-GPE overlay headers for four ingress lanes at 1.0 GHz. You receive it as one hard block, ``taiko_ovp``, built on ASAP7 with four lanes (``ovp_lane``) and one map-cache (``ovp_map_cache``) hardened inside it, and you place it eight times on your die. What the block does at its ports and registers is specified in the Taiko-OVP interface, and how its figures were derived in the Taiko-OVP plan.
 
-The sign-off figures in this guide come from release 1.4 (the build of commit 9bcaba7): one ``make signoff signoff-fast`` on a fresh clone, which gave SIGNOFF PASS at the top, the lane and the map-cache, at the ECO lane and the ECO top, and at the three levels of the 1.1 GHz grade, followed by ``make handoff handoff-fast`` (``runs/2026-12-25_release_1.4.rst``). The figures are recorded in ``runs/signoff.csv``. Every slack and timing figure rests on the SRAMs' typical model and its corner stand-in (Estimated views).
+The sign-off figures in this guide come from release 1.4, the build of commit 9bcaba7, signed off at all eight configurations: the top, the lane and the map-cache, the ECO lane and the ECO top, and the three levels of the 1.1 GHz grade (the release 1.4 record, ``runs/2026-12-25_release_1.4.rst``). Sign-off recorded its figures in ``runs/signoff.csv``, and the other figures come from the project's checks and the flow's reports on the same build. Every slack and timing figure rests on the SRAMs' typical model and its corner stand-in (Estimated views).
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level and the late change if they are not built yet, then writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. Writing the views from finished layouts takes about a minute and a half on 3 cores. It then reads every folder back: the abstract's outline against the die, each port's name, direction and bits in every view, the abstract's pins against the GDS pins and labels, and the SDC files timed in a fresh session with the netlist and SPEF (the checks README, Hand-off views). The check takes about 10 minutes on 2 cores.
+``make handoff`` builds every level and the late change if they are not built yet, then writes every view into ``build/handoff``, one folder for each view, with a ``README.txt`` that lists the files, their sizes and checksums, the commit and the corners. It then reads every folder back: the abstract's outline against the die, each port's name, direction and bits in every view, the abstract's pins against the GDS pins and labels, and the SDC files timed in a fresh session with the netlist and SPEF (the checks README, Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ At the block's pins, in ``func``:
      -
      - held at 0
 
-In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and ``ring_rst_n`` are held at 1 (inactive). The block met every budget at sign-off with +112.4 ps of setup and +10.7 ps of hold slack.
+In ``shift`` the header and ring ports keep the same delays outside against a 10 ns ``clk``, the scan ports take 4.5 ns outside, ``scan_en`` and ``test_mode`` are held at 1, and ``rst_n`` and ``ring_rst_n`` are held at 1 (inactive). At sign-off the block meets every budget at its pins: its worst setup slack is +87.7 ps, from ``in_valid[0]`` into the top's ingress slice of lane 0, and its worst hold slack +13.1 ps, on a scan link inside the top's ingress slice of lane 1.
 
 Between the partitions inside the block, in ``func``:
 
@@ -320,7 +320,7 @@ Between the partitions inside the block, in ``func``:
 Estimated views
 ---------------
 
-The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view. To stand in for the slow and fast corners, the constraints of every level derate the SRAM cells' delays by 10% on each side with the 5% OCV of every cell on top (1.10 x 1.05 = 1.155 late, 0.90 x 0.95 = 0.855 early), and their setup and hold checks by 10% (1.10 on both). The stand-in is one file, ``constraints/sram_corner.sdc``, which each level's SDC sources, and the hand-off SDC carries it. If you time the block flat with your own SDC, give the SRAM cells the same derates, because a derate on a library cell replaces the global one for that cell. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners, and every slack of this block is an estimate that rests on the SRAM model. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's 189.9 mW.
+The SRAMs (``fakeram_256x64`` in the lanes, ``fakeram_256x128`` in the lanes and the map-cache) are models with a typical timing view alone. Every corner reads that one view. To stand in for the slow and fast corners, the constraints of every level derate the SRAM cells' delays by 10% on each side with the 5% OCV of every cell on top (1.10 x 1.05 = 1.155 late, 0.90 x 0.95 = 0.855 early), and their setup and hold checks by 10% (1.10 on both). The stand-in is one file, ``constraints/sram_corner.sdc``, which each level's SDC sources, and the hand-off SDC carries it. If you time the block flat with your own SDC, give the SRAM cells the same derates, because a derate on a library cell replaces the global one for that cell. The SS and FF timing views of the block and its partitions therefore carry derated typical SRAM timing, not characterized corners, and every slack of this block is an estimate that rests on the SRAM model. The SRAMs ship no layout either, so the GDS holds them as their LEF views. Their power is assumed at 3 mW for each ``fakeram_256x64`` and 5 mW for each ``fakeram_256x128`` (the Taiko-OVP plan, Power), which makes 84 mW of the block's power at full rate (see `Power`_).
 
 The timing views are models of the routed layouts. They leave out path exceptions that are given with ``-through`` or ``-to``, so they may be tighter than the layout. For a flat run of the block, read the netlists and SPEF files of all three levels, each partition's once for each of its instances, with the block's own SDC.
 
@@ -353,7 +353,7 @@ The late change (the ECO) drops VXLAN-GPE windows that an instance does not perm
 
 A dropped window keeps its place in the lane's order and is removed at the egress head in one edge, after which ``out_valid`` is 0 for a cycle. The throughput and latency bounds hold for the windows that leave. The top counts a dropped window at its west pins only, so once every accepted window has left or been dropped, the top's register 16+i less its register 20+i, modulo 2^32, equals register 23 of lane *i*. A table written for the ECO build loads unchanged into the frozen design, and one written for the frozen design drops nothing in the ECO build. The whole behaviour is in the Taiko-OVP interface as patched for the ECO (``make eco-src``), under Dropped windows, Status codes and Register ring, and the cases that shaped it are rows E1 to E5 of the Taiko-OVP design review, under Late change.
 
-For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 569 cells to the lane, removes 76, sizes 618 frozen cells in place and moves 267, which takes the lane's utilization with taps, the clock tree and repairs from 62.4% to 62.7% (``runs/2026-12-23_eco_closure.rst``). The ECO lane meets setup by +1.6 ps and hold by +3.8 ps at sign-off, against +19.2 ps and +5.9 ps for the frozen lane, and the ECO block meets setup by +110.6 ps and hold by +10.7 ps. Flat timing of the ECO block with every partition gives setup +20.4 ps (inside lane 2) and hold +4.2 ps (a scan link inside lane 0) at worst, against +66.1 ps and +7.5 ps for the frozen block (``make checks-eco``). The lane's setup margin is on its ``out_ready`` budget, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
+For you, the ECO block is the same hard block with the same abstract. Of its ``make handoff`` files, only the timing views and the GDS differ from the frozen block's. The LEF, netlist, SPEF, SDC and budget files are identical byte for byte, and so is the ECO lane's LEF to the frozen lane's. The ECO adds 445 cells to the lane, removes 67, sizes 1,076 frozen cells in place and moves 182 (sign-off's ``frozen`` figures), which takes the lane's utilization with taps, the clock tree and repairs from 62.2% to 62.5% (``final.rpt``). How the change was closed on this lane layout is in ``runs/2026-12-25_sram_stand_in.rst``. The ECO lane meets setup by +7.0 ps and hold by +6.2 ps at sign-off, against +20.6 ps and +6.2 ps for the frozen lane. The ECO block's sign-off slacks equal the frozen block's (see `Budgets`_), because both worst paths lie in the top's own ingress slices. Flat timing of the ECO block with every partition gives setup +39.7 ps (from the egress beat count to the egress fields inside lane 0) and hold +6.3 ps (a scan link inside lane 0's landing buffer) at worst, against +57.5 ps (the map-cache's lookup counter) and +6.4 ps (the same scan link) for the frozen block (``check-flat`` in ``make checks-eco`` and ``make checks``). The ECO lane's setup margin is on its ``out_ready`` budget into the egress head, which your timing of the block's pins does not change, but it leaves little for a re-extraction of the lane.
 
 The 1.1 GHz grade
 -----------------
@@ -403,19 +403,19 @@ The reset minimums are the same counts at both periods, because the interface st
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 42.0 ns
      - 6 ``ring_clk`` cycles (60 ns), 4R + 2T = 41.8 ns
 
-Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +35.1 ps and hold by +5.6 ps and draws 30.2 mW with a static drop of 0.47%, and the map-cache meets setup by +12.3 ps and hold by +16.1 ps and draws 74.8 mW with a drop of 0.33%. The block meets every budget at its own pins with +103.8 ps of setup and +11.6 ps of hold slack at sign-off, and draws 206.8 mW at TT with the sustained workload's activity, against 190.4 mW for the released block. Its static drop is 1.34% within its 2.5% share, and the lane's 0.47% and the map-cache's 0.33% add to it. SLVT is spent by setup repair on the paths that needed it, on 1.6% of the lane's cells and 9.3% of the map-cache's, whose clock gates are SLVT too.
+Inside the block each partition keeps its 300 ps of every link, and the top's share of the lookup link falls from 400 to 309 ps (the Taiko-OVP plan, The 1.1 GHz grade). At the partitions' own sign-off the grade's lane meets setup by +35.1 ps and hold by +5.6 ps and draws 30.2 mW with a static drop of 0.47%, and the map-cache meets setup by +12.3 ps and hold by +16.1 ps and draws 74.8 mW with a drop of 0.33%. The block meets every budget at its own pins with +103.8 ps of setup and +11.6 ps of hold slack at sign-off, and draws 206.8 mW at TT with the sustained workload's activity, against the released block's figure under `Power`_. Its static drop is 1.34% within its 2.5% share, and the partitions' drops add to it. SLVT is spent by setup repair on the paths that needed it, on 1.6% of the lane's cells and 9.3% of the map-cache's, whose clock gates are SLVT too.
 
 What was not checked
 --------------------
 
 Release 1.4 is signed off in the frozen, the ECO and the grade's build, and ``make handoff handoff-fast`` read every folder back on the same build. ``signoff/pending`` holds the untimed reset bypass and four cases that the benches leave unchecked. Before you accept the block, note these:
 
-- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Every view of the released and the ECO block passes at every partition pin inside the block and at its own pins in both modes. The grade's views pass as well. The views give ``rst_n`` and ``ring_rst_n`` as setup arcs less the top's clock insertion, so their error on that latency-free bound follows the top's tree: this block's grade view reads them 23 to 32 ps pessimistic at FF, and an earlier layout read them up to 34 ps optimistic.
+- Each timing view was compared with flat timing of the same netlists and SPEF, pin by pin, at SS and FF in ``func`` and ``shift`` (``make checks``, the checks README, Timing views, and the plan, Timing views). Every view of the released and the ECO block passes at every partition pin inside the block and at its own pins in both modes. The grade's views pass as well. The views give ``rst_n`` and ``ring_rst_n`` as setup arcs less the top's clock insertion, so their error on that latency-free bound follows the top's tree and may fall on either side: this block's grade view reads them 23 to 32 ps pessimistic at FF.
 - In ``shift`` the tester must hold ``rst_n`` and ``ring_rst_n`` at 1, as the interface specification states under Scan, and the ``shift`` constraints hold them by case analysis. The views give the raw resets only as setup arcs of their latency-free ``func`` bound, with the clock insertion taken off, so never time a reset pulse through a view. The path from the raw pins through the test bypass is timed in no mode.
-- OpenSTA passes no rising edge through the kit's ``ICGx1`` while its test enable is held at 1, so with the kit's Liberty it leaves every register behind a clock gate unclocked in ``shift``. The project's OpenSTA sessions read a copy of the kit's sequential Liberty with the gate's rise arc conditioned as the cell works (the checks README, Clock gates in shift), and each session fails on a register that no clock reaches. The hand-off SDC counts every budget from a register that no clock gate feeds, so your timer keeps every budget with either view, but paths that start or end at a gated register stay untimed in ``shift`` with the kit's view (262 port checks of the lane).
+- OpenSTA passes no rising edge through the kit's ``ICGx1`` while its test enable is held at 1, so with the kit's Liberty it leaves every register behind a clock gate unclocked in ``shift``. The project's OpenSTA sessions read a copy of the kit's sequential Liberty with the gate's rise arc conditioned as the cell works (the checks README, Clock gates in shift), and each session fails on a register that no clock reaches. The hand-off SDC counts every budget from a register that no clock gate feeds, so your timer keeps every budget with either view, but paths that start or end at a gated register stay untimed in ``shift`` with the kit's view. How many port checks that leaves untimed was not counted on this release's layouts.
 - ``make handoff`` reads every folder back. The abstract's size equals the die, each port (1,342 signal ports at the block, 586 in a lane, 1,505 in the map-cache) has the same name, direction and bits in the LEF, every Liberty and SPEF, the netlist and both SDC files, and every pin shape of the LEF lies on a GDS pin shape and label of its name. The SDC files, timed in a fresh session of the router's timer with the hand-off netlist and SPEF, give the ``func`` figures of the level's ``final.rpt`` within 2 ps at SS and FF. The ECO block has no final stage of its own and is compared with the frozen block's report.
 - The SDC files name, for each clock, the ungated register nearest the mean clock arrival at SS and FF together (the plan, Port budgets). Sign-off measures that mean at each corner in a session of its own, and OpenSTA takes the late arrival of an output delay's reference register at capture where the router's timer takes the early one. Your timer may therefore read the port paths a few ps from sign-off's figures.
-- The ECO lane meets setup by +7.0 ps at sign-off. The lane's own layout constraints count the ``out_ready`` budget from a gated register, so the flow's own mode in ``final.rpt`` reads -0.4 ps on one path into the egress head, where the ungated reference of the hand-off SDC reads +1.5 ps.
+- The ECO lane's setup margin is thin (see `Late change`_). The lane's own layout constraints count the ``out_ready`` budget from a gated register, so the flow's own mode in ``final.rpt`` reads -0.4 ps on one path into the egress head, where the ungated reference of the hand-off SDC reads +1.5 ps.
 - The map-cache's placed WNS before the clock tree is -57.8 ps, 7.8 ps over the -50 ps bound. It closes after the tree and signs off at +14.3 ps.
 - Six of the eight surviving mutants are not proved equivalent (the record Proofs of the surviving mutants). The top's spare-key mutant is killed by the lane bench, and the reset-bypass mutant is proved with ``test_mode`` at 0 alone.
 - The views were not read back into a chip-level run with eight blocks, and the GDS pins on the M9 straps were not checked in a chip-level DRC or LVS. The top's own power is known only as the block's figure less its partitions'.

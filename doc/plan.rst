@@ -218,7 +218,7 @@ Budgets are delays outside each partition, counted from the mean clock arrival a
 
 At the top, ingress inputs have 400 ps of input delay and egress outputs 450 ps of output delay on ``clk``. Ring ports have 4.5 ns on ``ring_clk``, and scan ports 4.5 ns in ``shift``.
 
-If your timer stops the clock at a clock gate whose test enable is held, as OpenSTA does at every ICGx1 in ``shift``, it times no budget that counts from a register behind that gate. The hand-off constraints therefore count each clock's budgets from the clock pin of a register that no clock gate feeds, the one whose larger gap to the mean arrival at SS and at FF is the smallest, with the mean still taken over all of the clock's registers, gated ones included. The final stage's ``func`` figures, which the hand-off must give again, count from the same register. Each mode's constraints log (``build/handoff/SET/sdc_MODE.log``) gives that register and its gap at each corner. The ungated registers have a narrower spread between early and late arrival than the gated ones, so a timer that launches a port path at the late arrival or captures it at the early one sees its budget move further than that gap from where a gated reference put it, by up to 3.2 ps in the lane and the map-cache.
+If your timer stops the clock at a clock gate whose test enable is held, as OpenSTA does at every ICGx1 in ``shift``, it times no budget that counts from a register behind that gate. The hand-off constraints therefore count each clock's budgets from the clock pin of a register that no clock gate feeds, the one whose larger gap to the mean arrival at SS and at FF is the smallest, with the mean still taken over all of the clock's registers, gated ones included. The final stage's ``func`` figures, which the hand-off must give again, count from the same register. Each mode's constraints log (``build/handoff/SET/sdc_MODE.log``) gives that register and its gap at each corner. The ungated registers have a narrower spread between early and late arrival than the gated ones, so a timer that launches a port path at the late arrival or captures it at the early one sees its budget move further than that gap from where a gated reference put it, by up to 3.2 ps in the lane and the map-cache on release 1.1's layouts, where this was measured.
 
 Timing views
 ------------
@@ -227,12 +227,12 @@ A parent times the lane, the map-cache and the block by their Liberty views. ``m
 
    4.0 ps + 0.5 x the sum of the RC delays of the nets that the views on the pin's paths give as one capacitance at a pin
 
-The nets are the pin's own net inside its view, the nets of the pins that a combinational arc of the view or a chain of the top's buffers and inverters joins to it, and the clock net (the slower of ``clk`` and ``ring_clk``) of every view among them. Each RC delay is the net's Elmore delay in its level's SPEF, from the pin to the farthest load or from the driver to the pin.
+The nets are the pin's own net inside its view, the nets of the pins that a combinational arc of the view or a chain of the top's buffers and inverters joins to it, and the clock net (the slower of ``clk`` and ``ring_clk``) of every view among them. Each RC delay is the net's Elmore delay in its level's SPEF, from the pin to the farthest load or from the driver to the pin. The check computes every pin's tolerance from the SPEF of the build that it runs on. The net delays, credits and tolerances below were measured on release 1.0's build, on which the tolerance was derived (``runs/2026-12-24_view_timing.rst``), unless a figure names another build.
 
 - Interpolation. A view is a table of 5 to 8 slews by 5 to 8 loads, and the timer interpolates between them. The curvature of the five views' tables bounds the error between two points at 3.7 ps at SS (the lane; the block 3.5 ps, the map-cache 3.0 ps) and 2.4 ps at FF, for slews up to 80 ps and loads up to 25 fF, which cover every boundary pin. This gives the 4.0 ps.
 - Load and slew at a pin. A view gives a pin's net inside it as one capacitance at the pin. The driver outside charges all of it at once, while flat half of a wire's capacitance sits behind the wire's resistance, and the view's own arcs time the wire from an ideal ramp at the pin. The arrival beyond the wire moves by up to the wire's resistance times that half, half the net's Elmore delay for an even wire. Most port nets are below 0.1 ps. The long ones are the lane's ring inputs (up to 28.1 ps), the map-cache's feedthrough inputs (up to 20.7 ps) and the block's scan and ring ports (up to 32.3 ps).
-- The clock pin. Its net is long in the lane (6.3 ps on ``clk``, 8.0 ps on ``ring_clk``) and in the block (11.9 and 12.2 ps), and short in the map-cache (0.7 and 1.1 ps). It moves every path of the view. On the release build the top's leaf buffers reach the lanes' clock pins 2.1 to 3.4 ps later with the views than flat, within the 4.0 ps that the lane's share gives.
-- Common-path pessimism. The credit of a path between a partition and the top or another partition lies in the top's clock tree, the same with a view as flat. A path out of a partition and back into it has more credit flat. The check times both sides without the credit, since the timer's slack at a pin mixes in the credit of other paths (59 ps at ``u_lane1/in_last`` on the release build), and the credit cannot make a view look better.
+- The clock pin. Its net is long in the lane (6.3 ps on ``clk``, 8.0 ps on ``ring_clk``) and in the block (11.9 and 12.2 ps), and short in the map-cache (0.7 and 1.1 ps). It moves every path of the view. On release 1.4's build the top's leaf buffers reach the lanes' clock pins 1.3 to 3.4 ps later with the views than flat at SS and 1.0 to 2.1 ps at FF (``make check-views-ovp_lane``), within the 4.0 ps that the lane's share gives.
+- Common-path pessimism. The credit of a path between a partition and the top or another partition lies in the top's clock tree, the same with a view as flat. A path out of a partition and back into it has more credit flat. The check times both sides without the credit, since the timer's slack at a pin mixes in the credit of other paths (59 ps at ``u_lane1/in_last`` on that build), and the credit cannot make a view look better.
 - The derate on the inside part. A view's delay arcs carry no derate of their own, and the top's 5% applies to them as it applies flat to the cells inside, so it moves both sides alike. Nothing of it counts in the tolerance.
 
 A pin's tolerance is thus 8.0 ps at a lane pin that meets the top's own cells, 4.5 ps at such a pin of the map-cache, 10.1 ps at a port of the block, and up to 22.6 ps on the pins whose paths meet the long nets. The bad case, a lane view whose ``clk`` to ``out_data[5]`` arc is 20 ps faster, is over it at every lane. A pessimistic view passes, and the check reports its cost: the worst slack through the pins with the view against flat, and the pins that are more pessimistic than their tolerance.
@@ -271,7 +271,7 @@ The grade is the block at a 0.909 ns ``clk`` in ``func``, for ingress pipelines 
 Port budgets at 0.909 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each partition keeps its 300 ps on every link, and the top takes what the shorter period leaves. A partition's share holds its own 30 ps of setup uncertainty, and a port path's slack inside a partition does not depend on the period once its share is fixed, so every port path of the lane and the map-cache keeps the margin it had at 1.0 ns. The released budgets of the lookup link add up to 900 ps, and with the flat path's uncertainty to 930 ps, over the new period, so the top's share shrinks instead. At 1.0 ns the top met its own paths with 112.4 ps to spare (the lanes' ``out_valid`` into the egress slices), which comes to about +21 ps at 0.909 ns with the same lane views.
+Each partition keeps its 300 ps on every link, and the top takes what the shorter period leaves. A partition's share holds its own 30 ps of setup uncertainty, and a port path's slack inside a partition does not depend on the period once its share is fixed, so every port path of the lane and the map-cache keeps the margin it had at 1.0 ns. The released budgets of the lookup link add up to 900 ps, and with the flat path's uncertainty to 930 ps, over the new period, so the top's share shrinks instead. On release 1.2's layout, from which the grade was planned, the top met its own paths at 1.0 ns with 112.4 ps to spare (the lanes' ``out_valid`` into the egress slices), which comes to about +21 ps at 0.909 ns with the same lane views.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +303,7 @@ Synthesis maps to LVT and RVT, as for the release. SLVT is opened to setup repai
 Power grid at the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAMs draw 3.3 mW for each ``fakeram_256x64`` and 5.5 mW for each ``fakeram_256x128`` at 1.1 GHz, 10% over the release's figures, and the logic's switching power rises with the clock by the same 10%. The lane's static drop was 0.43% of the supply at 1.0 GHz against its 0.5% share, so at the grade it comes to about 0.47% before any SLVT leakage, close to the share. The grid is first kept as released. If sign-off reads the lane over its share, its M5 and M6 straps are widened at the same pitch and offset, so that its power pins stay in their columns under the top's M7 straps. The shares of 0.5% for each partition and 2.5% for the top do not move.
+The SRAMs draw 3.3 mW for each ``fakeram_256x64`` and 5.5 mW for each ``fakeram_256x128`` at 1.1 GHz, 10% over the release's figures, and the logic's switching power rises with the clock by the same 10%. The lane's static drop in release 1.2 was 0.43% of the supply at 1.0 GHz against its 0.5% share, so at the grade it comes to about 0.47% before any SLVT leakage, close to the share. The grid is first kept as released. If sign-off reads the lane over its share, its M5 and M6 straps are widened at the same pitch and offset, so that its power pins stay in their columns under the top's M7 straps. The shares of 0.5% for each partition and 2.5% for the top do not move.
 
 What stays as released
 ~~~~~~~~~~~~~~~~~~~~~~

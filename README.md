@@ -29,7 +29,7 @@ The run started on a fresh clone of commit 8852799 with an empty build folder: `
 
 Each count leaves out the checks that had nothing to judge and `record`, which `--record` writes rather than judges. The top testbench counts every stray ring word and fails a run that ends with one, except after power-up and after the noise phase of `both_resets`. It passed on the RTL and on the synthesized netlists of all three top configurations, under sign-off's `bench` and `gatesim`.
 
-On the same build every project check of the released, ECO and grade builds passed and rejected its bad case (`make checks checks-bad checks-eco checks-fast`), the SRAM check and every timing view included, `make handoff handoff-fast` read all eight hand-off sets back, and `make check-released` passed against the new record. CI (`.ci/run`) on a fresh clone of commit 2853c12 with an empty HOME passed 12 of 12 in 671 s on an idle machine.
+On the same build every project check of the released, ECO and grade builds passed and rejected its bad case (`make checks checks-bad checks-eco checks-fast`), the SRAM check and every timing view included, `make handoff handoff-fast` read all eight hand-off sets back, and `make check-released` passed against the new record. CI (`.ci/run`) with an empty HOME passed 12 of 12 on a fresh clone of commit 2853c12 in 671 s on an idle machine, and on a fresh clone of commit 9bcaba7 in 1,723 s at the lowest priority beside the release run's sign-offs.
 
 ## Earlier releases
 
@@ -83,13 +83,14 @@ The RTL is frozen at commit a7632f3, and the outlines are fixed from it (the pla
 | throughput | 125 Mpps a lane, 500 a block | 125 | 500 | 500 | benches, `FIGURE mpps` |
 | latency, first beat in to first beat out | 32 cycles | 22 at the lane pins | | 26 | top bench, `FIGURE latency_cycles` |
 | lookup latency at the lane pins | 9 cycles | | 8 | no register on any link; 7 at every lane in the top's workload, no cycle added by any link | map-cache bench, `FIGURE lookup_latency_cycles`; `make check-lookup-taiko_ovp`; `make check-lane-lookup` |
-| utilization of the frozen design | 56% | 56.4% | 56.0% | | the plan, Area and outlines |
+| utilization of the frozen design at the RTL freeze, which sets the outline | 56% | 56.4% | 56.0% | | the plan, Area and outlines |
+| utilization of the placed layout | 56% within 3 points | 58.5% | 57.1% | | `make check-outline-LEVEL` |
 | utilization after taps, tree and repairs | outline fixed | 62.2% | 58.5% | | `final.rpt` |
 | core aspect | near square, 1.3 at most | 1.001 | 1.296 | | `make check-outline-LEVEL` |
 | channels between partitions | 10 um | | | 9.774, 9.986, 9.994 um | `make check-outline-taiko_ovp` |
 | routing layers | M1 to M6 in partitions, M7 at the top | M6 | M6 | M7, M8 and M9 power only | flow settings, floorplan check |
 | SLVT share | 28% | 3.8% | 0% | 0% | `make check-slvt-LEVEL` |
-| cells at synthesis | about 125,000 in all | 27,555 | 9,773 | 17,255 | sign-off `size`; 136,881 in all |
+| cells at synthesis | about 125,000 in all | 27,555 | 9,773 | 17,255 | sign-off `size`; 137,248 in all |
 | global-route overflow, first and repair route | none | 5, 0 | 0, 5 gcells at capacity or one over | 0, 0 | `route.rpt` |
 | router DRC markers | none | 0 | 0 | 0 | `route.rpt` |
 | coverage, lines and branches | 90% | 100%, 99.6% | 100%, 98.8% | 99.7%, 99.7% | sign-off `coverage` |
@@ -121,7 +122,7 @@ The change lives in `eco/` as patches of the interface specification, the refere
 | equivalence of the final netlist with the patched RTL | proved | pass | | pass, against the top's RTL | sign-off `equiv` |
 | DRC and LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
 
-The ECO lane's setup margin is the same `out_ready` port path as the frozen lane's, into the egress head, after five registers of the landing buffer and the egress were lent clock time.
+The ECO lane's setup margin is on the `out_ready` port path into the egress head, after five registers of the landing buffer and the egress were lent clock time. The frozen lane's is on the same port, into the egress's last-beat count.
 
 ## Status
 
@@ -130,7 +131,7 @@ The frozen build, the ECO build and the 1.1 GHz grade are signed off in release 
 | item | state |
 |---|---|
 | specification, plan and review table (`doc/`) | written; the review table covers the plan's review, a second reading, the late change (rows E1 to E5) and the plan of the 1.1 GHz grade (rows G1 to G3), each with its covering run |
-| the 1.1 GHz grade | laid out and signed off at every level in release 1.4 (above), with every project check of its build passing (`make checks-fast`), its top's views at the reset pins included. Open: the map-cache's 4 global-route gcells at capacity or one over after repair, which the detailed router cleared |
+| the 1.1 GHz grade | laid out and signed off at every level in release 1.4 (above), with every project check of its build passing (`make checks-fast`), its top's views at the reset pins included. Open: the gcells at capacity after its global routes (global-route overflow, below) |
 | interface points settled for the grade | the ring words' fate by the `ring_clk` edge at which a node takes them around `ring_rst_n` (the 4th edge after the rise is served, the 3rd either way), what READ0 to READ7 hold after aborted, error and write commands, and the `rst_n` command cases while `ring_rst_n` is held, each taken from what the locked benches check; the cases they leave unchecked are the `tb-*` rows of `signoff/pending` |
 | resets at both core periods | closed: the interface states every reset minimum and cross-clock statement for `clk` from 0.909 to 1.0 ns and `ring_clk` from 10.0 to 11.5 ns, every bench takes its reset lengths at its period, and `make reset-sweep` passes from 0.90 to 1.01 ns |
 | the lookup latency at the lanes' pins | held by the project's own check, `make check-lane-lookup`, with its bad case: a bench of the top cannot observe the lanes' pins, so the grade's top limits carry no goal on it, and the map-cache's bench holds its own pins to 9 under sign-off |
@@ -142,18 +143,18 @@ The frozen build, the ECO build and the 1.1 GHz grade are signed off in release 
 | stray ring words at the top | closed: the locked top testbench fails any run that ends with a stray word, and passes on the RTL and the netlists of all three top configurations |
 | `make signoff`, `make signoff-fast` | rebuild every level, the ECO and the grade, sign off all eight configurations and run every build's checks; the release 1.4 run gave the verdicts above with `--record` |
 | the late change (ECO) | closed: patches in `eco/`, one scripted layout stage on the frozen routed lane, the ECO lane and the ECO top signed off with their [frozen] tables and the ECO's own goals, the ECO lane's final netlist proved equal to the patched RTL by sign-off and by the equivalence tool (`tools/README.rst`) |
-| global-route overflow | the top: 0 at both routes, with the partitions' M7 straps in the channels' columns and the channel blockages past the map-cache's ends (`runs/2026-12-24_top_overflow.rst`). Open: the re-laid map-cache ends its repair route with 5 gcells at capacity or one over (4 in the grade's), and the lane its first route with 5, which the detailed router cleared with no DRC marker |
+| global-route overflow | the top: 0 at both routes, with the partitions' M7 straps in the channels' columns and the channel blockages past the map-cache's ends (`runs/2026-12-24_top_overflow.rst`). Open: the map-cache ends its repair route with 5 gcells at capacity or one over (4 in the grade's), the lane its first route with 5, and the grade's lane both its routes with 1; the detailed router cleared them all with no DRC marker |
 | hand-off views (`make handoff`) and the integration guide (`doc/integration.rst`) | GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC by mode and port budgets for the lane, the ECO lane, the map-cache, the top and the ECO top, and for the grade's three levels (`make handoff-fast`). The SDC carries the SRAM stand-in. Every folder is read back (the checks README, Hand-off views): the views agree in die, ports and pins in all eight sets, and each set's SDC, timed afresh in the router's timer with its netlist and SPEF, gives the `func` figures of the level's `final.rpt` within 2 ps at SS and FF (the ECO top against the frozen top's report), with both bad cases rejected |
-| timing views against flat timing (`check-views-LEVEL`) | every view of the frozen and the ECO build passes at every partition pin inside the block and at its own pins in `func` and `shift` at SS and FF, with the bad case rejected. On the grade, every view passes too, the top's at its reset pins included (read 23 to 32 ps pessimistic at FF on this layout, where release 1.3's top read them 34 ps optimistic) |
+| timing views against flat timing (`check-views-LEVEL`) | every view of the frozen and the ECO build passes at every partition pin inside the block and at its own pins in `func` and `shift` at SS and FF, with the bad case rejected. On the grade, every view passes too, the top's at its reset pins included (read 23 to 32 ps pessimistic at FF) |
 | surviving mutants | 7 in the frozen build and 1 in the ECO lane. The equivalence tool proved the top's reset-bypass mutant with `test_mode` at 0 and no other. It found the ring-node mutants different under resets shorter than the interface allows (the ECO lane's also under a clock order that the interface excludes), and gave no answer on the rest within 900 to 1,200 s. The lane bench's `tables` run kills the top's spare-key mutant in the lane, and `make check-mutant-kills` shows it (the record Proofs of the surviving mutants). Open: six not proved |
-| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check with its bad case, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; `.ci/run` on a fresh clone of commit 2853c12 with an empty HOME passed all 12 items in 671 s on an idle machine, and on commit 9bcaba7 in 1,723 s at the lowest priority beside the release 1.4 run's sign-offs |
-| margins | thin on the `out_ready` paths of the ECO lane: +7.0 ps, +6.2 ps at sign-off, and -0.4 ps in the flow's own mode, which counts that budget from a gated register. The map-cache's placed WNS before the tree is -57.8 ps, 7.8 ps over the -50 ps bound (open); it closes after the tree |
+| CI (`.ci/run`) | runs the benches, coverage and mutants of the three frozen levels, the lock, design and patched benches of both ECO configurations, the lock, design and benches of the grade's three configurations at 0.909 ns, the lane-pin lookup check with its bad case, the placed lane's floorplan, scan and equivalence checks, and the early sign-off of every level; passed on release 1.4's commits (Release 1.4, above) |
+| margins | thin on the `out_ready` paths of the ECO lane, at sign-off and in the flow's own mode (The late change, above). The map-cache's placed WNS before the tree is over the -50 ps bound (open; Targets and results, above); it closes after the tree |
 | every register timed in every mode | closed: the project's OpenSTA sessions (`check-flat`, both sides of `check-views`, the hand-off timing and the placed mode reports) read the generated clock gate views and fail on an unclocked register or SRAM clock pin and on an untimed endpoint, with `make check-timed-bad` rejected on `ring_clk` left undefined and on the kit's own gate view |
 | resets in `shift` | held at 1 by the tester (the interface, Scan) and by case analysis in the `shift` constraints; the scan check shifts every chain with them held. Open in `signoff/pending` (`reset-bypass-untimed`): the raw resets through the test bypass are timed in no sign-off mode, since the specification defines no capture mode; the layout flow bounds that path |
-| the kit's own clock gate view in an integrator's timer | open, outside the block: with the kit's Liberty, OpenSTA leaves paths that start or end at gated registers untimed in `shift` (262 port checks of the lane); every budget of the hand-off SDC counts from an ungated register, so no budget is lost (the integration guide, What was not checked) |
+| the kit's own clock gate view in an integrator's timer | open, outside the block: with the kit's Liberty, OpenSTA leaves paths that start or end at gated registers untimed in `shift` (not counted on this release's layouts); every budget of the hand-off SDC counts from an ungated register, so no budget is lost (the integration guide, What was not checked) |
 | the ECO top's placement and routing | closed: sign-off's frozen table holds its ports, netlist, clock tree, placement, pins, pin order, outline and every layer's wires and vias (27 of 27 items) against a start database written from the frozen top's DEF in the schema that sign-off reads; `make check-frozen-taiko_ovp_eco` also compares the copied files byte for byte |
 | the ECO lane's utilization | not held to the placed 56% target of the outline check, which needs a placed stage that the ECO lane does not have; its outline, pins and placement are held by its [frozen] table, and its utilization is recorded beside the frozen one |
-| size | 136,881 cells at synthesis against the planned 125,000: the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
+| size | more cells at synthesis than the planned 125,000 (Targets and results, above): the lanes hold four 1,024-bit windows and their stripped copies in flops, and the top's staging uses two-beat register slices (`runs/2026-12-22_first_synthesis.rst`) |
 
 Sign-off's own commands are the sign-off. The project's own checks in `checks/` cover only what it does not measure.
 
